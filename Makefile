@@ -1,0 +1,33 @@
+# Todiramphus-FEC build. Tool invocations live in tools/*.mk (see tools/README.rst);
+# the reference model's rules are in mk/*.mk.
+
+BUILD ?= build
+export BUILD
+
+SIGNOFF_CONFIG := signoff/fec_rx.toml
+
+.PHONY: all ci check signoff-function signoff-early signoff
+
+all: check
+
+# Steps of the continuous-integration run, in order.
+CI_STEPS := model-check unit signoff-function synth eqcheck-synth place check-floorplan signoff-early
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+check: ci
+
+# Function group of the sign-off command: lock, design.json, bench and mutants.
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# Constraints and taps on the placed design.
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# The whole sign-off run on the routed design.
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+include $(sort $(wildcard mk/*.mk tools/*.mk))

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second review of the plan and the
+requirements followed (cases R19 to R22). Each row names the test or run that
+covers it. Which of them pass is stated in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - S0 summed every byte of a codeword while S1 skipped uncovered bytes, so
+       a clean flit with a non-zero uncovered byte looked corrupt, and a
+       double error could alias onto an uncovered byte and be patched.
+     - serious
+     - A lane enters S0 only when its matrix is non-zero. Each format names
+       its covered positions per codeword, and a position outside them is
+       uncorrectable.
+     - bench ``test=coverage``; model self-test R1
+   * - R2
+     - A flit reset during an AHB transfer left both sides waiting on each
+       other, so HREADYOUT stayed low for ever. A 2-cycle reset could fall
+       between two fabric edges unseen.
+     - serious
+     - The flit side is not ready from reset until it has seen the request
+       low; a fabric side that sees not-ready ends the transfer with ERROR.
+     - bench ``test=flit_reset``; register unit test
+   * - R3
+     - A fabric reset cleared the payload while the flit side still sampled
+       it, writing 0 to address 0.
+     - serious
+     - The payload is never reset and loads only while request and
+       acknowledge are both low.
+     - bench ``test=fab_reset``; register unit test
+   * - R4
+     - With a registered fabric reset, a transfer in the first cycle after
+       reset met a slave still in reset and was lost.
+     - serious
+     - ``rst_fab_n`` drives the fabric domain directly.
+     - bench ``test=fab_reset``
+   * - R5
+     - A registered flit reset released after the PHY's beat 0, so framing
+       never recovered; the configuration was lost and the CRC set stayed
+       invalid after a flit reset.
+     - serious
+     - ``rst_flit_n`` drives the sequencer and input stage directly;
+       configuration lives in the fabric domain and is copied after a reset
+       of either domain; the set reloads by itself and a sticky bit records
+       the reset.
+     - bench ``test=flit_reset``
+   * - R6
+     - One M7 band over the western third gave the grid no M7 landing there,
+       about 7% drop on the syndrome SRAMs.
+     - serious
+     - The reserved third of M7 is a regular pattern of vertical bands, with
+       via stacks in the gaps; an early drop analysis runs at the first
+       placement.
+     - floorplan check; early drop analysis; sign-off ir
+   * - R7
+     - The syndrome SRAM enable came from ``flit_in_valid``, which made the
+       SRAMs registers on a port path and broke the port skew window.
+     - serious
+     - The syndrome SRAMs read every cycle at the beat counter's address; no
+       macro input comes from a port.
+     - sign-off clocks check at every corner
+   * - R8
+     - With one delay stage too many, beat 15 took the next flit's verdict.
+     - minor
+     - Two delay registers and the output register.
+     - bench ``test=back_to_back``
+   * - R9
+     - An extra stage before the patch patched beat 15 with the next flit's
+       fixes.
+     - minor
+     - Locator results copied into a patch register when beat 0 is read.
+     - bench ``test=back_to_back``
+   * - R10
+     - A reload overlaps up to 8 flits, not about six.
+     - minor
+     - At most 8 unchecked flits per reload.
+     - bench ``test=reload``; CRC unit test
+   * - R11
+     - A masked byte inside the covered run made the CRC check depend on the
+       data.
+     - minor
+     - One contiguous covered run per CRC set.
+     - model self-test R11
+   * - R12
+     - Locator byte map and matrix exponent order could disagree, patching
+       byte 0's error into byte 255.
+     - minor
+     - Field, exponent order and byte map are fixed together in the
+       specification and checked against each other.
+     - model self-test R12; bench ``test=errors``
+   * - R13
+     - A flit with idle cycles between its beats cannot meet 46 cycles from
+       its first beat.
+     - minor
+     - 46 cycles for back-to-back flits, 25 cycles from the last beat in for
+       every flit.
+     - bench ``test=gaps``
+   * - R14
+     - The CRC array in the eastern half alone would start near 45% density.
+     - minor
+     - The array takes everything east of the delay-buffer column.
+     - placement density and congestion maps at the first placement
+   * - R15
+     - The CRC SRAMs side by side in R0 faced away from the load register.
+     - minor
+     - A facing pair around a channel holding the start of the load register.
+     - floorplan check of macro orientation
+   * - R16
+     - A 20% SLVT cap on the base gained nothing, since the ECO can change
+       only 5% of instances.
+     - minor
+     - Up to 30% SLVT in the base, spent on paths that bind at 1.12 GHz.
+     - SLVT share measured on both revisions
+   * - R17
+     - A flit reset between the parts of a 256-bit word left a word with
+       zeroed parts.
+     - minor
+     - Staging in the fabric domain; the whole word crosses as one payload.
+     - bench ``test=flit_reset``
+   * - R18
+     - ``MATRIX_SETS = 2`` would give about 72,000 cells.
+     - minor
+     - ``MATRIX_SETS = 1``; the first synthesis count confirms it.
+     - synthesis cell count in the run table
+   * - R19
+     - A one-cycle flit reset with the bus idle could fall between two fabric
+       edges; not-ready fell again unseen, so no refresh came and the engine
+       stayed disabled.
+     - serious
+     - The fabric side inverts a reset acknowledge while it sees not-ready,
+       and the flit side stays not ready until it has seen that change.
+     - bench ``test=flit_reset``; register unit test
+   * - R20
+     - A matrix write while disabled waited for the engine to go idle, which
+       never happens when the link stops in mid-flit, so the bus hung.
+     - serious
+     - A matrix write while the engine is busy or reloading gets ERROR at
+       once; ``STATUS.BUSY`` tells software.
+     - bench ``test=sram_access``
+   * - R21
+     - Rewriting the CRC set in use while disabled did not reload the flops,
+       so good flits failed the old CRC.
+     - serious
+     - A reload starts on every change of the enable from 0 to 1.
+     - bench ``test=reload``; CRC unit test
+   * - R22
+     - At the x2 line rate beat 15 arrives 16.8 cycles after beat 0, so six
+       added stages would break the 46-cycle bound.
+     - minor
+     - At most four stages may be added for timing closure (29 cycles from
+       the last beat in); the bound is also measured with line-rate pacing.
+     - bench ``test=gaps``

@@ -1,0 +1,159 @@
+Todiramphus-FEC interface
+=========================
+
+This is what is seen at the ports and registers of ``fec_rx``. The function
+behind them is defined in the specification (doc/specification.rst).
+
+Ports
+-----
+
+=============================  =====  ======  ==========  =====================================================
+port                           dir    width   clock       meaning
+=============================  =====  ======  ==========  =====================================================
+``clk_flit``                   in     1       --          flit clock, west edge
+``rst_flit_n``                 in     1       clk_flit    flit-domain reset, active low, synchronous
+``flit_in_valid``              in     1       clk_flit    a beat is on ``flit_in_data``
+``flit_in_data``               in     128     clk_flit    beat; lane ``j`` is bits ``8j+7:8j``
+``flit_out_valid``             out    1       clk_flit    a beat is on ``flit_out_data``
+``flit_out_data``              out    128     clk_flit    corrected beat; holds while valid is low
+``flit_out_first``             out    1       clk_flit    beat 0 of a flit
+``flit_out_last``              out    1       clk_flit    beat 15 of a flit; the flags below are valid
+``flit_out_corrected``         out    1       clk_flit    at least one byte was patched
+``flit_out_uncorrectable``     out    1       clk_flit    at least one codeword could not be corrected
+``flit_out_crc_error``         out    1       clk_flit    the CRC failed, or the flit was unchecked
+``clk_fab``                    in     1       --          fabric clock, north edge
+``rst_fab_n``                  in     1       clk_fab     fabric-domain reset, active low, synchronous
+``ahb_hsel``                   in     1       clk_fab     AHB-Lite slave select
+``ahb_haddr``                  in     16      clk_fab     byte address in the 64 KB window
+``ahb_htrans``                 in     2       clk_fab     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``                 in     1       clk_fab     write transfer
+``ahb_hsize``                  in     3       clk_fab     only 3'b010 (32 bits) is accepted
+``ahb_hwdata``                 in     32      clk_fab     write data, in the data phase
+``ahb_hready``                 in     1       clk_fab     the previous transfer has ended
+``ahb_hrdata``                 out    32      clk_fab     read data
+``ahb_hreadyout``              out    1       clk_fab     this slave's transfer has ended
+``ahb_hresp``                  out    1       clk_fab     0 OKAY, 1 ERROR
+``scan_en``                    in     1       --          scan shift enable; 0 in functional mode
+``scan_in``                    in     16      --          chain inputs
+``scan_out``                   out    16      --          chain outputs; low in the RTL
+=============================  =====  ======  ==========  =====================================================
+
+The flit stream has no backpressure. Flags are low whenever ``flit_out_valid``
+is low, and ``flit_out_corrected``, ``flit_out_uncorrectable`` and
+``flit_out_crc_error`` are low on every beat but the last.
+
+AHB-Lite transfers
+------------------
+
+The slave takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. Only word transfers are accepted: a transfer with
+``ahb_hsize`` other than 3'b010, or with ``ahb_haddr[1:0]`` not zero, gets the
+two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a
+zero-wait OKAY.
+
+Transfers to fabric-domain registers and to SRAM staging complete with no wait
+state. Transfers that need the flit domain (flit-domain registers, the last
+part of an SRAM word, and configuration writes, which refresh the flit-side
+copy) hold ``ahb_hreadyout`` low until the handshake completes. That takes
+about 4 fabric cycles plus 4 flit cycles, and no transfer waits longer than 64
+fabric cycles. An ERROR response is always the two-cycle response of AHB-Lite:
+``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
+
+Reads of write-only locations and of unmapped addresses return 0 with OKAY.
+Writes to read-only locations and to unmapped addresses are ignored with OKAY.
+
+Register map
+------------
+
+Fabric domain, reset by ``rst_fab_n``:
+
+===========  =====================  ======  =========  ==================================================
+offset       name                   access  reset      fields
+===========  =====================  ======  =========  ==================================================
+0x0000       ``CTRL``               RW      0          [0] ENABLE, [2:1] FORMAT
+0x0004       ``RESET_STATUS``       RW1C    0          [0] FLIT_RESET_SEEN: the fabric side has seen a
+                                                       flit-domain reset (also the one at power-up)
+0x0010+8n    ``FMTn_CW01``          RW      see below  [6:0] CW0_LO, [14:8] CW0_HI, [22:16] CW1_LO,
+                                                       [30:24] CW1_HI, for format n = 0 to 3
+0x0014+8n    ``FMTn_CW2``           RW      see below  [6:0] CW2_LO, [14:8] CW2_HI, [16] CRC_SET
+===========  =====================  ======  =========  ==================================================
+
+Each format resets to full coverage and CRC set 0: ``FMTn_CW01`` to
+0x5400_5500 (CW0 0 to 85, CW1 0 to 84) and ``FMTn_CW2`` to 0x0000_5400 (CW2 0
+to 84, set 0). A write to ``CTRL`` or to a format register updates the register
+at once and then refreshes the flit-side copy; the transfer ends when the copy
+is refreshed. A write whose refresh is cut by a flit reset ends with ERROR; the
+register keeps its new value, and the refresh after the reset carries it.
+
+Flit domain, reset by ``rst_flit_n``, read through the handshake:
+
+===========  =====================  ======  =====  ========================================================
+offset       name                   access  reset  fields
+===========  =====================  ======  =====  ========================================================
+0x0100       ``STATUS``             RO      0      [0] BUSY, [1] RELOADING, [2] SET_VALID (a set is loaded),
+                                                   [3] LOADED_SET, [4] ENABLED (the copy),
+                                                   [6:5] FORMAT (the copy)
+0x0104       ``COUNTER_CLEAR``      WO      --     a write of any value clears all five counters
+0x0110       ``FLITS``              RO      0      flits sent out
+0x0114       ``CORRECTED``          RO      0      flits sent with ``flit_out_corrected``
+0x0118       ``UNCORRECTABLE``      RO      0      flits sent with ``flit_out_uncorrectable``
+0x011C       ``CRC_ERRORS``         RO      0      checked flits whose CRC failed
+0x0120       ``UNCHECKED``          RO      0      flits sent unchecked during a reload
+===========  =====================  ======  =====  ========================================================
+
+Counters are 32 bits and wrap. Each counts in the cycle that the flit's last
+beat is on ``flit_out``. A clear and an increment in the same cycle leave the
+counter at 0. A read returns the value in the flit cycle that the handshake
+samples it.
+
+Matrix SRAMs, write only:
+
+===============  ==========================================================================
+window           layout
+===============  ==========================================================================
+0x4000-0x5FFF    syndrome SRAMs: macro ``m = haddr[12:11]``, word ``haddr[10:5]``
+                 (``{format, beat}``), part ``haddr[4:2]`` holds bits ``32q+31:32q``
+0x6000-0x6FFF    CRC SRAMs: row ``haddr[11:4]`` (``{set, row}``), part ``haddr[3:2]`` holds
+                 bits ``32q+31:32q`` of the 128-bit row
+===============  ==========================================================================
+
+Parts go into a 256-bit staging register in the fabric domain with no wait
+state. The word is written when its last part arrives (part 7 of a syndrome
+word, part 3 of a CRC row), from the staging register, so parts may come in any
+order and a part not written since the last word keeps its staged value. The
+staging register is never reset.
+
+The last part is answered as follows:
+
+==========================================  ==========================================
+state                                       outcome
+==========================================  ==========================================
+``CTRL.ENABLE`` is 1                        ERROR; nothing is written
+flit-side copy enabled, or engine busy      ERROR; nothing is written
+(``STATUS.BUSY``)
+disabled and idle                           written; OKAY
+flit reset during the transfer              ERROR, or OKAY if already written
+==========================================  ==========================================
+
+Where requests meet
+-------------------
+
+===================================================  ===========================================================
+case                                                 outcome
+===================================================  ===========================================================
+SRAM write against the syndrome read of a flit       cannot meet: a write is made only while no taken flit is
+                                                     inside and the copy is disabled
+SRAM write against a reload                          cannot meet: a reload makes the engine busy
+configuration refresh in the cycle of a beat 0       the flit uses the old copy; the new one applies from the
+                                                     next flit
+counter clear against an increment                   the counter reads 0 afterwards
+transfer overlapping a flit reset                    ERROR, or OKAY if the flit side had completed it; ends
+                                                     within 64 fabric cycles of ``rst_flit_n`` rising
+transfer overlapping a fabric reset                  abandoned with no response; a command that the flit side
+                                                     had taken completes once with its own data, and no other
+                                                     location changes
+first cycle after ``rst_fab_n`` rises                a transfer is taken and answered normally
+first cycle after ``rst_flit_n`` rises               a valid beat is taken as beat 0 of a flit
+flit reset with the bus idle, any length             ``FLIT_RESET_SEEN`` is set and the copy is refreshed, so an
+                                                     enabled engine is enabled again, and its set reloads
+===================================================  ===========================================================

@@ -1,0 +1,375 @@
+Todiramphus-FEC specification
+=============================
+
+Todiramphus-FEC (level ``fec_rx``) is the receive flit CRC and FEC decoder of
+a PCIe 6.0, CXL and die-to-die controller. It takes 256-byte flits from the
+logical PHY as sixteen 16-byte beats, corrects up to one byte in each of the
+three interleaved Reed-Solomon codewords of a flit, recomputes the flit CRC
+over the corrected bytes, and hands the flit to the link layer with its
+verdict. The I/O die carries eight copies, one per x2 port. The base revision
+runs at 1.075 GHz and stepping B at 1.12 GHz, both at the SS corner (0.63 V,
+100 C).
+
+At 1.12 GHz one beat per cycle carries 143 Gb/s, against the 128 Gb/s of an
+x2 link at 64 GT/s, so the block never needs backpressure. The ports and
+registers are defined in the interface specification (doc/interface.rst); this
+document defines the function, the pipeline and the implementation plan.
+
+Flit, lanes and codewords
+-------------------------
+
+A flit is bytes 0 to 255. Beat ``b`` (0 to 15) carries bytes ``16b`` to
+``16b+15``. Lane ``j`` of a beat is ``flit_in_data[8j+7:8j]`` and carries byte
+``i = 16b + j``. Bit 0 of a byte is its least significant bit.
+
+Byte ``i`` belongs to codeword ``c = i mod 3``. Since 16 mod 3 is 1, lane ``j``
+of beat ``b`` belongs to codeword ``(b + j) mod 3``. Codeword 0 has
+``L0 = 86`` bytes and codewords 1 and 2 have ``L1 = L2 = 85``.
+
+Field, positions and syndromes
+------------------------------
+
+Symbols are elements of GF(2^8) with the primitive polynomial
+``x^8 + x^4 + x^3 + x^2 + 1`` (0x11D). A byte is the polynomial whose
+coefficient of ``x^k`` is bit ``k``. The primitive element is ``alpha = x``
+(0x02).
+
+The field, the exponent order and the position-to-byte map are fixed together.
+Positions within codeword ``c`` are numbered in descending order, so that
+
+    ``i = 3 (Lc - 1 - p) + c``,  ``p = Lc - 1 - (i - c) / 3``.
+
+Byte 0 is position 85 of codeword 0, and byte 255 is position 0 of codeword 0.
+Each codeword has its two check bytes at positions 1 and 0, so bytes 250 to 255
+are the six check bytes of the flit:
+
+=========  ========  ========
+codeword   p = 1     p = 0
+=========  ========  ========
+0          252       255
+1          250       253
+2          251       254
+=========  ========  ========
+
+Each codeword is a single-byte-correcting Reed-Solomon code with the two
+syndromes
+
+    ``S0 = sum over covered p of r_p``,  ``S1 = sum over covered p of r_p alpha^p``,
+
+where ``r_p`` is the received byte at position ``p``. A valid codeword has
+``S0 = S1 = 0``. Given data bytes at positions 2 and up, an encoder finds the
+check bytes from ``D0 = sum r_p`` and ``D1 = sum r_p alpha^p`` over the data:
+``r_1 = (D0 + D1) / (1 + alpha)`` and ``r_0 = D0 + r_1``.
+
+Coverage and formats
+--------------------
+
+The block holds four formats. A format names, for each codeword, its covered
+positions as a range ``[lo_c, hi_c]`` (7 bits each), and the CRC set that its
+flits are checked with. Bytes outside the range are not covered: they take no
+part in either syndrome and are never patched. A real format covers positions
+0 and 1, since they hold the check bytes.
+
+The syndrome matrices carry the coverage as well (see below). A lane whose
+matrix is zero is uncovered and also leaves S0 alone, so that an uncovered
+byte of any value cannot make a clean flit look corrupt. Software writes the
+matrices and the ranges from the same format description; the reference model
+checks that they agree.
+
+Syndrome matrices
+-----------------
+
+For each format and beat, each lane has an 8 x 8 binary matrix ``M`` for the
+S1 weight of its byte. The lane's product is ``(M d)[r] = XOR over k of
+M[r][k] AND d[k]``. The matrix is held as a 64-bit field ``F`` with
+``F[8r + k] = M[r][k]``. For a covered byte at position ``p``, ``M`` multiplies
+by ``w = alpha^p``, so ``M[r][k]`` is bit ``r`` of ``w * x^k``. For an
+uncovered byte, and for every lane of a codeword whose range excludes it,
+``M = 0``.
+
+A lane is covered when its matrix is not zero. Per beat, codeword ``c``
+accumulates ``S1_c ^= XOR of (M_j d_j)`` over its lanes and ``S0_c ^= XOR of
+d_j`` over its covered lanes. Both start from zero at beat 0.
+
+Error location
+--------------
+
+After beat 15 each codeword is judged on its own:
+
+==============================  ==========================================
+syndromes                       outcome
+==============================  ==========================================
+``S0 = 0`` and ``S1 = 0``       clean
+``S0 != 0`` and ``S1 != 0``     ``p = log_alpha(S1 / S0)``, 0 to 254.
+                                Correctable when ``lo_c <= p <= hi_c`` and
+                                ``p <= Lc - 1``: byte ``3 (Lc - 1 - p) + c``
+                                is XORed with ``S0``.
+                                Otherwise uncorrectable.
+any other case                  uncorrectable
+==============================  ==========================================
+
+An uncorrectable codeword is left as received. The flit is *corrected* when at
+least one codeword was patched and *uncorrectable* when at least one codeword
+was uncorrectable; both can be true. A double error whose position falls on an
+uncovered byte, or beyond the codeword, is uncorrectable and is never patched.
+
+CRC
+---
+
+The CRC unit recomputes a CRC of up to 64 bits over the corrected flit. It is
+a linear machine with a 64-bit state ``s`` that takes one beat per cycle:
+
+    ``s(1) = A s0 xor B_lo d(0)[63:0] xor B_hi d(0)[127:64]``
+
+    ``s(k+1) = A s(k) xor B_lo d(k)[63:0] xor B_hi d(k)[127:64]``
+
+where ``s0`` is the set's start value and ``d(k)`` is beat ``k`` with every
+byte whose mask bit is 0 replaced by zero. ``(A s)[r]`` is the parity of
+``a_r AND s``, with ``a_r`` row ``r`` of A, and likewise for ``B_lo`` and
+``B_hi``. The flit passes when ``s(16)`` equals the set's residue.
+
+A CRC set is A, B_lo, B_hi, a 256-bit byte mask and the start value and
+residue. The covered bytes of a set form one contiguous run of the flit. A
+masked byte enters as zero, so leading masked bytes fold into the start value
+and trailing ones into the residue; a hole inside the run would make the
+check depend on the data, and is not allowed.
+
+Two CRC sets are held in the CRC SRAMs. One set at a time is held in flops
+(``MATRIX_SETS = 1``) and is loaded from the SRAMs by a reload.
+
+Reload and unchecked flits
+--------------------------
+
+A reload reads the 99 rows of one set into the flops, one row a cycle, and
+ends no later than 104 cycles after it starts. It starts when
+
+* the flit-side copy of ``ENABLE`` changes from 0 to 1, for the set of the
+  format in the copy at that time; this covers the refresh after a flit
+  reset and software that rewrites the set in use while the engine is
+  disabled;
+* a flit that the engine takes at beat 0 names a set other than the loaded
+  one, or no set is loaded, and no reload is running.
+
+A trigger during a reload restarts it from its first row with the new set.
+
+A flit is *checked* when the set that its format names was loaded, and no
+reload ran, at every cycle from its beat 0 at CRC1 to its verdict at CHK. Any
+other flit is *unchecked*: it leaves with ``flit_out_crc_error`` set, so that
+the link layer replays it, and counts as unchecked rather than as a CRC error.
+A flit uses the set for 18 cycles, so one reload leaves at most 8 flits
+unchecked.
+
+With ``MATRIX_SETS = 2`` the flops hold both sets, set ``s`` in bank ``s``. A
+reload of set ``s`` writes bank ``s`` only, so flits of the other set stay
+checked while it runs, and a change between two formats whose sets are both
+loaded needs no reload. The enable trigger reloads the current format's set
+and marks the other bank as not loaded. This option costs about 25,000 cells
+and is not used in the base or stepping-B netlists.
+
+Flags
+-----
+
+Every output beat has ``flit_out_valid`` high. ``flit_out_first`` is high on
+beat 0 and ``flit_out_last`` on beat 15. ``flit_out_corrected``,
+``flit_out_uncorrectable`` and ``flit_out_crc_error`` are valid with
+``flit_out_last`` and are low on every other cycle. No flag is high without
+``flit_out_valid``. ``flit_out_data`` holds its last value while
+``flit_out_valid`` is low.
+
+Pipeline and latency
+--------------------
+
+A flit enters at one beat per cycle and the pipeline never stalls. The table
+counts cycles for a flit whose beat ``k`` is on ``flit_in_data`` in cycle
+``k``.
+
+=========  =====================================================  ==========
+stage      work                                                   beat 15 or
+                                                                  result in
+=========  =====================================================  ==========
+IN         input register; delay-buffer write from it. The        16
+           syndrome SRAMs read every cycle at the beat
+           counter's address, so the word for beat ``k`` is out
+           in cycle ``k+1``, also after a gap
+SYN1       sixteen 8 x 8 lane products from the SRAM word         17
+SYN2       mask lanes by codeword, XOR, accumulate S0 and S1      18
+LOC1-LOC3  zero tests and S0 inverse, S1 times the inverse,       21
+           logarithm and range check to a byte index
+RD, PATCH  beat 0 read from both banks (issued in cycle 20),      22 (beat 0)
+           bank select, byte patch
+CRC1       byte mask and the product ``B d``                      23 (beat 0)
+CRC2       state update, once per beat                            39
+CHK, OUT   compare with the residue, flags, output register       40
+=========  =====================================================  ==========
+
+The locator results of a flit are copied into a patch register when its beat 0
+is read, so the next flit's locators can finish while this flit is patched.
+The patched beat waits in two delay registers and the output register beside
+CRC1 and CRC2, so the verdict compared in cycle 39 leaves with beat 15 in
+cycle 40.
+
+Every flit is read out a fixed 25 cycles after its last beat arrived, and its
+16 beats leave in 16 consecutive cycles whatever gaps it had on the way in.
+Read-outs of consecutive flits never overlap. Two bounds hold:
+
+* From the last beat in to the last beat and verdict out: 25 cycles, for every
+  flit. Stages added for timing closure may raise this to 29 at most.
+* From the first beat in to the last beat out: 46 cycles at most (40 as
+  built) for flits whose beats arrive back to back, and also at the line rate
+  of an x2 link (one beat every 1.12 cycles at 1.12 GHz, 42 as built).
+
+A flit with long gaps between its beats is held to the first bound only, since
+no store-and-forward design can patch beat 0 before the last beat has arrived.
+Limiting closure to four added stages keeps line-rate flits inside 46 cycles
+(16.8 + 29).
+
+Beat sequencer and enable
+-------------------------
+
+The sequencer counts valid beats modulo 16 whether or not the engine is
+enabled, so framing is kept while the engine is off. The first valid beat after
+``rst_flit_n`` rises is beat 0 of a flit. The engine *takes* a flit when the
+flit-side copy of ``ENABLE`` is 1 in the cycle its beat 0 is on
+``flit_in_data``. The format, with its covered ranges and its CRC set, is
+taken from the copy in that same cycle and kept for the whole flit. A
+configuration refresh that lands in that cycle applies from the next flit. The
+beats of a flit that is not taken are dropped and give no output.
+
+The engine is *busy* while a flit that it took is inside it, from its beat 0 in
+to its last beat out, and while a reload runs. A taken flit whose remaining
+beats never arrive keeps the engine busy until ``rst_flit_n``.
+
+Memories
+--------
+
+=====================  =====  =============  =======================================  ===========================
+macro                  count  words x bits   use                                      read rate
+=====================  =====  =============  =======================================  ===========================
+``fakeram7_64x256``    4      64 x 256       S1 lane matrices, address               every cycle, at the beat
+                                             ``{format, beat}``; SRAM ``m`` holds    counter's address
+                                             lanes ``4m`` to ``4m+3``, lane
+                                             ``4m+q`` in bits ``64q+63:64q``
+``fakeregfile_64x64``  4      64 x 64, two   delay buffer, both clocks on            one write and one read
+                              clocks         ``clk_flit``                            per beat
+``fakeram_256x64``     2      256 x 64       CRC sets, side by side as 256 x 128     only during a reload
+                                             (SRAM 0 bits 63:0, SRAM 1 bits 127:64),
+                                             address ``{set, row}``
+=====================  =====  =============  =======================================  ===========================
+
+The delay buffer holds eight flits. Its address is ``{slot, beat}``, with the
+slot counting taken flits modulo 8. Bank ``slot[2]`` is one pair of macros,
+128 bits wide, at macro address ``{slot[1:0], beat}``. Both banks are read in
+the same cycle and the bank is selected after the read.
+
+Rows of one CRC set (row ``t``, 128 bits):
+
+========  =========================================================
+rows      content
+========  =========================================================
+0-31      A: row ``2t`` in bits 63:0, row ``2t+1`` in bits 127:64
+32-63     B_lo: row ``2(t-32)`` and ``2(t-32)+1`` likewise
+64-95     B_hi: row ``2(t-64)`` and ``2(t-64)+1`` likewise
+96        mask of bytes 0 to 127 (bit ``i`` for byte ``i``)
+97        mask of bytes 128 to 255 (bit ``i - 128`` for byte ``i``)
+98        start value in bits 63:0, residue in bits 127:64
+99-127    unused
+========  =========================================================
+
+Each of the 99 row groups of the flops has its own clock gate, opened only in
+the cycle that its row is loaded, so the 12,288 matrix flops take no clock in
+traffic. Every macro sits behind a wrapper that holds its enables low while
+``scan_en`` is high. No macro input comes from a port.
+
+Clocks and resets
+-----------------
+
+=============  =========  ========================  ==========================================
+clock          port edge  period                    sinks
+=============  =========  ========================  ==========================================
+``clk_flit``   west       0.9302 ns (base),         about 14,400 flops, 14 macro clock pins,
+                          0.8929 ns (stepping B)    about 110 clock gates
+``clk_fab``    north      2.5 ns, asynchronous      about 350 flops
+                          to ``clk_flit``
+=============  =========  ========================  ==========================================
+
+Both resets are active low, applied synchronously, and released by the system
+synchronously to their own clock. ``rst_fab_n`` drives the fabric domain
+directly, so the AHB slave takes a transfer in the first cycle after reset.
+``rst_flit_n`` drives the beat sequencer, the input stage and the output valid
+register directly, and the other stages through one register.
+
+Configuration lives in the fabric domain and is reset by ``rst_fab_n``. The
+flit domain works from a copy, which a handshake refreshes after every
+configuration write and after a reset of either domain. Counters and the
+reload state live in the flit domain and are reset by ``rst_flit_n``.
+
+=====================================  ===================================================
+event                                  outcome
+=====================================  ===================================================
+``rst_flit_n`` alone, in traffic       every flit inside is dropped and ``flit_out_valid``
+                                       is low from the first clock edge of the reset; SRAM
+                                       contents and configuration survive; the copy is
+                                       refreshed, the CRC set reloads (up to 8 flits
+                                       unchecked), and ``FLIT_RESET_SEEN`` is set
+``rst_fab_n`` alone, in traffic        the AHB slave returns to idle; configuration returns
+                                       to its defaults (engine disabled), so the engine
+                                       stops at the next flit boundary and flits already
+                                       inside complete
+matrix SRAM write while enabled        ERROR response; the write is not made
+matrix SRAM write while disabled       ERROR response while the engine is busy, and the
+                                       write is not made; made when it is idle
+any transfer that overlaps a reset     ERROR response, or OKAY if the flit side had
+of the flit domain                     completed it before the reset; a write may or may
+                                       not have taken effect
+=====================================  ===================================================
+
+Clock-domain crossing
+---------------------
+
+All ``clk_fab`` to ``clk_flit`` traffic is one four-phase request and
+acknowledge handshake with two-flop synchronizers. The payload (command,
+address and up to one 256-bit SRAM word, assembled in a fabric-side staging
+register) is loaded only while the request and the synchronized acknowledge are
+both low, is never reset, and is held while the request is high, so the flit
+side samples it as qualified data. The response (read data and an error bit)
+comes back the same way: the flit side loads it before it raises the
+acknowledge and holds it until the next command.
+
+The flit side leaves reset *not ready*, and drives a not-ready level back
+through a synchronizer. A fabric side that sees not-ready
+
+* ends a transfer that waits on the handshake with ERROR and drops its
+  request, so that a flit reset of any length can neither hang the bus nor
+  replay a request;
+* sets ``FLIT_RESET_SEEN`` and marks a refresh of the copy as due;
+* inverts its reset acknowledge line on every ``clk_fab`` edge for as long as
+  it sees not-ready.
+
+The flit side leaves not-ready only once it has seen the reset acknowledge
+change since its reset ended and the request low. A flit reset of one cycle is
+therefore always seen by the fabric side, whatever the phase of the two
+clocks. Once not-ready has fallen, the fabric side sends the refresh before any
+other command. A fabric reset drops the request but not the payload, so a
+command that the flit side had already taken completes once, with its own
+data, and the fabric side starts the next one only after it has seen the
+acknowledge low.
+
+The engine's enable resets to 0, so no flit is taken before software has
+written the matrices.
+
+Modes and scan
+--------------
+
+======  ===================  ========================================
+mode    case analysis        clocks
+======  ===================  ========================================
+func    ``scan_en = 0``      ``clk_flit`` and ``clk_fab`` at their periods
+shift   ``scan_en = 1``      both clock ports at 10 ns
+======  ===================  ========================================
+
+Scan is full scan. SDFH flops are swapped in after the floorplan and stitched
+by location after global placement into 16 chains: 15 on ``clk_flit`` (about
+960 flops each) and 1 on ``clk_fab``. No chain mixes clocks, so none needs a
+lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are
+ICGx1 cells behind a wrapper whose test enable is ``scan_en``. The scan ports
+stand in the RTL with ``scan_out`` tied low until the chains are stitched.
