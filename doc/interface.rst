@@ -123,7 +123,8 @@ word, part 3 of a CRC row), from the staging register, so parts may come in any
 order and a part not written since the last word keeps its staged value. The
 staging register is never reset.
 
-The last part is answered as follows:
+The last part is answered as follows. A refused last part is still staged, like
+any other part.
 
 ==========================================  ==========================================
 state                                       outcome
@@ -153,6 +154,9 @@ transfer overlapping a fabric reset                  abandoned with no response;
                                                      had taken completes once with its own data, and no other
                                                      location changes
 first cycle after ``rst_fab_n`` rises                a transfer is taken and answered normally
+transfer to the flit domain soon after a flit reset  ERROR while the fabric side still sees not-ready, which
+                                                     ends within 16 fabric cycles of ``rst_flit_n`` rising;
+                                                     later transfers complete normally
 first cycle after ``rst_flit_n`` rises               a valid beat is taken as beat 0 of a flit
 flit reset with the bus idle, any length             ``FLIT_RESET_SEEN`` is set and the copy is refreshed, so an
                                                      enabled engine is enabled again, and its set reloads

@@ -288,8 +288,8 @@ clock          port edge  period                    sinks
 =============  =========  ========================  ==========================================
 ``clk_flit``   west       0.9302 ns (base),         about 14,400 flops, 14 macro clock pins,
                           0.8929 ns (stepping B)    about 110 clock gates
-``clk_fab``    north      2.5 ns, asynchronous      about 350 flops
-                          to ``clk_flit``
+``clk_fab``    north      2.5 ns, asynchronous      about 500 flops (256 of them the
+                          to ``clk_flit``           staging register, 175 configuration)
 =============  =========  ========================  ==========================================
 
 Both resets are active low, applied synchronously, and released by the system
