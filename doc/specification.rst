@@ -125,11 +125,14 @@ a linear machine with a 64-bit state ``s`` that takes one beat per cycle:
 
 where ``s0`` is the set's start value and ``d(k)`` is beat ``k`` with every
 byte whose mask bit is 0 replaced by zero. ``(A s)[r]`` is the parity of
-``a_r AND s``, with ``a_r`` row ``r`` of A, and likewise for ``B_lo`` and
-``B_hi``. The flit passes when ``s(16)`` equals the set's residue.
+``a_r AND s``, with ``a_r`` row ``r`` of A, so bit ``n`` of a row multiplies
+state bit ``n``. Likewise bit ``n`` of a ``B_lo`` row multiplies ``d[n]`` and
+bit ``n`` of a ``B_hi`` row multiplies ``d[64+n]``. The flit passes when
+``s(16)`` equals the set's residue.
 
 A CRC set is A, B_lo, B_hi, a 256-bit byte mask and the start value and
-residue. The covered bytes of a set form one contiguous run of the flit. A
+residue. The covered bytes of a set form one contiguous run of the flit, which
+ends before byte 250 because the check bytes are computed after the CRC. A
 masked byte enters as zero, so leading masked bytes fold into the start value
 and trailing ones into the residue; a hole inside the run would make the
 check depend on the data, and is not allowed.
