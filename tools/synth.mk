@@ -1,0 +1,32 @@
+# Synthesis (gatesyn) and its equivalence check against the RTL (eqcheck)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+SYNTH_SDC := $(wildcard constraints/fec_rx_*.sdc)
+
+.PHONY: synth eqcheck-synth
+
+synth: $(SYNTH_DIR)/fec_rx.v
+
+$(SYNTH_DIR)/fec_rx.v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(SYNTH_DIR) fec_rx $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/threshold.rpt
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down. Scan outputs leave both sides of the comparison.
+EQ_DIR = $(shell realpath -m $(SYNTH_DIR)/eq)
+
+eqcheck-synth: $(SYNTH_DIR)/fec_rx.v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top fec_rx $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt --threads 4 -o $(EQ_DIR)/in/reference.v $(SYNTH_RTL)
+	python3 tools/drop_outputs.py $(SYNTH_DIR)/fec_rx.v $(EQ_DIR)/in/fec_rx.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed "s|@LIBERTY@|$$(paste -sd, $(SYNTH_DIR)/liberty.txt | sed 's/,/, /g')|" tools/eqcheck/synth.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 20 eqcheck.out; exit 1; }
+	tail -n 1 $(EQ_DIR)/eqcheck.out
