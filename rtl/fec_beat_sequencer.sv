@@ -3,6 +3,9 @@
 // At beat 0 the flit's format, ranges and CRC set are taken from the configuration copy and held for the flit,
 // and the flit is taken when the copy is enabled. The syndrome SRAM address is the beat counter with the format,
 // so the matrix word of a beat leaves the SRAM in the same cycle that the beat sits in the input register.
+// flit_in_valid arrives late in the cycle, so it only counts beats and fills the input register; the flit's
+// attributes are latched a cycle later from a registered view of the copy, which holds the copy as it was
+// when beat 0 was on flit_in.
 module fec_beat_sequencer (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -42,53 +45,82 @@ module fec_beat_sequencer (
   logic [1:0]      flit_format;
   logic [2:0][6:0] flit_lo;
   logic [2:0][6:0] flit_hi;
+  logic            flit_taken;
+  logic            flit_set;
   logic            in_last;
+  logic            in_first;
+
+  // the copy as seen in the previous cycle
+  logic            copy_enable;
+  logic [1:0]      copy_format;
+  logic            copy_set;
+  logic [2:0][6:0] copy_lo;
+  logic [2:0][6:0] copy_hi;
 
   assign first_beat = beat_count == 4'd0;
+  assign in_first = in_valid && in_beat == 4'd0;
 
   // matrix word address
-  assign matrix_addr = {first_beat ? cfg_format : flit_format, beat_count};
+  always_comb begin
+    if (first_beat)
+      matrix_addr = {cfg_format, beat_count};
+    else if (in_first)
+      matrix_addr = {copy_format, beat_count};
+    else
+      matrix_addr = {flit_format, beat_count};
+  end
 
-  // beat counter and flit attributes
+  // beat counter
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_count <= '0;
+    else if (flit_in_valid)
+      beat_count <= beat_count + 4'd1;
+  end
+
+  // registered view of the copy
+  always_ff @(posedge clk) begin
+    copy_enable <= cfg_enable;
+    copy_format <= cfg_format;
+    copy_set <= cfg_crc_set[cfg_format];
+    copy_lo <= cfg_lo[cfg_format];
+    copy_hi <= cfg_hi[cfg_format];
+  end
+
+  // flit attributes, latched while beat 0 is in the input register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_count <= '0;
-      in_taken <= 1'b0;
-      in_set <= 1'b0;
+      flit_taken <= 1'b0;
+      flit_set <= 1'b0;
       flit_format <= '0;
-    end else if (flit_in_valid) begin
-      beat_count <= beat_count + 4'd1;
-      if (first_beat) begin
-        in_taken <= cfg_enable;
-        in_set <= cfg_crc_set[cfg_format];
-        flit_format <= cfg_format;
-      end
+    end else if (in_first) begin
+      flit_taken <= copy_enable;
+      flit_set <= copy_set;
+      flit_format <= copy_format;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flit_in_valid && first_beat) begin
-      flit_lo <= cfg_lo[cfg_format];
-      flit_hi <= cfg_hi[cfg_format];
+    if (in_first) begin
+      flit_lo <= copy_lo;
+      flit_hi <= copy_hi;
     end
   end
+
+  assign in_taken = in_first ? copy_enable : flit_taken;
+  assign in_set = in_first ? copy_set : flit_set;
 
   // input register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_valid <= 1'b0;
-      in_beat <= '0;
-      in_rotation <= 3'b001;
-    end else begin
+    else
       in_valid <= flit_in_valid;
-      if (flit_in_valid) begin
-        in_beat <= beat_count;
-        in_rotation <= beat_rotation(beat_count);
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
+    in_beat <= beat_count;
+    in_rotation <= beat_rotation(beat_count);
     in_data <= flit_in_data;
   end
 
