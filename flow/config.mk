@@ -1,0 +1,58 @@
+# fec_rx layout settings for the flow (ASAP7)
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DESIGN_ROOT  := $(abspath $(FLOW_SCRIPTS)/..)
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = fec_rx
+export DESIGN_NICKNAME  = fec_rx
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(DESIGN_ROOT)/build/synth/fec_rx.v
+export SDC_FILE            ?= $(DESIGN_ROOT)/constraints/fec_rx_func.sdc
+
+# Libraries: LVT first, which gives the taps, tie cells and the flow's default buffers
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+
+MACRO_NAMES             = fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
+MACRO_LIBS              = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+
+# The macros have a typical view only, read at both corners
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan: outline from the netlist at 46% (make outline), frozen with the RTL
+export DIE_AREA         = 0 0 285.12 142.56
+export CORE_AREA        = 2.16 2.16 282.96 140.4
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid
+export PDN_TCL          = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Later stages
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layers.tcl
+export GDS_ALLOW_EMPTY  = fake.*

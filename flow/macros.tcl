@@ -1,0 +1,96 @@
+# fec_rx macro placement
+# The fakeram and fakeregfile pins all lie on the west edge of the LEF (M4), so MY turns them
+# to face east.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# Macros by master, in name order
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  set found [lsort -dictionary $found]
+  puts "$master: [llength $found]"
+  return $found
+}
+
+proc macro_size {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lib_master [[ord::get_db] findMaster $master]
+  return [list [expr {[$lib_master getWidth] / double($dbu)}] [expr {[$lib_master getHeight] / double($dbu)}]]
+}
+
+# x on the site grid from the core edge, y on the M4 track grid (0.048 um) so that pins sit on tracks
+proc on_site {x} {
+  set site 0.054
+  return [expr {$::macro_core_x0 + ceil(($x - $::macro_core_x0) / $site - 1e-6) * $site}]
+}
+proc on_track {y} {
+  return [expr {round($y / 0.048) * 0.048}]
+}
+set ::macro_core_x0 $core_x0
+
+set placed {}
+proc put {name x y orient} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  uplevel 1 [list lappend placed $name]
+}
+
+# Syndrome SRAMs: two facing pairs in the western third, against the north and south edges
+set channel 20.0
+lassign [macro_size fakeram7_64x256] syn_w syn_h
+set syn [macros_of fakeram7_64x256]
+if {[llength $syn] != 4} { utl::error FLW 811 "Expected 4 fakeram7_64x256, found [llength $syn]" }
+set syn_east_x [on_site [expr {$core_x0 + $syn_w + $channel}]]
+put [lindex $syn 0] $core_x0 [on_track [expr {$core_y1 - $syn_h}]] MY
+put [lindex $syn 1] $syn_east_x [on_track [expr {$core_y1 - $syn_h}]] R0
+put [lindex $syn 2] $core_x0 $core_y0 MY
+put [lindex $syn 3] $syn_east_x $core_y0 R0
+
+# Delay-buffer regfiles: a column just east of the syndrome SRAMs, pins facing east
+# The gap to the SRAMs and between the regfiles is under two halos, so no row sliver is left there.
+set macro_gap 2.16
+lassign [macro_size fakeregfile_64x64] db_w db_h
+set db [macros_of fakeregfile_64x64]
+if {[llength $db] != 4} { utl::error FLW 812 "Expected 4 fakeregfile_64x64, found [llength $db]" }
+set db_x [on_site [expr {$syn_east_x + $syn_w + $macro_gap}]]
+set db_pitch [on_track [expr {$db_h + 0.96}]]
+set column_h [expr {3 * $db_pitch + $db_h}]
+set db_top [on_track [expr {($core_y0 + $core_y1 + $column_h) / 2.0 - $db_h}]]
+for {set k 0} {$k < 4} {incr k} {
+  put [lindex $db $k] $db_x [expr {$db_top - $k * $db_pitch}] MY
+}
+
+# CRC SRAMs: a facing pair against the north edge at the west end of the CRC array, with room
+# for the AHB port and configuration between them and the regfile column
+set ahb_room 20.0
+lassign [macro_size fakeram_256x64] crc_w crc_h
+set crc [macros_of fakeram_256x64]
+if {[llength $crc] != 2} { utl::error FLW 813 "Expected 2 fakeram_256x64, found [llength $crc]" }
+set crc_x [on_site [expr {$db_x + $db_w + $ahb_room}]]
+set crc_y [on_track [expr {$core_y1 - $crc_h}]]
+put [lindex $crc 0] $crc_x $crc_y MY
+put [lindex $crc 1] [on_site [expr {$crc_x + $crc_w + $channel}]] $crc_y R0
+
+# Fixed, with a placement keep-out round each macro
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+foreach name $placed {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - round($halo_x * $dbu))}]
+  set y0 [expr {max([$core yMin], [$box yMin] - round($halo_y * $dbu))}]
+  set x1 [expr {min([$core xMax], [$box xMax] + round($halo_x * $dbu))}]
+  set y1 [expr {min([$core yMax], [$box yMax] + round($halo_y * $dbu))}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst
+  puts [format "%-40s %-6s %9.3f %9.3f" $name [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}

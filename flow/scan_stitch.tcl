@@ -1,0 +1,277 @@
+# fec_rx scan chains, stitched by location after the first global placement
+
+set block [ord::get_db_block]
+
+# Chains of each clock, in the order of the scan ports
+set chain_plan {clk_flit 15 clk_fab 1}
+
+# Driver of a net, or the port that feeds it
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+  }
+  return ""
+}
+
+proc is_buffer {master_name} {
+  return [regexp {^(BUF|INV|HB|CKINV)} $master_name]
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc clock_of_net {net} {
+  set seen 0
+  while {$net ne "NULL" && $net ne "" && [incr seen] < 64} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    if {[$driver getTypeName] eq "dbBTerm"} { return [$driver getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Register that drives a net, through buffers and inverters
+proc register_behind {net} {
+  set seen 0
+  while {$net ne "NULL" && [incr seen] < 64} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} { return $inst }
+    if {![is_buffer $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Scan flops by clock
+set domain [dict create]
+set flops_of [dict create]
+set orphans {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+  set clock [clock_of_net [[$inst findITerm CLK] getNet]]
+  if {![dict exists $chain_plan $clock]} {
+    lappend orphans [$inst getName]
+    continue
+  }
+  dict set domain $inst $clock
+  dict lappend flops_of $clock $inst
+}
+if {[llength $orphans] > 0} {
+  utl::error FLW 831 "[llength $orphans] scan flops on no planned clock, such as [lindex $orphans 0]"
+}
+
+# Registers that take D straight from a register of the other clock: the synchronizers' first
+# stages, and the registers that sample the handshake payload, which stay off the chain ends too
+set first_stages [dict create]
+dict for {inst clock} $domain {
+  set source [register_behind [[$inst findITerm D] getNet]]
+  if {$source ne "" && [dict exists $domain $source] && [dict get $domain $source] ne $clock} {
+    dict set first_stages $inst 1
+  }
+}
+puts "Scan: [dict size $domain] flops, [dict size $first_stages] fed from the other clock"
+
+# Order by location
+# Each clock's flops are cut into equal vertical strips, one a chain. A chain runs south through
+# the western half of its strip and back north through the eastern half, so both of its ends are
+# near the north edge, where the scan ports are.
+proc strip_order {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [centre_of $inst] x y
+    lappend keyed [list $inst $x $y]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $keyed 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $keyed $half end]]
+  return [lmap item [concat $down $up] { lindex $item 0 }]
+}
+
+set chains {}
+dict for {clock count} $chain_plan {
+  set keyed {}
+  foreach inst [dict get $flops_of $clock] {
+    lappend keyed [list $inst [lindex [centre_of $inst] 0]]
+  }
+  set sorted [lmap item [lsort -integer -index 1 $keyed] { lindex $item 0 }]
+  set total [llength $sorted]
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * $total / $count}]
+    set last [expr {($k + 1) * $total / $count - 1}]
+    set chain [strip_order [lrange $sorted $first $last]]
+
+    # A chain must not end on a synchronizer's first stage: bring the nearest other flop to the end.
+    if {[dict exists $first_stages [lindex $chain end]]} {
+      for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+        if {![dict exists $first_stages [lindex $chain $i]]} { break }
+      }
+      set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+    }
+    lappend chains [list $clock $chain]
+  }
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { utl::error FLW 832 "No port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc new_buffer {name master net_in net_out x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $net_in
+  [$inst findITerm Y] connect $net_out
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  $net_out setDoNotTouch 1
+  return $inst
+}
+
+proc remove_dead {inst} {
+  # Drivers left with no load, such as the buffer and tie behind a scan output that was tied low
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set driver [net_driver $net]
+    if {[llength [$net getITerms]] == 1 && $driver ne "" && [$driver getTypeName] eq "dbITerm"} {
+      remove_dead [$driver getInst]
+    }
+  }
+}
+
+# Stitch
+# SDFH has only QN, so each stage inverts: a flop at position i holds scan_in inverted i times,
+# and scan_out is the chain's input inverted once per flop. The chain file records the order.
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $record "# chain clock length scan_in scan_out, then the flops from scan_in on"
+set scan_enable [port_net scan_en]
+set leaves {}
+set leaf_size 24
+for {set k 0} {$k < [llength $chains]} {incr k} {
+  lassign [lindex $chains $k] clock chain
+  puts $record "chain $k $clock [llength $chain] scan_in\[$k\] scan_out\[$k\]"
+
+  set previous [port_net "scan_in\[$k\]"]
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+    puts $record "  [$inst getName]"
+  }
+
+  # Scan output through a buffer of its own, in place of the RTL's constant
+  set out_net [port_net "scan_out\[$k\]"]
+  set driver [net_driver $out_net]
+  if {$driver ne "" && [$driver getTypeName] eq "dbITerm"} {
+    set old [$driver getInst]
+    $driver disconnect
+    remove_dead $old
+  }
+  lassign [centre_of [lindex $chain end]] x y
+  new_buffer "scan_out_buffer_$k" BUFx2_ASAP7_75t_L $previous $out_net $x $y
+
+  # scan_en leaves, a buffer for each run of flops along the chain
+  for {set first 0} {$first < [llength $chain]} {incr first $leaf_size} {
+    set run [lrange $chain $first [expr {$first + $leaf_size - 1}]]
+    set n [llength $leaves]
+    set net [odb::dbNet_create $block "scan_en_leaf_$n"]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $run {
+      set se [$inst findITerm SE]
+      $se disconnect
+      $se connect $net
+      lassign [centre_of $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend leaves [list $net [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]]
+  }
+}
+close $record
+
+# scan_en tree: port, one root buffer, branches of 16 leaves, leaves of 24 flops
+set root_net [odb::dbNet_create $block scan_en_root]
+set branch_size 16
+set branches {}
+for {set first 0} {$first < [llength $leaves]} {incr first $branch_size} {
+  set group [lrange $leaves $first [expr {$first + $branch_size - 1}]]
+  set n [llength $branches]
+  set branch_net [odb::dbNet_create $block "scan_en_branch_$n"]
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $group {
+    lassign $leaf net x y
+    set index [string range [$net getName] [string length scan_en_leaf_] end]
+    new_buffer "scan_en_leaf_buffer_$index" BUFx4f_ASAP7_75t_L $branch_net $net $x $y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  new_buffer "scan_en_branch_buffer_$n" BUFx8_ASAP7_75t_L $root_net $branch_net $x $y
+  lappend branches [list $x $y]
+}
+set core [$block getCoreArea]
+new_buffer scan_en_root_buffer BUFx12f_ASAP7_75t_L $scan_enable $root_net \
+  [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+
+puts "Scan: [llength $chains] chains, [llength $leaves] scan_en leaves in [llength $branches] branches"
+foreach item $chains {
+  lassign $item clock chain
+  puts "  $clock [llength $chain]"
+}

@@ -1,0 +1,634 @@
+#!/usr/bin/env python3
+"""Hold the placed fec_rx layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+TARGET_UTILIZATION = 46.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT_TOLERANCE = 0.005
+CHANNEL_UM = 20.0
+CHANNEL_TOLERANCE_UM = 0.5
+BAND_PITCH_UM = 19.2
+BAND_WIDTH_UM = 6.4
+CHAIN_PLAN = {"clk_flit": 15, "clk_fab": 1}
+CHAIN_SPREAD = 0.02
+SCAN_EN_FANOUT = 32
+MIN_ROW_UM = 14.0
+PIN_SIDES = [
+    ("west", ["clk_flit", "rst_flit_n", "flit_in_*"]),
+    ("east", ["flit_out_*"]),
+    ("north", ["clk_fab", "rst_fab_n", "ahb_*", "scan_*"]),
+]
+SYNDROME_SRAM = "fakeram7_64x256"
+DELAY_REGFILE = "fakeregfile_64x64"
+CRC_SRAM = "fakeram_256x64"
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+# Readers
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(path, masters, layers):
+    master = None
+    pin = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and master is None and len(words) == 2 and pin is None:
+            layers.setdefault(words[1], len(layers))
+        elif words[0] in ("MACRO", "SITE") and len(words) == 2:
+            master = {"class": None, "size": (0.0, 0.0), "pins": {}}
+            masters[words[1]] = master
+        elif master is not None and words[0] == "CLASS" and master["class"] is None:
+            master["class"] = words[1]
+        elif master is not None and words[0] == "SIZE":
+            master["size"] = (float(words[1]), float(words[3]))
+        elif master is not None and words[0] == "PIN":
+            pin = {"direction": None, "use": "SIGNAL", "rects": []}
+            master["pins"][words[1]] = pin
+        elif pin is not None and words[0] == "DIRECTION":
+            pin["direction"] = words[1]
+        elif pin is not None and words[0] == "USE":
+            pin["use"] = words[1]
+        elif pin is not None and words[0] == "RECT":
+            pin["rects"].append(tuple(float(value) for value in words[1:5]))
+        elif words[0] == "END" and len(words) == 2:
+            if pin is not None:
+                pin = None
+            elif master is not None:
+                master = None
+
+
+def read_def(path):
+    design = {
+        "components": {}, "pins": {}, "blockages": [], "placement_blockages": [],
+        "rows": [], "nets": {}, "special_wires": [], "special_vias": [], "vias": {},
+    }
+    text = Path(path).read_text()
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        design["rows"].append((x, y, x + count_x * step_x, y))
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    for entry in section("VIAS").split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if match:
+            design["vias"][match.group(1)] = set(re.findall(r"\b(M\d+)\b", entry))
+
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        design["components"][match.group(1)] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "origin": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for entry in section("PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not match:
+            continue
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+        design["pins"][match.group(1)] = {
+            "net": match.group(2),
+            "layers": layers,
+            "location": (int(place.group(2)), int(place.group(3))) if place else None,
+            "direction": direction.group(1) if direction else None,
+            "special": "+ SPECIAL" in entry,
+        }
+
+    for entry in section("BLOCKAGES").split(";"):
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if not rect:
+            continue
+        box = tuple(int(value) for value in rect.groups())
+        layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+        if layer:
+            design["blockages"].append((layer.group(1), box))
+        elif "PLACEMENT" in entry:
+            owner = re.search(r"\+\s+COMPONENT\s+(\S+)", entry)
+            design["placement_blockages"].append((owner.group(1) if owner else None, box))
+
+    for entry in section("SPECIALNETS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        for part in re.split(r"\b(?:ROUTED|NEW)\b", entry)[1:]:
+            words = part.split()
+            layer, width = words[0], int(words[1])
+            resolved = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", part):
+                last = resolved[-1] if resolved else (0, 0)
+                resolved.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            via = re.search(r"\)\s+(\S+)\s*$", part.strip())
+            if via and not via.group(1).startswith("("):
+                design["special_vias"].append((via.group(1), resolved[-1]))
+            if len(resolved) >= 2:
+                (x0, y0), (x1, y1) = resolved[0], resolved[1]
+                half = width // 2
+                if y0 == y1:
+                    box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+                else:
+                    box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+                design["special_wires"].append((name.group(1), layer, box))
+
+    for entry in section("NETS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        routed = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+        design["nets"][name.group(1)] = {"connections": connections, "layers": routed}
+    return design
+
+
+# Geometry
+
+def orient_box(master, origin, orient, units):
+    width, height = (round(value * units) for value in master["size"])
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (origin[0], origin[1], origin[0] + width, origin[1] + height)
+
+
+def pin_side(master, orient):
+    """Side of the placed macro that its signal pins are on."""
+    width, height = master["size"]
+    xs = []
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            xs.append((x0 + x1) / 2)
+    lef_side = "west" if sum(xs) / len(xs) < width / 2 else "east"
+    mirrored = orient in ("FN", "S")
+    if mirrored:
+        return "east" if lef_side == "west" else "west"
+    return lef_side
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def matches(name, patterns):
+    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+
+
+# Checks
+
+def check_outline(results, design, settings, units):
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / units, (y1 - y0) / units
+    aspect = width / height
+    results.check("die aspect", abs(aspect - 2.0) <= 2.0 * ASPECT_TOLERANCE and width > height,
+                  f"{width:.3f} x {height:.3f} um, {aspect:.4f}:1, long side east-west")
+    wanted = [float(value) for value in settings.get("DIE_AREA", "").split()]
+    found = [value / units for value in design["die"]]
+    results.check("die area setting", len(wanted) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(wanted, found)),
+                  f"DIE_AREA {settings.get('DIE_AREA')} against the layout's {found}")
+
+
+def core_box(settings, units):
+    values = [float(value) for value in settings["CORE_AREA"].split()]
+    return tuple(round(value * units) for value in values)
+
+
+def check_utilization(results, floorplan, masters, core, units):
+    cells = 0.0
+    macros = 0.0
+    for component in floorplan["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macros += area
+        elif not re.match(r"(TAPCELL|FILLER|DECAP)", component["master"]):
+            cells += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
+    utilization = 100.0 * (cells + macros) / core_area
+    results.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"{utilization:.2f}% (cells {cells:.0f} + macros {macros:.0f} um2 over core {core_area:.0f} um2) "
+                  f"against {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+
+
+def placed_macros(design, masters, units):
+    found = {}
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master and master["class"] == "BLOCK":
+            found[name] = {**component, "box": orient_box(master, component["origin"], component["orient"], units),
+                           "side": pin_side(master, component["orient"])}
+    return found
+
+
+def check_macros(results, design, masters, core, units, settings):
+    macros = placed_macros(design, masters, units)
+    by_master = defaultdict(list)
+    for name, macro in macros.items():
+        by_master[macro["master"]].append((name, macro))
+    counts = {master: len(by_master[master]) for master in (SYNDROME_SRAM, DELAY_REGFILE, CRC_SRAM)}
+    results.check("macro count", counts == {SYNDROME_SRAM: 4, DELAY_REGFILE: 4, CRC_SRAM: 2}, str(counts))
+
+    site = round(0.054 * units)
+    track = round(0.048 * units)
+    bad_grid = [name for name, macro in macros.items()
+                if (macro["origin"][0] - core[0]) % site or macro["origin"][1] % track]
+    results.check("macro grid", not bad_grid,
+                  "x on the 0.054 um site grid from the core edge, y on the 0.048 um M4 track grid"
+                  + (f"; off: {bad_grid}" if bad_grid else ""))
+    unfixed = [name for name, macro in macros.items() if macro["status"] != "FIXED"]
+    outside = [name for name, macro in macros.items() if not contains(core, macro["box"])]
+    clashes = [(a, b) for a in macros for b in macros if a < b and overlaps(macros[a]["box"], macros[b]["box"])]
+    results.check("macro legality", not unfixed and not outside and not clashes,
+                  f"fixed, inside the core, apart; unfixed {unfixed}, outside {outside}, overlapping {clashes}")
+
+    halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()]
+    halo_x, halo_y = round(halo[0] * units), round(halo[1] * units)
+    keepouts = defaultdict(list)
+    for owner, box in design["placement_blockages"]:
+        keepouts[owner].append(box)
+    missing = []
+    for name, macro in macros.items():
+        x0, y0, x1, y1 = macro["box"]
+        wanted = (max(core[0], x0 - halo_x), max(core[1], y0 - halo_y),
+                  min(core[2], x1 + halo_x), min(core[3], y1 + halo_y))
+        if not any(contains(box, wanted) for box in keepouts.get(name, [])):
+            missing.append(name)
+    results.check("macro keep-outs", not missing and halo_x > 0 and halo_y > 0,
+                  f"placement blockage of {halo[0]} x {halo[1]} um round each macro" + (f"; missing {missing}" if missing else ""))
+
+    row_height = round(masters["asap7sc7p5t"]["size"][1] * units)
+    rows_in = [name for name, macro in macros.items() for row in design["rows"]
+               if overlaps((row[0], row[1], row[2], row[1] + row_height), macro["box"])]
+    cells_in = []
+    for cell, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not master or master["class"] == "BLOCK" or component["origin"] is None:
+            continue
+        box = orient_box(master, component["origin"], component["orient"], units)
+        for owner, keepout in design["placement_blockages"]:
+            if overlaps(box, keepout):
+                cells_in.append(cell)
+                break
+    short = [row for row in design["rows"] if row[2] - row[0] < round(MIN_ROW_UM * units)]
+    results.check("row pieces", design["rows"] and not short,
+                  f"{len(design['rows'])} rows, none under {MIN_ROW_UM} um beside a macro, where it would get no tap"
+                  + (f"; short: {len(short)}" if short else ""))
+    results.check("keep-outs clear", not rows_in and not cells_in,
+                  f"no row under a macro and no cell in a keep-out; rows {len(rows_in)}, cells {cells_in[:3]}")
+    return by_master
+
+
+def check_arrangement(results, by_master, core, units):
+    width = core[2] - core[0]
+    tolerance = round(CHANNEL_TOLERANCE_UM * units)
+    channel = round(CHANNEL_UM * units)
+
+    def facing_pair(label, pair):
+        (west_name, west), (east_name, east) = sorted(pair, key=lambda item: item[1]["box"][0])
+        gap = east["box"][0] - west["box"][2]
+        ok = west["side"] == "east" and east["side"] == "west" and abs(gap - channel) <= tolerance
+        results.check(f"{label} pair", ok,
+                      f"{west_name} {west['orient']} pins {west['side']}, {east_name} {east['orient']} pins "
+                      f"{east['side']}, channel {gap / units:.3f} um")
+
+    syndrome = by_master.get(SYNDROME_SRAM, [])
+    if len(syndrome) == 4:
+        north = [item for item in syndrome if item[1]["box"][3] == core[3]]
+        south = [item for item in syndrome if item[1]["box"][1] == core[1]]
+        flush_west = all(min(item[1]["box"][0] for item in group) == core[0] for group in (north, south) if group)
+        third = all(item[1]["box"][2] <= core[0] + width / 3 for item in syndrome)
+        results.check("syndrome SRAM place", len(north) == 2 and len(south) == 2 and flush_west and third,
+                      "two pairs flush with the north and south edges and the west edge, in the western third")
+        if len(north) == 2:
+            facing_pair("north syndrome SRAM", north)
+        if len(south) == 2:
+            facing_pair("south syndrome SRAM", south)
+
+    regfiles = by_master.get(DELAY_REGFILE, [])
+    syndrome_east = max((item[1]["box"][2] for item in syndrome), default=core[0])
+    if regfiles:
+        xs = {item[1]["box"][0] for item in regfiles}
+        sides = {item[1]["side"] for item in regfiles}
+        nearest = min(xs) - syndrome_east
+        ok = len(xs) == 1 and sides == {"east"} and 0 <= nearest <= round(5 * units)
+        results.check("regfile column", ok,
+                      f"one column {nearest / units:.3f} um east of the syndrome SRAMs, pins {sorted(sides)}")
+
+    crc = by_master.get(CRC_SRAM, [])
+    column_east = max((item[1]["box"][2] for item in regfiles), default=core[0])
+    if len(crc) == 2:
+        ok = all(item[1]["box"][3] == core[3] and item[1]["box"][0] > column_east for item in crc)
+        results.check("CRC SRAM place", ok, "against the north edge, east of the regfile column")
+        facing_pair("CRC SRAM", crc)
+
+
+def check_pins(results, design, units, settings):
+    x0, y0, x1, y1 = design["die"]
+    wrong = []
+    unplaced = []
+    signal = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    for name, pin in signal.items():
+        if pin["location"] is None:
+            unplaced.append(name)
+            continue
+        x, y = pin["location"]
+        distance = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        side = min(distance, key=distance.get)
+        if distance[side] > units:
+            side = "inside"
+        wanted = next((want for want, patterns in PIN_SIDES if matches(name, patterns)), None)
+        if side != wanted:
+            wrong.append(f"{name} {side}")
+    results.check("pin sides", not wrong and not unplaced and signal,
+                  f"{len(signal)} pins; wrong side {wrong[:5]}, unplaced {unplaced[:5]}")
+    allowed = set(settings.get("IO_PLACER_H", "").split()) | set(settings.get("IO_PLACER_V", "").split())
+    layers = {layer for pin in signal.values() for layer in pin["layers"]}
+    results.check("pin layers", layers and layers <= allowed,
+                  f"signal pins on {sorted(layers)}, allowed {sorted(allowed)}")
+
+
+def check_layers(results, design, settings, layer_order):
+    top = settings.get("MAX_ROUTING_LAYER")
+    bottom = settings.get("MIN_ROUTING_LAYER")
+    results.check("routing layers", top == "M7" and bottom == "M2",
+                  f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}")
+    above = [name for name, net in design["nets"].items()
+             if any(layer_order.get(layer, 0) > layer_order["M7"] for layer in net["layers"])]
+    results.check("nothing above M7 but supply", not above,
+                  f"signal nets with wires above M7: {above[:5]}")
+    supply_pins = {layer for pin in design["pins"].values() if pin["special"] for layer in pin["layers"]}
+    supply_layers = {layer for _, layer, _ in design["special_wires"]}
+    results.check("supply pins and mesh", supply_pins == {"M9"} and {"M8", "M9"} <= supply_layers,
+                  f"supply pins on {sorted(supply_pins)}, supply wires on {sorted(supply_layers)}")
+
+
+def check_bands(results, design, units):
+    x0, y0, x1, y1 = design["die"]
+    bands = sorted(box for layer, box in design["blockages"] if layer == "M7")
+    pitch = round(BAND_PITCH_UM * units)
+    width = round(BAND_WIDTH_UM * units)
+    full_height = all(box[1] <= y0 and box[3] >= y1 for box in bands)
+    widths = {box[2] - box[0] for box in bands}
+    steps = {b[0] - a[0] for a, b in zip(bands, bands[1:])}
+    covers = bands and bands[0][0] - x0 < pitch and x1 - bands[-1][2] < pitch
+    reserved = sum(box[2] - box[0] for box in bands) / (x1 - x0)
+    ok = bool(bands) and full_height and widths == {width} and steps == {pitch} and covers
+    results.check("M7 bands", ok and abs(reserved - width / pitch) <= width / (x1 - x0),
+                  f"{len(bands)} bands of {sorted(w / units for w in widths)} um every "
+                  f"{sorted(s / units for s in steps)} um over the whole die, {100 * reserved:.1f}% of its width")
+
+    in_band = [(net, layer, box) for net, layer, box in design["special_wires"]
+               if layer == "M7" and any(overlaps(box, band) for band in bands)]
+    via_in_band = [(name, point) for name, point in design["special_vias"]
+                   if "M7" in design["vias"].get(name, set())
+                   and any(band[0] <= point[0] <= band[2] for band in bands)]
+    m7_straps = [box for net, layer, box in design["special_wires"] if layer == "M7"]
+    results.check("no supply in the bands", not in_band and not via_in_band and m7_straps,
+                  f"{len(m7_straps)} M7 supply shapes, {len(in_band)} wires and {len(via_in_band)} vias in a band")
+
+
+def net_drivers(design, masters):
+    drivers = {}
+    loads = defaultdict(list)
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            if instance == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net_name] = ("PIN", pin)
+                continue
+            component = design["components"].get(instance)
+            master = masters.get(component["master"]) if component else None
+            direction = master["pins"].get(pin, {}).get("direction") if master else None
+            if direction == "OUTPUT":
+                drivers[net_name] = (instance, pin)
+            else:
+                loads[net_name].append((instance, pin))
+    return drivers, loads
+
+
+def check_chains(results, design, masters, chain_file):
+    drivers, loads = net_drivers(design, masters)
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            pin_net[(instance, pin)] = net_name
+    master_of = {name: component["master"] for name, component in design["components"].items()}
+
+    def trace(net, through):
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver
+            master = master_of[driver[0]]
+            follow = through(master)
+            if follow is None:
+                return driver
+            net = pin_net.get((driver[0], follow))
+        return None
+
+    def clock_through(master):
+        if master.startswith("ICG"):
+            return "CLK"
+        if re.match(r"(BUF|INV|HB|CKINV)", master):
+            return "A"
+        return None
+
+    def buffer_through(master):
+        return "A" if re.match(r"(BUF|INV|HB|CKINV)", master) else None
+
+    flops = [name for name, master in master_of.items() if master.startswith("SDFH")]
+    plain = [name for name, master in master_of.items() if re.match(r"(DFF|DHL|DLL|SDFL|ASYNC)", master)]
+    results.check("all flops scan", flops and not plain, f"{len(flops)} SDFH, {len(plain)} other registers")
+
+    clock_of = {}
+    for flop in flops:
+        source = trace(pin_net.get((flop, "CLK")), clock_through)
+        clock_of[flop] = source[1] if source and source[0] == "PIN" else None
+
+    first_stages = set()
+    for flop in flops:
+        source = trace(pin_net.get((flop, "D")), buffer_through)
+        if source and source[0] in clock_of and clock_of[source[0]] != clock_of[flop]:
+            first_stages.add(flop)
+
+    def reach(net):
+        """SI pins and scan outputs that a net reaches, also through the buffers and inverter pairs of repair."""
+        scan_inputs, scan_outputs = [], []
+        frontier, seen = [net], set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in design["nets"].get(current, {}).get("connections", []):
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    scan_outputs.append(pin)
+                elif instance != "PIN" and pin == "SI":
+                    scan_inputs.append(instance)
+                elif instance != "PIN" and pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", master_of[instance]):
+                    frontier.append(pin_net.get((instance, "Y")))
+        return scan_inputs, scan_outputs
+
+    chains = []
+    stitched = set()
+    for port in sorted((name for name in design["pins"] if name.startswith("scan_in")),
+                       key=lambda name: int(re.search(r"\d+", name).group())):
+        net = design["pins"][port]["net"]
+        chain = []
+        ending = None
+        for _ in range(len(flops) + 2):
+            nexts, outputs = reach(net)
+            if outputs and not nexts:
+                ending = outputs[0]
+                break
+            if len(nexts) != 1 or nexts[0] in stitched:
+                break
+            chain.append(nexts[0])
+            stitched.add(nexts[0])
+            net = pin_net.get((nexts[0], "QN"))
+        chains.append((port, ending, chain))
+
+    complete = [item for item in chains if item[1] is not None and item[2]]
+    paired = all(item[1] == item[0].replace("scan_in", "scan_out") for item in complete)
+    results.check("chains stitched", len(complete) == sum(CHAIN_PLAN.values()) and paired
+                  and stitched == set(flops),
+                  f"{len(complete)} chains from scan_in to scan_out through QN to SI, "
+                  f"{len(stitched)} of {len(flops)} flops on them")
+
+    per_clock = defaultdict(list)
+    mixed = []
+    for port, ending, chain in complete:
+        clocks = {clock_of[flop] for flop in chain}
+        if len(clocks) != 1:
+            mixed.append(port)
+            continue
+        per_clock[clocks.pop()].append(len(chain))
+    counts = {clock: len(lengths) for clock, lengths in per_clock.items()}
+    balanced = all(max(lengths) - min(lengths) <= max(1, CHAIN_SPREAD * max(lengths))
+                   for lengths in per_clock.values())
+    results.check("chain clocks", not mixed and counts == CHAIN_PLAN and balanced,
+                  f"chains per clock {counts}, lengths "
+                  + ", ".join(f"{clock} {min(lengths)}-{max(lengths)}" for clock, lengths in per_clock.items())
+                  + (f"; mixed {mixed}" if mixed else ""))
+
+    bad_ends = [port for port, ending, chain in complete if chain[-1] in first_stages]
+    results.check("chain ends", not bad_ends,
+                  f"{len(first_stages)} synchronizer first stages, none at a chain's end"
+                  + (f"; ends on one: {bad_ends}" if bad_ends else ""))
+
+    enable_sources = set()
+    fanout = 0
+    for flop in flops:
+        net = pin_net.get((flop, "SE"))
+        fanout = max(fanout, len(loads.get(net, [])))
+        source = trace(net, buffer_through)
+        enable_sources.add(source[1] if source and source[0] == "PIN" else None)
+    results.check("scan_en tree", enable_sources == {"scan_en"} and fanout <= SCAN_EN_FANOUT,
+                  f"every SE from {sorted(str(source) for source in enable_sources)} through buffers, "
+                  f"largest leaf fanout {fanout}")
+
+    recorded = []
+    if chain_file and Path(chain_file).exists():
+        for line in Path(chain_file).read_text().splitlines():
+            if line.startswith("chain "):
+                recorded.append([])
+            elif line.startswith("  ") and recorded:
+                recorded[-1].append(line.strip())
+    results.check("chain record", recorded == [chain for _, _, chain in chains],
+                  f"{chain_file} lists the same {len(recorded)} chains in the same order")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="floorplan DEF, for the netlist's utilization")
+    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--chains", required=True, help="scan chain record")
+    parser.add_argument("--platform", required=True, help="the flow's asap7 platform folder")
+    arguments = parser.parse_args()
+
+    for path in (arguments.def_file, arguments.floorplan_def, arguments.config, arguments.chains):
+        if not Path(path).is_file():
+            print(f"FAIL inputs: {path} is missing")
+            print("0 passed, 1 failed")
+            return 1
+
+    settings = read_config(arguments.config)
+    masters = {}
+    layers = {}
+    platform = Path(arguments.platform)
+    read_lef(platform / "lef" / "asap7_tech_1x_201209.lef", masters, layers)
+    layer_order = {name: index for index, name in enumerate(name for name in layers if re.fullmatch(r"M\d", name))}
+    tags = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+    for flavor in settings.get("ASAP7_USE_VT", "RVT").split():
+        read_lef(platform / "lef" / f"asap7sc7p5t_28_{tags[flavor]}_1x_220121a.lef", masters, {})
+    for macro in (SYNDROME_SRAM, DELAY_REGFILE, CRC_SRAM):
+        read_lef(platform / "lef" / f"{macro}.lef", masters, {})
+
+    design = read_def(arguments.def_file)
+    floorplan = read_def(arguments.floorplan_def)
+    units = design["units"]
+    core = core_box(settings, units)
+    results = Results()
+
+    check_outline(results, design, settings, units)
+    check_utilization(results, floorplan, masters, core, units)
+    by_master = check_macros(results, design, masters, core, units, settings)
+    check_arrangement(results, by_master, core, units)
+    check_pins(results, design, units, settings)
+    check_layers(results, design, settings, layer_order)
+    check_bands(results, design, units)
+    check_chains(results, design, masters, arguments.chains)
+
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 0 if results.failed == 0 and results.passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
