@@ -31,3 +31,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY, so only htrans[1] decides whether a transfer is taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_ahb_slave.request", "u_registers.u_ahb_slave.reset_acknowledge", "u_registers.u_flit_registers.acknowledge", "u_registers.u_flit_registers.not_ready"]
+reason = "the four handshake levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_ahb_slave.command", "u_registers.u_ahb_slave.command_address", "u_registers.u_ahb_slave.staging", "u_registers.u_ahb_slave.config_enable", "u_registers.u_ahb_slave.config_format", "u_registers.u_ahb_slave.config_crc_set", "u_registers.u_ahb_slave.config_lo", "u_registers.u_ahb_slave.config_hi"]
+reason = "handshake payload: loaded while request and acknowledge are low, held while the request is high, sampled by the flit side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_flit_registers.response_data", "u_registers.u_flit_registers.response_error"]
+reason = "handshake response: loaded before the acknowledge rises and held until the next command, sampled by the fabric side only after the synchronized acknowledge"
