@@ -319,8 +319,9 @@ module fec_rx (
     end
   end
 
+  // The data register loads only when the valid register does, so flit_out_data holds through a reset.
   always_ff @(posedge clk_flit) begin
-    if (delay_valid[1])
+    if (delay_valid[1] && rst_flit_n && rst_flit_q_n)
       flit_out_data <= delay_data[1];
   end
 
