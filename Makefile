@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/fec_rx.toml
 all: check
 
 # Steps of the continuous-integration run, in order.
-CI_STEPS := model-check unit signoff-function synth eqcheck-synth place check-floorplan signoff-early
+CI_STEPS := model-check unit signoff-function synth eqcheck-synth fourstate fourstate-netlist vt-share ci-place eqcheck-place scan-shift signoff-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -23,7 +23,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design.
-signoff-early: place
+signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The whole sign-off run on the routed design.

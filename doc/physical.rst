@@ -6,7 +6,9 @@ east-west. Flits come in on the west edge and leave on the east edge, and the
 AHB port and the scan ports are on the north edge. The ten SRAMs sit in the
 western half, so that the CRC array, which holds four fifths of the cells, has
 the whole eastern part of the core to itself. The flow scripts are in
-``flow/``, and ``make floorplan`` and ``make place`` run them.
+``flow/``. ``make floorplan`` and ``make place`` run the first steps,
+``make cts``, ``make route`` and ``make finish`` the rest, and ``make layout``
+runs all of them.
 
 Outline
 -------
@@ -152,12 +154,12 @@ with more pins in place, so the script makes a new instance of the same name
 and moves the connections to it. After the first global placement the flops
 are stitched into 16 chains by location. Each chain keeps to one clock:
 
-======  ===========  ===========  ====================  ====================
-chains  clock        flops each   scan inputs           scan outputs
-======  ===========  ===========  ====================  ====================
-15      ``clk_flit`` 988 or 989   ``scan_in[14:0]``     ``scan_out[14:0]``
-1       ``clk_fab``  504          ``scan_in[15]``       ``scan_out[15]``
-======  ===========  ===========  ====================  ====================
+======  ============  ===========  ====================  ====================
+chains  clock         flops each   scan inputs           scan outputs
+======  ============  ===========  ====================  ====================
+15      ``clk_flit``  988 or 989   ``scan_in[14:0]``     ``scan_out[14:0]``
+1       ``clk_fab``   504          ``scan_in[15]``       ``scan_out[15]``
+======  ============  ===========  ====================  ====================
 
 The flops of a clock are cut into equal vertical strips, one a chain. A chain
 runs south through the western half of its strip and back north through the
@@ -199,22 +201,26 @@ clock uncertainty:
 ===============  ==========  ==========
 clock            WNS (ps)    TNS (ps)
 ===============  ==========  ==========
-930.2 ps (base)  -14.1       -14.1
-892.9 ps         -50.4       -84.3
+930.2 ps (base)  -157.4      -313.5
+892.9 ps         -193.7      -507.7
 ===============  ==========  ==========
 
 The worst paths at both clocks are in the CRC1 products, from the byte mask
-registers through the XOR trees of the B rows, which synthesis builds partly
-from full adders (FAx1, sum output). Where such a cell drives a long wire, it
-is left for the repair after placement.
+and beat registers through the XOR trees of the B rows, which synthesis builds
+partly from full adders (FAx1, sum output). Where such a cell drives a long
+wire, it is left for the repair after placement. On the worst path an FAx1
+behind an INVx1 on 12 fF takes 246 ps alone. The repair after the clock tree
+closes these paths (see below).
 
-The CRC array takes the area east of the regfile column: 99.7% of its
-registers lie there, and they are 95.5% of the registers there. It fills the
+The CRC array takes the area east of the regfile column: 99.5% of its
+registers lie there, and they are 95.8% of the registers there. It fills the
 east at 45-55% of the free area, and thins out along the east edge and in the
 north-east corner. A global route of the placement finds no gcell edge over
 capacity.
 
-The density was chosen from a sweep on one netlist. Higher densities shorten
+The density was chosen from a sweep on an earlier netlist of the same RTL
+structure (the table below), whose placement at 0.55 gave -14.1 ps. Higher
+densities shorten
 the CRC wires but crowd the routes, and the slack at global placement jumps
 from run to run, because single full adders on long wires are left as they are:
 
@@ -227,6 +233,159 @@ density  WNS at 930.2 (ps)    WNS at 892.9 (ps)    gcell edges over capacity
 0.60     -31.4                -67.7                4
 0.65     0 (+20.2)            -16.1                15
 =======  ===================  ===================  ==========================
+
+Clock tree
+----------
+
+The tree is built on the legal placement, one for each clock. ``clk_flit``
+reaches 14,870 flops, the 103 clock gates and the 14 macro clock pins, and
+``clk_fab`` reaches 504 flops. Both trees are made of LVT BUFx12 buffers under a
+BUFx24 root. Their skew is bounded at 20 ps, a bound that includes the
+builder's reserve for routing, so that the builder spends no skew on timing.
+The leaves aim at a slew of 55 ps at the slow corner, which keeps the typical
+slew at the clock pins well under the kit's 60 ps. For the estimates the clock
+wires are taken as M5, where most of the tree runs.
+
+========  =======  ============  ======  =====================
+clock     buffers  leaf drivers  levels  wire at the tree (um)
+========  =======  ============  ======  =====================
+clk_flit  1,203    983           7 to 8  39,207
+clk_fab   24       17            4       782
+========  =======  ============  ======  =====================
+
+The gated branches are balanced against the free ones. A clock gate is
+reached about 155 ps before the registers behind it, which is the delay of the
+gate and the sub-tree that it drives.
+
+Macro clock taps
+~~~~~~~~~~~~~~~~
+
+Left to itself, the tree builder would put the SRAMs on a tree of their own,
+clocked apart from the registers. Their clock pins are therefore taken off the
+clock net before the tree is built. Once it stands, each macro gets a BUFx12
+of its own, which drives its clock pins (both of them on a regfile). The
+buffer stands at the ungated tree net that gives the macro clock about 50 ps
+ahead of the registers' mean arrival at both corners, and that lead covers the
+macros' 50 ps of hold. The choice is made twice: first with an assumed buffer
+delay, then with the delay that the first choice measured, wire to the macro
+included. A tree net hung straight onto a macro 70 um away left the macro
+170 ps late, since the long wire loaded a small tree buffer.
+
+The leads on the routed design, against the registers' mean arrival (344.8 ps
+slow, 201.3 ps fast):
+
+======================  =========  =========
+macros                  slow (ps)  fast (ps)
+======================  =========  =========
+syndrome SRAMs          39 to 95   9 to 44
+delay-buffer regfiles   53 to 112  24 to 53
+CRC SRAMs               93 to 105  42 to 53
+======================  =========  =========
+
+The placement estimate of the tree step prices the long tap wires higher than
+extraction does, so the routed leads came out up to 60 ps larger than chosen.
+Every macro is early at both corners, and hold repair covers the rest of the
+50 ps. The early clock costs setup only on the paths into the macros, which
+have room.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the registers' mean clock arrival, so the
+constraints are read again once the tree is built, and timing is repaired only
+then. From there on the flow reads ``flow/fec_rx_flow.sdc``, which sources the
+functional constraints with two changes that concern only the flow:
+``scan_en`` is left free, and the false paths of the stitched scan ports apply
+to setup only. Hold repair then also pads the chain links (QN to SI of the next
+flop) and the paths from ``scan_in`` and to ``scan_out``, which the shift mode
+times at sign-off. Without the second change the routed design missed hold in
+the shift mode by 16.8 ps at the fast corner, from ``scan_in`` to the first
+flop of a chain. Hold is repaired with a margin of 10 ps on top of the
+constraints' 8 ps of uncertainty, at the slow and the fast corner.
+
+The ``scan_en`` tree keeps its buffers, but its root and branch nets are handed
+to the repair at this step. Left alone, the root buffer drove the 41 branch
+buffers across the die with 0.44 ns of slew, over the library's 0.32 ns.
+
+The repair aims at the stepping-B clock (892.9 ps), not the base clock, so
+that the base keeps that margin in hand for the ECO rounds of stepping B,
+which may not touch the tree. The make target passes the period to the tree
+step alone, and the later steps read the constraints that it wrote. Setup
+repair at the tree resizes 6,119 cells, 4,321 of them by threshold, and SLVT
+ends at 1.6% of the cells.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the platform's
+adjustment of 0.25 on every layer. The reserved M7 bands are routing
+obstructions, so the router takes a third of the M7 tracks out of its
+resources before it starts. Global routing starts with 28,819 tracks over
+capacity on 4,272 gcell edges and ends, after six rounds, with one gcell edge
+one track over the adjusted capacity, with free tracks left. That edge lies at
+(101.5, 51.3) um, at the pin edge of the regfile column, where the hold
+buffers of the regfile inputs gather. After another hold repair on the global
+routes, detailed routing is clean after six iterations (2,557, 750, 287, 72, 37
+and 0 violations). The kit has no antenna rules, and the antenna repair that
+runs after both routing steps finds nothing.
+
+Signal wire by layer on the routed design (453,426 um in all, 513,440 vias):
+
+=====  =========  =====
+layer  wire (um)  share
+=====  =========  =====
+M2     56,494     12.5%
+M3     98,961     21.8%
+M4     109,717    24.2%
+M5     83,159     18.3%
+M6     72,310     15.9%
+M7     32,785     7.2%
+=====  =========  =====
+
+``make route-report`` checks the final DEF: no signal wire or via above M7,
+none on M7 inside a reserved band, and all 15 bands present. The flow's own
+final DEF drops the routing obstructions, so the DEF that sign-off reads
+(``build/pnr/6_final.def``) is written from the final database instead. Fill
+cells go in after detailed routing, and the GDS is merged from the flow's DEF
+(``build/pnr/6_final.gds``), with the macros as empty cells.
+
+.. figure:: images/fec_rx_layout.png
+
+   The routed block, from ``make layout-image``: macros in green, signal
+   wiring up to M7, supply left out.
+
+Figures by stage
+----------------
+
+Figures of one run of ``make layout``, from ``make clock-report`` at each
+stage. Slack is from the committed constraints at both clocks, with propagated
+clocks, the 5% derates and the clock uncertainty. The clock tree stage uses
+placement estimates, the global route stage estimates from the global routes,
+and the final stage extracted wires. Skew and insertion delay are taken at the
+flops, midway between early and late arrival.
+
+===================================  ===========  ============  ========
+figure                               clock tree   global route  final
+===================================  ===========  ============  ========
+setup WNS at 930.2 ps, slow (ps)     +65.8        +73.1         +72.2
+setup WNS at 892.9 ps, slow (ps)     +29.5        +40.8         +50.8
+hold WNS, slow (ps)                  +20.0        +21.7         +19.4
+hold WNS, fast (ps)                  +10.0        +10.4         +8.1
+hold WNS in shift mode, fast (ps)    +10.0        +10.4         +8.1
+clk_flit insertion, slow (ps)        365.3        364.5         344.8
+clk_flit insertion, fast (ps)        216.2        215.1         201.3
+clk_flit skew at flops, slow (ps)    25.1         35.8          27.8
+clk_flit skew at flops, fast (ps)    25.9         37.0          22.3
+port registers from the mean (ps)    16.5         23.7          13.4
+standard cells (um2, no taps)        10,351       10,522        10,522
+hold buffers                         4,319        6,152         6,152
+gcell overflow, router violations    --           1 track       0
+===================================  ===========  ============  ========
+
+No setup or hold path fails at either corner, so TNS is zero throughout.
+``clk_fab`` has 196 ps of insertion and 2.4 ps of skew at the slow corner.
+The standard cells grew 8% from the placement (9,721 um2) to the routed
+design, mostly by the 1,237 clock buffers and the 6,152 hold buffers.
 
 Checks
 ------

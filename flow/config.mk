@@ -53,6 +53,25 @@ export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Later stages
+# Clock tree
+# LVT BUFx12 buffers under a BUFx24 root. The skew bound keeps the builder from spending skew on
+# timing. The macro clock pins leave the tree before it is built and join it after (the hooks).
+export PRE_CTS_TCL      = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL     = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                          -root_buf BUFx24_ASAP7_75t_L -max_skew 20 -max_slew 55
+
+# Timing repair runs in POST_CTS_TCL, after the port budgets have been set from the tree. From
+# there on the flow reads its own constraints, which free scan_en for hold repair of the chains.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FEC_RX_FLOW_SDC  = $(FLOW_SCRIPTS)/fec_rx_flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: the platform's 0.25 adjustment on M2 to M7, clocks from M4; antenna repair stays on,
+# though the kit has no antenna rules
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layers.tcl
 export GDS_ALLOW_EMPTY  = fake.*

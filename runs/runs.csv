@@ -1,0 +1,15 @@
+run,date,commit or netlist,stage reached,period_ps,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,note
+place-d0.45,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-29.7,-73.8,,0,,9829,density sweep; ideal clocks; -66.0 at 892.9
+place-d0.50,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-137.1,-218.6,,1,,9820,density sweep; single full adders left on long wires
+place-d0.55,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-14.1,-14.1,,0,,9798,chosen density; -50.4 at 892.9
+place-d0.60,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-31.4,-37.8,,4,,9810,density sweep
+place-d0.65,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,20.2,0.0,,15,,9793,density sweep; met but 15 gcell edges over capacity
+cts-1,2026-12-20,9c3f48e netlist a1165ebb,clock tree (stopped),892.9,,,,,,,macro clock pins hung on the nearest tree net within 40 um: none near the CRC SRAMs (FLW-0862)
+cts-2,2026-12-20,9c3f48e netlist a1165ebb,clock tree,892.9,,,,,,,same within 100 um: macros up to 170 ps late (136 fF and 494 ps slew on a small tree net); own tap buffers chosen
+cts-3,2026-12-20,9c3f48e netlist a1165ebb,clock tree,892.9,22.1,0.0,10.0,,,,one tap buffer a macro in one round: leads -11 to +52 ps slow and -27 to +26 fast; second round added
+layout-1,2026-12-20,9c3f48e netlist a1165ebb,final (GDS),930.2,59.9,0.0,8.9,0,0,,functional mode met; shift-mode hold -16.8 ps (TNS -133.5) from scan_in; scan port false paths made setup-only in the flow
+layout-2,2026-12-20,9c3f48e netlist a1165ebb,final (GDS),930.2,60.0,0.0,8.7,2,0,10595,all met at both corners and in shift mode; +23.7 at 892.9; skew 21.0 ps slow; overflow 2 tracks on 2 edges over the adjusted capacity (free tracks left) at the regfile pin edge
+signoff-0,2026-12-20,9c3f48e netlist a1165ebb,sign-off (stopped),930.2,,,,,,,netlist checks could not read the final netlist: tap buffer and its net had one name; renamed and the layout run again (layout-2)
+signoff-1,2026-12-20,9c3f48e netlist a1165ebb,sign-off,930.2,65.7,0.0,8.6,2,0,10595,first whole run on layout-2: FAIL; equiv and rtl (placement from an earlier netlist); scan_en slew 0.44 ns; bench; crossings; power and ir
+layout-3,2026-12-20,9c3f48e netlist 7fae8889,final (GDS),930.2,72.2,0.0,8.1,1,0,10522,make layout from the current netlist; scan_en tree nets freed for repair; +50.8 at 892.9; skew 27.8 ps slow; 1 track over the adjusted capacity at the regfile pin edge
+signoff-2,2026-12-20,182a6a3 netlist 7fae8889,sign-off,930.2,83.0,0.0,7.4,1,0,10522,whole run on layout-3: FAIL; 26 checks pass; ir (VDD 3.63% and VSS 3.05% at the regfile column); mutants 22 of 30; record

@@ -1,0 +1,101 @@
+Sign-off runs
+=============
+
+Runs ``signoff-0`` to ``signoff-2``, 2026-12-20,
+``signoff run signoff/fec_rx.toml -j 8 --out build/signoff/full``. Every run
+empties that folder, so the log and ``report.json`` of each whole run are kept
+as ``build/pnr/signoff_full_N.log`` and ``build/pnr/signoff_full_N_report.json``.
+
+signoff-0 (stopped)
+-------------------
+
+Stopped after three minutes, when every check that reads the final netlist
+had failed on the same line::
+
+  ERROR rtl          0 of 1 items passed, 31 s
+          error run: yosys exited with 1: .../layout/final.v:189467: ERROR: Cannot add cell
+          `\macro_clock_tap_0' because a signal with the same name was already created
+
+The macro clock tap buffers and their nets had one name each. The nets are now
+``macro_clock_N``, and the layout was run again (``layout-2``, with the
+same slack as before the rename).
+
+signoff-1, the first whole run (layout-2)
+-----------------------------------------
+
+26 minutes. The verdict line::
+
+  SIGNOFF FAIL fec_rx (not signed off): 16 passed; failed: bench, coverage, mutants, gatesim, equiv,
+  rtl, structure, crossings, power, ir, electrical, goals, record
+
+============  ====================================================================
+check         failure and cause
+============  ====================================================================
+equiv, rtl    115 registers and 12 macro inputs differ from the netlist, all in the
+              beat sequencer: the placement came from an earlier netlist
+electrical    26 pins over the 0.32 ns slew limit, worst 0.4405 ns at
+              ``scan_en_branch_buffer_35/A``: the ``scan_en`` root net was
+              ``dont_touch`` and never repaired
+bench         ``RESET_STATUS after power-up read 00000000, expected 00000001``:
+              the testbench was being changed at the time; coverage, mutants,
+              gatesim, power, ir and goals failed on the same run
+structure     ``ahb_htrans[0]`` unread and not listed
+crossings     2,692 crossings with no ``[[crossing]]`` entry yet
+record        no row in ``runs/signoff.csv``
+============  ====================================================================
+
+Layout, timing and decks passed: placement, grid, lvs, parasitics, slack
+(setup +65.7 ps at SS, hold +8.6 ps at FF), corners, clocks (skew 20.1 ps,
+ports 13.8 ps from the mean), routing, drc and sdc. Our own report on the
+same database read +60.0 and +8.7 ps.
+
+The layout was then made again from the current netlist, with the
+``scan_en`` nets freed for repair (``layout-3``, see its record). The
+configuration had meanwhile gained the crossings and the unread input, and the
+testbench had been mended, so a second whole run followed on the layout as
+delivered.
+
+signoff-2, whole run on layout-3
+--------------------------------
+
+27 minutes. The verdict line and the failing items::
+
+  SIGNOFF FAIL fec_rx (not signed off): 26 passed; failed: mutants, ir, record;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+
+  FAIL  ir           0 of 2 items passed, 1291 s
+          fail drop/VDD: 3.626 % (at most 3), 25.4 mV at u_delay_buffer.g_bank[0].g_half[1].u_regfile.u_macro (95.062, 85.68)
+          fail drop/VSS: 3.0533 % (at most 3), 21.4 mV at u_delay_buffer.g_bank[0].g_half[1].u_regfile.u_macro (95.062, 85.68)
+  FAIL  mutants      1 of 2 items passed, 1482 s
+          fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for fec_rx: run once with --record, and commit it
+
+=====================  =========  =========
+figure                 signoff-1  signoff-2
+=====================  =========  =========
+setup slack, SS (ps)   +65.7      +83.0
+hold slack, FF (ps)    +8.6       +7.4
+clock skew (ps)        20.1       27.0
+port skew (ps)         13.8       14.8
+clock slew (ps)        27.6       26.1
+cell area (um2)        10,595     10,522
+router violations      0          0
+drc violations         0          0
+power (mW)             --         78.7
+IR drop, VDD           --         3.63%
+=====================  =========  =========
+
+The drop sits entirely in the regfile column: all four regfiles lose 24 to
+25 mV on VDD, while the die averages 1.9 mV. The power check adds the
+specification's macro powers to what each macro's Liberty draws in the
+workload, so a regfile takes 5.9 + 1.5 = 7.4 mW (30 mW in the 8.4 um wide
+column), where the early analysis took 1.5 mW. Each regfile is fed only over
+the M5 straps (5.4 um pitch) that cross its M4 supply pins. A denser macro
+grid over the column (M5 and M6 straps at a fine pitch over the regfiles,
+joined to the M7 pair between the bands there) is the fix we would try first,
+checked with the drop analysis on the sign-off's instance powers before the
+next whole run.
+
+Unchecked here: the 59 CRC state compare points of ``rtl`` rest on random
+cycles, and ``drc`` ran on 87 of the die's 435 windows.
