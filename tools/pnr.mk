@@ -2,7 +2,7 @@
 
 LAYPNR        ?= /usr/local/bin/laypnr
 OPENROAD      ?= openroad
-PNR_THREADS   ?= 4
+PNR_THREADS   ?= 8
 PNR_DIR       := $(abspath $(BUILD))/pnr
 PNR_WORK      := $(PNR_DIR)/flow
 PNR_RESULTS   := $(PNR_WORK)/results/asap7/fec_rx/base
@@ -31,7 +31,7 @@ PNR_VERILOG = ODB_FILE=$(PNR_RESULTS)/$(1).odb VERILOG_FILE=$(PNR_DIR)/$(1).v \
   $(LAYPNR) -exit -threads $(PNR_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl > $(PNR_DIR)/$(1).v.log
 
 .PHONY: pnr-inputs outline floorplan place ci-place pnr-placed pnr-checks pnr-reports pnr-images check-floorplan \
-  clean-pnr
+  cts route finish layout clock-report route-report layout-image clean-pnr
 
 pnr-inputs:
 	@test -f $(PNR_NETLIST) || { echo "No netlist at $(PNR_NETLIST): run synthesis first"; exit 1; }
@@ -95,6 +95,76 @@ pnr-images:
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --floorplan-def $(PNR_DIR)/2_floorplan.def --config $(PNR_CONFIG) \
 	  --chains $(PNR_DIR)/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+
+# Clock tree, routing and the finish start from the last saved stage, since the flow's own
+# dependencies see none of the hooks. The tree and its repair aim at the stepping-B clock
+# (PNR_FLIT_PS), so that the base has that margin in hand; every report below times the
+# committed constraints at both clocks.
+PNR_FLIT_PS ?= 892.9
+PNR_STAGE_REPORT = $(PNR_FLOW) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) REPORT_DIR=$(PNR_DIR) \
+  REPORT_STAGE=$(3) FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(PNR_DIR)/$(2).log 2>&1 \
+  || { tail -20 $(PNR_DIR)/$(2).log; exit 1; }
+
+cts:
+	@test -f $(PNR_RESULTS)/3_place.odb || { echo "No placement: run make place first"; exit 1; }
+	rm -f $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* $(PNR_RESULTS)/route.guide
+	FLIT_PERIOD_PS=$(PNR_FLIT_PS) $(PNR_FLOW) cts
+	cp $(PNR_WORK)/reports/asap7/fec_rx/base/macro_clock_taps.txt $(PNR_DIR)/macro_clock_taps.txt
+	$(call PNR_DEF,4_cts,4_cts)
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts
+
+route:
+	@test -f $(PNR_RESULTS)/4_cts.odb || { echo "No clock tree: run make cts first"; exit 1; }
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* $(PNR_RESULTS)/route.guide
+	$(PNR_FLOW) grt
+	$(call PNR_DEF,5_1_grt,5_1_grt)
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=5_1_grt
+	$(PNR_FLOW) route
+	$(call PNR_DEF,5_2_route,5_2_route)
+
+# Fill, the final database, its GDS and the DEF that sign-off reads (written from the database,
+# so that it keeps the reserved M7 bands, which the flow's own final DEF drops)
+finish:
+	@test -f $(PNR_RESULTS)/5_route.odb || { echo "No routed design: run make route first"; exit 1; }
+	rm -f $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) finish
+	$(call PNR_DEF,6_final,6_final)
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/6_final.gds
+	$(call PNR_VERILOG,6_final)
+	$(MAKE) --no-print-directory route-report clock-report CLOCK_STAGE=6_final
+
+layout:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory layout-image
+
+# Skew and insertion delay at the flops and macro clock pins, and slack, at every corner: the
+# functional mode at the base and the stepping-B clock, then the shift mode
+CLOCK_STAGE ?= 6_final
+clock-report:
+	rm -f $(PNR_DIR)/clock_report_$(CLOCK_STAGE).txt $(PNR_DIR)/clock_report_$(CLOCK_STAGE)_paths.txt
+	$(call PNR_STAGE_REPORT,scripts/clock_report.tcl,clock_report_$(CLOCK_STAGE),$(CLOCK_STAGE))
+	FLIT_PERIOD_PS=892.9 $(call PNR_STAGE_REPORT,scripts/clock_report.tcl,clock_report_$(CLOCK_STAGE)_b,$(CLOCK_STAGE))
+	REPORT_SDC=$(abspath constraints/fec_rx_shift.sdc) \
+	  $(call PNR_STAGE_REPORT,scripts/clock_report.tcl,clock_report_$(CLOCK_STAGE)_shift,$(CLOCK_STAGE))
+	grep -A3 -E "^(==|corner)" $(PNR_DIR)/clock_report_$(CLOCK_STAGE).txt
+
+# Signal wiring of the finished design by layer, against the top layer and the reserved M7 bands
+route-report:
+	python3 scripts/route_check.py $(PNR_DIR)/6_final.def > $(PNR_DIR)/route_summary.txt; status=$$?; \
+	  cat $(PNR_DIR)/route_summary.txt; exit $$status
+
+# The routed block's picture goes to 64 colours, which keeps it small enough for the documents.
+layout-image:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(PNR_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
+	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=layout_image \
+	  LAYOUT_DEF=$(PNR_DIR)/6_final.def IMAGE_FILE=$(PNR_DIR)/fec_rx_layout.png \
+	  > $(PNR_DIR)/layout_image.log 2>&1 || { tail -20 $(PNR_DIR)/layout_image.log; exit 1; }
+	convert $(PNR_DIR)/fec_rx_layout.png -colors 64 PNG8:doc/images/fec_rx_layout.png
+	ls -l doc/images/fec_rx_layout.png
 
 clean-pnr:
 	rm -rf $(PNR_WORK) $(PNR_DIR)/*.def $(PNR_DIR)/*.log
