@@ -58,7 +58,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=coverage",
+      "+test=gaps",
+      "+test=reload",
+      "+test=flit_reset",
+      "+test=fab_reset",
+      "+test=sram_access",
+      "+test=back_to_back",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
