@@ -20,7 +20,7 @@ check: ci
 
 # Function group of the sign-off command: lock, design.json, bench and mutants.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design.
 signoff-early:
