@@ -2,7 +2,7 @@ Todiramphus-FEC interface
 =========================
 
 This is what is seen at the ports and registers of ``fec_rx``. The function
-behind them is defined in the specification (doc/specification.rst).
+behind them is defined in the specification.
 
 Ports
 -----

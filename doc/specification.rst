@@ -12,8 +12,9 @@ runs at 1.075 GHz and stepping B at 1.12 GHz, both at the SS corner (0.63 V,
 
 At 1.12 GHz one beat per cycle carries 143 Gb/s, against the 128 Gb/s of an
 x2 link at 64 GT/s, so the block never needs backpressure. The ports and
-registers are defined in the interface specification (doc/interface.rst); this
-document defines the function, the pipeline and the implementation plan.
+registers are defined in the interface specification, and the floorplan, power
+grid and clock tree in the physical design notes. This document defines the
+function, the pipeline, the memories and the clocking.
 
 Flit, lanes and codewords
 -------------------------
@@ -144,7 +145,8 @@ Reload and unchecked flits
 --------------------------
 
 A reload reads the 99 rows of one set into the flops, one row a cycle, and
-ends no later than 104 cycles after it starts. It starts when
+ends no later than 104 cycles after it starts (``STATUS.RELOADING`` is high for
+101 cycles, from the cycle after the trigger). It starts when
 
 * the flit-side copy of ``ENABLE`` changes from 0 to 1, for the set of the
   format in the copy at that time; this covers the refresh after a flit
@@ -196,8 +198,9 @@ IN         input register; delay-buffer write from it. The        16
            in cycle ``k+1``, also after a gap
 SYN1       sixteen 8 x 8 lane products from the SRAM word         17
 SYN2       mask lanes by codeword, XOR, accumulate S0 and S1      18
-LOC1-LOC3  zero tests and S0 inverse, S1 times the inverse,       21
-           logarithm and range check to a byte index
+LOC1-LOC3  zero tests and the logarithms of S1 and of S0's      21
+           inverse, their sum modulo 255, range check to a
+           byte index
 RD, PATCH  beat 0 read from both banks (issued in cycle 20),      22 (beat 0)
            bank select, byte patch
 CRC1       byte mask and the product ``B d``                      23 (beat 0)
