@@ -51,3 +51,12 @@ reason = "handshake payload: loaded while request and acknowledge are low, held 
 scheme = "qualified"
 from = ["u_registers.u_flit_registers.response_data", "u_registers.u_flit_registers.response_error"]
 reason = "handshake response: loaded before the acknowledge rises and held until the next command, sampled by the fabric side only after the synchronized acknowledge"
+
+# Outline frozen with the RTL: die 285.12 x 142.56 um, core 280.80 x 138.24 um, 46.3% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 40646.71
+
+[[goal]]
+figure = "core_area_um2"
+max = 38817.80
