@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+``fec_rx`` is one flat hard block. The I/O die places eight copies, one per
+x2 port of the bifurcated x16 root port, each between its logical PHY slice
+and its link layer. This note covers what the chip team needs to place, wire,
+program and time it. Ports and registers are defined in the interface
+specification, and the function in the specification.
+
+Placement and wiring
+--------------------
+
+The flit input pins are on the west edge, facing the logical PHY, and the
+flit output pins are on the east edge, facing the link layer. The AHB-Lite
+port, ``clk_fab``, ``rst_fab_n`` and the scan ports are on the north edge.
+``clk_flit`` and ``rst_flit_n`` enter on the west edge with the flit data.
+
+Signal routing stays on M2 to M7. A third of the M7 tracks, in vertical bands
+of 6.4 um every 19.2 um across the whole block, is left free for the PHY lane
+buses that cross to the next slice; the abstract carries these bands as
+obstructions. M8 and M9 carry only power. The supply pins are on M9.
+
+Clocks and resets
+-----------------
+
+``clk_flit`` runs at 1.075 GHz in the base revision and at 1.12 GHz in
+stepping B. ``clk_fab`` runs at 400 MHz and has no phase relation to
+``clk_flit``; every crossing is inside the block. The port budgets assume that
+the top delivers each clock with the latency of the block's own tree in the
+timing model, and that the PHY and the link layer are timed to the same
+clock.
+
+Both resets are active low and must be released synchronously to their own
+clock. ``rst_flit_n`` is shared with the logical PHY, so that the first valid
+beat after it rises is beat 0 of a flit. The link layer's retrain asserts it
+when framing is lost. ``rst_fab_n`` is the fabric's HRESETn.
+
+Programming sequence
+--------------------
+
+The engine leaves reset disabled and takes no flit until software enables it.
+
+1. Write the syndrome matrices of each format used (eight 32-bit parts per
+   256-bit word, four macros, 64 words).
+2. Write the CRC sets used (four parts per 128-bit row, 99 rows per set).
+3. Write ``FMTn_CW01`` and ``FMTn_CW2`` of each format used.
+4. Write ``CTRL`` with ``ENABLE`` and the format. The CRC set reloads in about
+   100 cycles, during which at most 8 flits leave unchecked with
+   ``flit_out_crc_error`` set.
+
+To change the matrices, clear ``ENABLE``, poll ``STATUS.BUSY`` until it is 0,
+write the matrices and enable again. A matrix write while the engine is
+enabled or busy is answered with ERROR and not made. If ``STATUS.BUSY`` stays
+1, a flit was cut off by a link stop; a retrain (``rst_flit_n``) clears it.
+
+After a flit-domain reset the block restores its own configuration copy and
+reloads its CRC set, and ``RESET_STATUS.FLIT_RESET_SEEN`` is set. AHB
+transfers that need the flit domain get ERROR while that domain is in reset
+and for up to 16 fabric cycles after it, and must be retried.
+
+Flits leaving the block
+-----------------------
+
+A flit leaves 25 cycles after its last beat arrived, as 16 consecutive beats.
+The link layer reads the verdict with the last beat: ``flit_out_crc_error``
+asks for a replay, ``flit_out_uncorrectable`` marks a flit whose FEC failed
+(its CRC check then normally fails as well), and ``flit_out_corrected`` is for
+statistics. The counters ``FLITS``, ``CORRECTED``, ``UNCORRECTABLE``,
+``CRC_ERRORS`` and ``UNCHECKED`` give the same figures to software.
+
+Test
+----
+
+Scan is full scan in 16 chains, 15 on ``clk_flit`` and one on ``clk_fab``,
+with ``scan_en`` as the shift enable and the clock gates' test enable. Both
+clocks run at 100 MHz in shift. The SRAMs are disabled while ``scan_en`` is
+high. Chain lengths and the order of each chain are written by the flow with
+the netlist.
+
+Hand-off views
+--------------
+
+Each revision is delivered as GDS, a LEF abstract, Liberty timing models for
+the slow, typical and fast corners, the final netlist, SPEF for each corner,
+and the SDC of each mode. ``make handoff`` builds them into
+``build/handoff/REVISION``. The SRAM models behind the Liberty views are
+typical-only estimates, so every figure on a macro path carries a 10% derate.
