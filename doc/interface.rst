@@ -118,7 +118,7 @@ window           layout
 ===============  ==========================================================================
 
 Parts go into a 256-bit staging register in the fabric domain with no wait
-state. The word is written when its last part arrives (part 7 of a syndrome
+state. Both windows share it: a CRC row is written from its bits 127:0. The word is written when its last part arrives (part 7 of a syndrome
 word, part 3 of a CRC row), from the staging register, so parts may come in any
 order and a part not written since the last word keeps its staged value. The
 staging register is never reset.
