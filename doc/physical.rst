@@ -117,10 +117,11 @@ layer        dir     width (um)   pitch (um)  role
 ===========  ======  ===========  ==========  =====================================
 M1, M2       H       0.018        0.54        followpin rails
 M5           V       0.12         5.4         straps, and the macros' M4 pins below
+M5           V       0.12         2.16        straps over each regfile only
 M6           H       0.288        5.4         straps
 M7           V       0.544        19.2        one VDD and VSS pair in the free part
                                               of each band pitch
-M8           H       1.6          19.2        mesh
+M8           H       1.6          9.6         mesh
 M9           V       1.6          19.2        mesh, the block's supply pins
 ===========  ======  ===========  ==========  =====================================
 
@@ -130,20 +131,45 @@ The vias above M6 use cut pitches of 0.078 um (M6 to M8) and 0.114 um (M8 to
 M9), since the default via arrays break the kit's via spacing. Each macro joins
 the M5 straps over its M4 supply pins.
 
-The early drop analysis runs at the first placement with the specification's
-SRAM powers (22.6 mW in all) and 20 mW of logic spread over the cells by area,
-fed at the M9 pins, at the slow corner (0.63 V):
+The regfiles need more than that. At sign-off each one draws about 7.4 mW
+(5.9 mW from its own Liberty in the workload plus the specification's 1.5 mW),
+which is 10.6 mA on 8.36 x 28 um. The core pitch leaves one M5 strap of each
+net over a regfile, and the four regfiles of the column hang on one M7 pair.
+So each regfile has a grid of its own, with four M5 pairs at 2.16 um that
+take its eighteen M4 pins of each net up to every M6 strap crossing it. M8 runs
+at half the M9 pitch, so that no point of an M7 strap lies more than 4.8 um
+from an M8 crossing. M8 carries nothing but supply, so the denser mesh costs
+no routing. The run record of the IR fix gives the drop before and after.
+
+Static drop at sign-off, on the workload's instance powers with the
+specification's macro powers added, fed at the M9 pins, at the typical corner
+(0.7 V), from run ``signoff-3`` on ``layout-4``:
 
 ======  =========  ======  =====  ===================================
 rail    drop (mV)  drop    limit  worst place
 ======  =========  ======  =====  ===================================
-VDD     7.82       1.24%   3%     syndrome SRAM 0, at the west edge
-VSS     8.49       1.35%   3%     syndrome SRAM 0, at the west edge
+VDD     12.3       1.76%   3%     regfile column, second from the top
+VSS     11.3       1.62%   3%     regfile column, lowest regfile
 ======  =========  ======  =====  ===================================
 
-M8 and M9 have no resistance in the platform, so the analysis gives them
-8.4 and 8.9 mohm/um. These figures hold for a grid fed at every M9 strap. The
-top's own feed and the drop in the top come on top of them.
+The early drop analysis runs at the first placement with the specification's
+SRAM powers (22.6 mW in all) and 20 mW of logic spread over the cells by area,
+fed at the M9 pins, at the slow corner (0.63 V). From ``make place`` of
+``layout-4``:
+
+======  =========  ======  =====  ===================================
+rail    drop (mV)  drop    limit  worst place
+======  =========  ======  =====  ===================================
+VDD     5.41       0.86%   3%     regfile column, lowest regfile
+VSS     4.34       0.69%   3%     regfile column, second from the top
+======  =========  ======  =====  ===================================
+
+M8 and M9 have no resistance in the platform, so the early analysis gives them
+8.4 and 8.9 mohm/um, about a thirtieth of what sign-off takes for a 1.6 um
+strap (0.25 ohm/um). It also gives each regfile only the specification's
+1.5 mW. It therefore ranks places but does not predict the sign-off figure.
+Both analyses hold for a grid fed at every M9 strap. The top's own feed and
+the drop in the top come on top of them.
 
 Scan
 ----
@@ -157,7 +183,7 @@ are stitched into 16 chains by location. Each chain keeps to one clock:
 ======  ============  ===========  ====================  ====================
 chains  clock         flops each   scan inputs           scan outputs
 ======  ============  ===========  ====================  ====================
-15      ``clk_flit``  988 or 989   ``scan_in[14:0]``     ``scan_out[14:0]``
+15      ``clk_flit``  991 or 992   ``scan_in[14:0]``     ``scan_out[14:0]``
 1       ``clk_fab``   504          ``scan_in[15]``       ``scan_out[15]``
 ======  ============  ===========  ====================  ====================
 
@@ -198,16 +224,17 @@ placement, the grid, the density and the estimated congestion
 At global placement, setup at the slow corner with ideal clocks, OCV and the
 clock uncertainty:
 
-===============  ==========  ==========
-clock            WNS (ps)    TNS (ps)
-===============  ==========  ==========
-930.2 ps (base)  -157.4      -313.5
-892.9 ps         -193.7      -507.7
-===============  ==========  ==========
+===============  ==================  ==================
+clock            layout-3 WNS / TNS  layout-4 WNS / TNS
+                 (ps)                (ps)
+===============  ==================  ==================
+930.2 ps (base)  -157.4 / -313.5     -68.2 / -143.4
+892.9 ps         -193.7 / -507.7     -104.5 / -396.7
+===============  ==================  ==================
 
-The worst paths at both clocks are in the CRC1 products, from the byte mask
-and beat registers through the XOR trees of the B rows, which synthesis builds
-partly from full adders (FAx1, sum output). Where such a cell drives a long
+In ``layout-3`` the worst paths at both clocks are in the CRC1 products, from
+the byte mask and beat registers through the XOR trees of the B rows, which
+synthesis builds partly from full adders (FAx1, sum output). Where such a cell drives a long
 wire, it is left for the repair after placement. On the worst path an FAx1
 behind an INVx1 on 12 fF takes 246 ps alone. The repair after the clock tree
 closes these paths (see below).
@@ -246,6 +273,8 @@ The leaves aim at a slew of 55 ps at the slow corner, which keeps the typical
 slew at the clock pins well under the kit's 60 ps. For the estimates the clock
 wires are taken as M5, where most of the tree runs.
 
+The tree of ``layout-3``:
+
 ========  =======  ============  ======  =====================
 clock     buffers  leaf drivers  levels  wire at the tree (um)
 ========  =======  ============  ======  =====================
@@ -271,15 +300,15 @@ delay, then with the delay that the first choice measured, wire to the macro
 included. A tree net hung straight onto a macro 70 um away left the macro
 170 ps late, since the long wire loaded a small tree buffer.
 
-The leads on the routed design, against the registers' mean arrival (344.8 ps
-slow, 201.3 ps fast):
+The leads on the routed design of ``layout-4``, against the registers' mean
+arrival (354.3 ps slow, 204.7 ps fast):
 
 ======================  =========  =========
 macros                  slow (ps)  fast (ps)
 ======================  =========  =========
-syndrome SRAMs          39 to 95   9 to 44
-delay-buffer regfiles   53 to 112  24 to 53
-CRC SRAMs               93 to 105  42 to 53
+syndrome SRAMs          41 to 93   10 to 42
+delay-buffer regfiles   42 to 89   21 to 44
+CRC SRAMs               99 to 104  49 to 55
 ======================  =========  =========
 
 The placement estimate of the tree step prices the long tap wires higher than
@@ -311,8 +340,8 @@ The repair aims at the stepping-B clock (892.9 ps), not the base clock, so
 that the base keeps that margin in hand for the ECO rounds of stepping B,
 which may not touch the tree. The make target passes the period to the tree
 step alone, and the later steps read the constraints that it wrote. Setup
-repair at the tree resizes 6,119 cells, 4,321 of them by threshold, and SLVT
-ends at 1.6% of the cells.
+repair at the tree of ``layout-3`` resizes 6,119 cells, 4,321 of them by
+threshold, and SLVT ends at 1.6% of the cells.
 
 Routing
 -------
@@ -320,26 +349,28 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7, with the platform's
 adjustment of 0.25 on every layer. The reserved M7 bands are routing
 obstructions, so the router takes a third of the M7 tracks out of its
-resources before it starts. Global routing starts with 28,819 tracks over
-capacity on 4,272 gcell edges and ends, after six rounds, with one gcell edge
-one track over the adjusted capacity, with free tracks left. That edge lies at
-(101.5, 51.3) um, at the pin edge of the regfile column, where the hold
-buffers of the regfile inputs gather. After another hold repair on the global
-routes, detailed routing is clean after six iterations (2,557, 750, 287, 72, 37
-and 0 violations). The kit has no antenna rules, and the antenna repair that
-runs after both routing steps finds nothing.
+resources before it starts. In ``layout-4``, global routing starts with 27,506
+tracks over capacity on 4,415 gcell edges and ends, after six rounds, with one
+gcell edge one track over the adjusted capacity on M6, with free tracks left.
+That edge lies at (98.3, 75.5) um, over a regfile next to its pin edge, where
+the hold buffers of the regfile inputs gather (``layout-3`` had its one edge at
+(101.5, 51.3) um, at the same pin edge). After another hold repair on the
+global routes, detailed routing is clean after six iterations (2,462, 749,
+292, 69, 32 and 0 violations). The kit has no antenna rules, and the antenna
+repair that runs after both routing steps finds nothing.
 
-Signal wire by layer on the routed design (453,426 um in all, 513,440 vias):
+Signal wire by layer on the routed design of ``layout-4`` (468,031 um in all,
+521,674 vias):
 
 =====  =========  =====
 layer  wire (um)  share
 =====  =========  =====
-M2     56,494     12.5%
-M3     98,961     21.8%
-M4     109,717    24.2%
-M5     83,159     18.3%
-M6     72,310     15.9%
-M7     32,785     7.2%
+M2     61,666     13.2%
+M3     100,493    21.5%
+M4     117,253    25.1%
+M5     83,795     17.9%
+M6     74,379     15.9%
+M7     30,445     6.5%
 =====  =========  =====
 
 ``make route-report`` checks the final DEF: no signal wire or via above M7,
@@ -357,35 +388,37 @@ cells go in after detailed routing, and the GDS is merged from the flow's DEF
 Figures by stage
 ----------------
 
-Figures of one run of ``make layout``, from ``make clock-report`` at each
-stage. Slack is from the committed constraints at both clocks, with propagated
+Figures of ``layout-4``, from ``make clock-report`` at each stage. Slack is from the committed constraints at both clocks, with propagated
 clocks, the 5% derates and the clock uncertainty. The clock tree stage uses
 placement estimates, the global route stage estimates from the global routes,
 and the final stage extracted wires. Skew and insertion delay are taken at the
 flops, midway between early and late arrival.
 
-===================================  ===========  ============  ========
-figure                               clock tree   global route  final
-===================================  ===========  ============  ========
-setup WNS at 930.2 ps, slow (ps)     +65.8        +73.1         +72.2
-setup WNS at 892.9 ps, slow (ps)     +29.5        +40.8         +50.8
-hold WNS, slow (ps)                  +20.0        +21.7         +19.4
-hold WNS, fast (ps)                  +10.0        +10.4         +8.1
-hold WNS in shift mode, fast (ps)    +10.0        +10.4         +8.1
-clk_flit insertion, slow (ps)        365.3        364.5         344.8
-clk_flit insertion, fast (ps)        216.2        215.1         201.3
-clk_flit skew at flops, slow (ps)    25.1         35.8          27.8
-clk_flit skew at flops, fast (ps)    25.9         37.0          22.3
-port registers from the mean (ps)    16.5         23.7          13.4
-standard cells (um2, no taps)        10,351       10,522        10,522
-hold buffers                         4,319        6,152         6,152
-gcell overflow, router violations    --           1 track       0
-===================================  ===========  ============  ========
+=======================================  ===========  ============  ========
+figure                                   clock tree   global route  final
+=======================================  ===========  ============  ========
+setup WNS at 930.2 ps, slow (ps)         +39.6        +48.9         +51.4
+setup WNS at 892.9 ps, slow (ps)         +18.2        +12.6         +15.1
+hold WNS, slow (ps)                      +28.0        +30.8         +29.4
+hold WNS, fast (ps)                      +5.6         +11.1         +9.1
+hold WNS in shift mode, fast (ps)        +6.6         +7.1          +9.1
+clk_flit insertion, slow (ps)            380.2        383.0         354.3
+clk_flit insertion, fast (ps)            222.3        224.6         204.7
+clk_flit skew at flops, slow (ps)        31.0         32.3          24.5
+clk_flit skew at flops, fast (ps)        30.6         35.0          28.2
+port registers from the mean, fast (ps)  18.7         23.4          16.0
+standard cells (um2, no taps)            10,441       10,600        10,600
+hold buffers                             4,711        6,501         6,501
+gcell overflow, router violations        --           1 track       0
+=======================================  ===========  ============  ========
 
 No setup or hold path fails at either corner, so TNS is zero throughout.
-``clk_fab`` has 196 ps of insertion and 2.4 ps of skew at the slow corner.
-The standard cells grew 8% from the placement (9,721 um2) to the routed
-design, mostly by the 1,237 clock buffers and the 6,152 hold buffers.
+``clk_fab`` has 179 ps of insertion and 2.8 ps of skew at the slow corner.
+The standard cells grew 8% from the placement (9,827 um2) to the routed
+design, mostly by the clock buffers and the 6,501 hold buffers. The
+layout before (``layout-3``, from the netlist before the output data
+register's change) had +72.2 and +50.8 ps of final setup slack at the two
+clocks and +8.1 ps of hold at the fast corner.
 
 Checks
 ------

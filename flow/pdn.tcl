@@ -1,7 +1,7 @@
 # fec_rx power grid
 # Followpin rails on M1 and M2, straps on M5 and M6, a mesh on M8 and M9 with the block's supply
 # pins on M9. M7 straps stand only in the free part of each reserved-band pitch, and carry the
-# via stacks from M6 to M8.
+# via stacks from M6 to M8. The regfiles get M5 straps of their own.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -24,7 +24,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set m7_pair_x [expr {19.2 - (2 * 0.544 + 2.656) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 19.2 \
   -offset [expr {$m7_pair_x - $core_x0}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset [expr {8.0 - $core_y0}]
+# M8 at half the M9 pitch, so that no M7 strap runs more than 4.8 um from an M8 crossing
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 9.6 -offset [expr {8.0 - $core_y0}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset [expr {8.0 - $core_x0}]
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -39,3 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros: M4 supply pins up to the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Regfiles: 7.4 mW each on 8.36 um, where the core pitch leaves one M5 strap of each net. Four
+# pairs over each regfile take its M4 pins up to every M6 strap that crosses it. This grid also
+# clears the core M5 straps out of the regfiles' keep-outs.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}

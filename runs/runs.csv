@@ -13,3 +13,6 @@ signoff-0,2026-12-20,9c3f48e netlist a1165ebb,sign-off (stopped),930.2,,,,,,,net
 signoff-1,2026-12-20,9c3f48e netlist a1165ebb,sign-off,930.2,65.7,0.0,8.6,2,0,10595,first whole run on layout-2: FAIL; equiv and rtl (placement from an earlier netlist); scan_en slew 0.44 ns; bench; crossings; power and ir
 layout-3,2026-12-20,9c3f48e netlist 7fae8889,final (GDS),930.2,72.2,0.0,8.1,1,0,10522,make layout from the current netlist; scan_en tree nets freed for repair; +50.8 at 892.9; skew 27.8 ps slow; 1 track over the adjusted capacity at the regfile pin edge
 signoff-2,2026-12-20,182a6a3 netlist 7fae8889,sign-off,930.2,83.0,0.0,7.4,1,0,10522,whole run on layout-3: FAIL; 26 checks pass; ir (VDD 3.63% and VSS 3.05% at the regfile column); mutants 22 of 30; record
+layout-4,2026-12-20,b444f4a netlist 2e5a8743,final (GDS),930.2,51.4,0.0,9.1,1,0,10600,make layout from the current netlist (output data register's load condition) with four M5 pairs over each regfile and M8 at 9.6 um; +15.1 at 892.9; skew 24.5 ps slow; 1 track over the adjusted capacity on M6 over a regfile at its pin edge
+signoff-3,2026-12-20,b444f4a netlist 2e5a8743,sign-off (13 checks),930.2,56.9,0.0,8.9,1,0,,--only power ir grid macros routing drc lvs slack clocks electrical equiv rtl structure on layout-4: all pass but ir on its two pending rows; ir VDD 1.76% (12.3 mV) and VSS 1.62% (11.3 mV) at the regfile column; rows removed
+signoff-4,2026-12-20,b444f4a netlist 2e5a8743,sign-off (power and ir),930.2,,,,,,,--only power ir on layout-4 with the two ir rows removed from pending: both pass; VDD 1.76% and VSS 1.62%
