@@ -198,7 +198,7 @@ IN         input register; delay-buffer write from it. The        16
            in cycle ``k+1``, also after a gap
 SYN1       sixteen 8 x 8 lane products from the SRAM word         17
 SYN2       mask lanes by codeword, XOR, accumulate S0 and S1      18
-LOC1-LOC3  zero tests and the logarithms of S1 and of S0's      21
+LOC1-LOC3  zero tests and the logarithms of S1 and of S0's        21
            inverse, their sum modulo 255, range check to a
            byte index
 RD, PATCH  beat 0 read from both banks (issued in cycle 20),      22 (beat 0)
@@ -251,15 +251,15 @@ Memories
 =====================  =====  =============  =======================================  ===========================
 macro                  count  words x bits   use                                      read rate
 =====================  =====  =============  =======================================  ===========================
-``fakeram7_64x256``    4      64 x 256       S1 lane matrices, address               every cycle, at the beat
-                                             ``{format, beat}``; SRAM ``m`` holds    counter's address
+``fakeram7_64x256``    4      64 x 256       S1 lane matrices, address                every cycle, at the beat
+                                             ``{format, beat}``; SRAM ``m`` holds     counter's address
                                              lanes ``4m`` to ``4m+3``, lane
                                              ``4m+q`` in bits ``64q+63:64q``
-``fakeregfile_64x64``  4      64 x 64, two   delay buffer, both clocks on            one write and one read
-                              clocks         ``clk_flit``                            per beat
-``fakeram_256x64``     2      256 x 64       CRC sets, side by side as 256 x 128     only during a reload
-                                             (SRAM 0 bits 63:0, SRAM 1 bits 127:64),
-                                             address ``{set, row}``
+``fakeregfile_64x64``  4      64 x 64, two   delay buffer, both clocks on             one write and one read
+                              clocks         ``clk_flit``                             per beat
+``fakeram_256x64``     2      256 x 64       CRC sets, side by side as 256 x 128      only during a reload
+                                             (SRAM 0 bits 63:0, SRAM 1 bits
+                                             127:64), address ``{set, row}``
 =====================  =====  =============  =======================================  ===========================
 
 The delay buffer holds eight flits. Its address is ``{slot, beat}``, with the

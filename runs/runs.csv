@@ -16,3 +16,4 @@ signoff-2,2026-12-20,182a6a3 netlist 7fae8889,sign-off,930.2,83.0,0.0,7.4,1,0,10
 layout-4,2026-12-20,b444f4a netlist 2e5a8743,final (GDS),930.2,51.4,0.0,9.1,1,0,10600,make layout from the current netlist (output data register's load condition) with four M5 pairs over each regfile and M8 at 9.6 um; +15.1 at 892.9; skew 24.5 ps slow; 1 track over the adjusted capacity on M6 over a regfile at its pin edge
 signoff-3,2026-12-20,b444f4a netlist 2e5a8743,sign-off (13 checks),930.2,56.9,0.0,8.9,1,0,,--only power ir grid macros routing drc lvs slack clocks electrical equiv rtl structure on layout-4: all pass but ir on its two pending rows; ir VDD 1.76% (12.3 mV) and VSS 1.62% (11.3 mV) at the regfile column; rows removed
 signoff-4,2026-12-20,b444f4a netlist 2e5a8743,sign-off (power and ir),930.2,,,,,,,--only power ir on layout-4 with the two ir rows removed from pending: both pass; VDD 1.76% and VSS 1.62%
+signoff-5,2026-12-20,9490881 netlist 2e5a8743,sign-off (whole; recorded),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 with --record: SIGNOFF PASS; 28 checks pass; ir VDD 1.76% and VSS 1.62%; mutants 29 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; skew 29.5 ps; power 78.8 mW

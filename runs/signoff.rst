@@ -99,3 +99,37 @@ next whole run.
 
 Unchecked here: the 59 CRC state compare points of ``rtl`` rest on random
 cycles, and ``drc`` ran on 87 of the die's 435 windows.
+
+signoff-5, the recorded whole run (layout-4)
+--------------------------------------------
+
+Run from a clean worktree of commit 9490881 on the layout of ``layout-4``,
+``signoff run signoff/fec_rx.toml -j 8 --record``, 34 minutes. It follows the
+power grid change of ``layout-4`` (runs/layout_ir_drop.rst), the bench's tests
+for two mutant survivors, and the removal of the mutants and record rows from
+the pending list. The verdict line::
+
+  SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures from its report, against ``signoff-2``:
+
+==========================  ===============  ===============
+figure                      signoff-2        signoff-5
+==========================  ===============  ===============
+setup slack, SS (ps)        +83.0            +56.9
+hold slack, FF (ps)         +7.4             +8.9
+static drop VDD / VSS       3.63% / 3.05%    1.76% / 1.62%
+mutants caught, all         22 of 30         29 of 30
+mutants caught, control     --               20 of 20
+coverage, lines / branches  --               99.8% / 98.6%
+clock skew at flops (ps)    27.0             29.5
+power (mW)                  78.7             78.8
+==========================  ===============  ===============
+
+The remaining mutant survivor is a register file's read enable stuck at 1,
+which only adds reads that no output uses; the sign-off command's proof and
+its set-aside rule both leave it undecided, so it counts as a survivor. The
+uncovered lines are the ``default`` arm of the flit side's read index, which no
+fabric command reaches, and two arms of the fabric side's configuration read
+just after a fabric reset. The verdict lines of every check are in
+runs/signoff_final_excerpt.txt.
