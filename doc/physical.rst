@@ -239,6 +239,12 @@ wire, it is left for the repair after placement. On the worst path an FAx1
 behind an INVx1 on 12 fF takes 246 ps alone. The repair after the clock tree
 closes these paths (see below).
 
+.. figure:: images/fec_rx_density.png
+   :width: 600
+
+   Placement density at global placement of ``layout-4`` (share of the free
+   area in each bin).
+
 The CRC array takes the area east of the regfile column: 99.5% of its
 registers lie there, and they are 95.8% of the registers there. It fills the
 east at 45-55% of the free area, and thins out along the east edge and in the

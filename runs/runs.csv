@@ -1,4 +1,7 @@
 run,date,commit or netlist,stage reached,period_ps,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,note
+synth-1,2026-12-20,69794a8,synthesis,930.2,-121.7,-3385.5,,,,16636,first full synthesis: 47935 cells at MATRIX_SETS = 1 (planned 47000); slack by ideal clocks and fan-out wires before repair; worst path flit_in_valid into the sequencer's beat-0 enables (fanout about 130)
+synth-crc2,2026-12-20,94e3e51,synthesis (CRC unit alone),930.2,,,,,,,MATRIX_SETS = 2: CRC unit 48803 cells against 35808 at 1 (about 61000 for the block); MATRIX_SETS = 1 kept as nearest the planned 47000
+synth-2,2026-12-20,915874e,synthesis,892.9,,,,,,,flit_in_valid only counts beats and fills the input register; the port path leaves the worst list; synthesis aims at the stepping-B period
 place-d0.45,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-29.7,-73.8,,0,,9829,density sweep; ideal clocks; -66.0 at 892.9
 place-d0.50,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-137.1,-218.6,,1,,9820,density sweep; single full adders left on long wires
 place-d0.55,2026-12-20,02bfb36 (sweep netlist),global placement,930.2,-14.1,-14.1,,0,,9798,chosen density; -50.4 at 892.9
