@@ -26,8 +26,18 @@ signoff-function:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The whole sign-off run on the routed design.
+# From the sources to GDS, the whole sign-off run, the project's own checks on the final
+# netlist, and the hand-off views.
+FINAL_NETLIST = $(BUILD)/pnr/6_final.v
+
 signoff:
+	$(MAKE) --no-print-directory synth eqcheck-synth
+	$(MAKE) --no-print-directory layout
 	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory vt-share NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory handoff
 
 include $(sort $(wildcard mk/*.mk tools/*.mk))
