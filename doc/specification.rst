@@ -306,7 +306,9 @@ register directly, and the other stages through one register.
 
 Configuration lives in the fabric domain and is reset by ``rst_fab_n``. The
 flit domain works from a copy, which a handshake refreshes after every
-configuration write and after a reset of either domain. Counters and the
+configuration write and after a reset of either domain. ``rst_flit_n`` resets
+the copy to the defaults, with ``ENABLE`` at 0, so no flit is taken until the
+refresh after the reset has arrived. Counters and the
 reload state live in the flit domain and are reset by ``rst_flit_n``.
 
 =====================================  ===================================================
