@@ -17,16 +17,21 @@ $(SYNTH_DIR)/fec_rx.v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC)
 	cat $(SYNTH_DIR)/threshold.rpt
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
-# build folder with its inputs one level down. Scan outputs leave both sides of the comparison.
+# build folder with its inputs one level down. Scan outputs leave both sides of the comparison,
+# and the hints of the synthesis run guide the search. $(1) is the folder, $(2) the netlist.
+define eqcheck_against_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top fec_rx $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt --threads 4 -o $(1)/in/reference.v $(SYNTH_RTL)
+	python3 tools/drop_outputs.py $(2) $(1)/in/fec_rx.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	sed "s|@LIBERTY@|$$(paste -sd, $(SYNTH_DIR)/liberty.txt | sed 's/,/, /g')|" tools/eqcheck/synth.yaml > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 20 eqcheck.out; exit 1; }
+	tail -n 1 $(1)/eqcheck.out
+endef
+
 EQ_DIR = $(shell realpath -m $(SYNTH_DIR)/eq)
 
 eqcheck-synth: $(SYNTH_DIR)/fec_rx.v
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top fec_rx $$(sed 's/^/--lib /' $(SYNTH_DIR)/liberty.txt) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/findings.txt --threads 4 -o $(EQ_DIR)/in/reference.v $(SYNTH_RTL)
-	python3 tools/drop_outputs.py $(SYNTH_DIR)/fec_rx.v $(EQ_DIR)/in/fec_rx.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed "s|@LIBERTY@|$$(paste -sd, $(SYNTH_DIR)/liberty.txt | sed 's/,/, /g')|" tools/eqcheck/synth.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 20 eqcheck.out; exit 1; }
-	tail -n 1 $(EQ_DIR)/eqcheck.out
+	$(call eqcheck_against_rtl,$(EQ_DIR),$(SYNTH_DIR)/fec_rx.v)
