@@ -381,3 +381,36 @@ by location after global placement into 16 chains: 15 on ``clk_flit`` (about
 lockup latch, and no chain ends on a synchronizer's first stage. Clock gates are
 ICGx1 cells behind a wrapper whose test enable is ``scan_en``. The scan ports
 stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Timing budget
+-------------
+
+At the SS corner a flop's clock-to-output and setup take about 90 ps. With
+the setup uncertainty of 3% of the period and the 5% derate on a path of about
+800 ps, that leaves about 770 ps of logic and wire at 1.075 GHz and about
+735 ps at 1.12 GHz.
+
+==================  =================  ================  ========================================
+interface           budget outside     period            left inside, before uncertainty
+==================  =================  ================  ========================================
+``flit_in_*``       40% of the period  930.2 ps          558 ps, into the input register
+``flit_out_*``      45% of the period  930.2 ps          512 ps, from the output register
+``ahb_*``           50% of 2.5 ns      2,500 ps          1,250 ps each way
+``scan_*``          25% of 10 ns       10,000 ps         7,500 ps (shift mode)
+==================  =================  ================  ========================================
+
+The flit ports therefore meet only registers, and ``flit_in_valid`` drives
+little beyond the beat counter and the input register. The longest internal
+paths are the CRC state loop (select, AND, 64-input XOR tree and the XOR with
+``B d``, about nine gates across the array), the CRC1 products, SYN1 (SRAM
+clock-to-output of about 240 ps with its 10% derate, then four gate levels)
+and PATCH (register-file read, bank select and byte XOR). The macro clock pins
+are tapped early from the register tree, by about their 50 ps hold time, so
+that macro hold is met at the fast corner without a buffer chain on every pin.
+This is allowed because no macro is a register on a port path.
+
+Stepping B may change at most 5% of instances, move no cell by more than 5 um
+and add nothing to the clock tree, so the base tree and placement are built
+for the faster clock: synthesis, the clock tree and its repair aim at
+0.8929 ns. SLVT is limited to 30% of the base's cells, so that the ECO rounds
+can add up to 5 points and stay under the cap of 35%.
