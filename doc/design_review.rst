@@ -121,7 +121,8 @@ covers it. Which of them pass is stated in the README.
        only 5% of instances.
      - minor
      - Up to 30% SLVT in the base, spent on paths that bind at 1.12 GHz.
-     - SLVT share measured on both revisions
+     - SLVT share measured on each revision (``make vt-share``); the base
+       only so far, since stepping B is not built yet
    * - R17
      - A flit reset between the parts of a 256-bit word left a word with
        zeroed parts.
@@ -132,7 +133,7 @@ covers it. Which of them pass is stated in the README.
      - ``MATRIX_SETS = 2`` would give about 72,000 cells.
      - minor
      - ``MATRIX_SETS = 1``; the first synthesis count confirms it.
-     - synthesis cell count in the run table
+     - synthesis cell count in the run table (run ``synth-crc2``)
    * - R19
      - A one-cycle flit reset with the bus idle could fall between two fabric
        edges; not-ready fell again unseen, so no refresh came and the engine
