@@ -20,7 +20,7 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} {
 # (request, acknowledge, not-ready and the reset acknowledge) enter two-flop synchronizers, whose
 # first stage is the register meta. We bound each such path to one clk_flit period, the shorter
 # of the two, so that a change is at the first stage within one cycle of either clock and the
-# handshake takes the cycle counts that the interface specification gives.
+# handshake keeps the cycle counts of its four phases.
 set first_stages [get_pins *.meta*/D]
 set_max_delay $flit_period -ignore_clock_latency -from [get_clocks clk_fab] -to $first_stages
 set_max_delay $flit_period -ignore_clock_latency -from [get_clocks clk_flit] -to $first_stages

@@ -83,7 +83,7 @@ def main():
     print(f"Reserved M7 bands in the DEF: {len(bands)}")
     faults = 0
     if len(bands) != args.bands:
-        print(f"FAIL {len(bands)} reserved M7 bands, the plan has {args.bands}")
+        print(f"FAIL {len(bands)} reserved M7 bands, expected {args.bands}")
         faults += 1
     if above_top:
         print(f"FAIL {len(set(above_top))} signal nets above {args.top_layer}, such as {sorted(set(above_top))[:3]}")

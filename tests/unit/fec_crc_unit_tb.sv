@@ -209,7 +209,7 @@ class crc_set;
       flit.put(hi - 15 + free, solution[8*free +: 8]);
   endfunction
 
-  // SRAM row t, as the specification lays out a set
+  // SRAM row t of a set
   function logic [127:0] row(int t);
     if (t < 32)
       return {a[2*t+1], a[2*t]};
