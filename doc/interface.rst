@@ -153,7 +153,9 @@ transfer overlapping a flit reset                    ERROR, or OKAY if the flit 
 transfer overlapping a fabric reset                  abandoned with no response; a command that the flit side
                                                      had taken completes once with its own data, and no other
                                                      location changes
-first cycle after ``rst_fab_n`` rises                a transfer is taken and answered normally
+first cycle after ``rst_fab_n`` rises                a transfer is taken and answered normally;
+                                                     the refresh of the default configuration reaches
+                                                     the flit side within 16 fabric cycles
 transfer to the flit domain soon after a flit reset  ERROR while the fabric side still sees not-ready, which
                                                      ends within 16 fabric cycles of ``rst_flit_n`` rising;
                                                      later transfers complete normally
