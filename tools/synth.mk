@@ -4,7 +4,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SYNTH_SDC := $(wildcard constraints/fec_rx_*.sdc)
 
-.PHONY: synth eqcheck-synth
+.PHONY: synth equiv-synth
 
 synth: $(SYNTH_DIR)/fec_rx.v
 
@@ -33,5 +33,5 @@ endef
 
 EQ_DIR = $(shell realpath -m $(SYNTH_DIR)/eq)
 
-eqcheck-synth: $(SYNTH_DIR)/fec_rx.v
+equiv-synth: $(SYNTH_DIR)/fec_rx.v
 	$(call eqcheck_against_rtl,$(EQ_DIR),$(SYNTH_DIR)/fec_rx.v)
