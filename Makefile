@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/fec_rx.toml
 all: check
 
 # Steps of the continuous-integration run, in order.
-CI_STEPS := model-check unit signoff-function synth eqcheck-synth fourstate fourstate-netlist vt-share ci-place eqcheck-place scan-shift signoff-early
+CI_STEPS := model-check unit signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -31,7 +31,7 @@ signoff-early:
 FINAL_NETLIST = $(BUILD)/pnr/6_final.v
 
 signoff:
-	$(MAKE) --no-print-directory synth eqcheck-synth
+	$(MAKE) --no-print-directory synth equiv-synth
 	$(MAKE) --no-print-directory layout
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) --no-print-directory fourstate

@@ -3,7 +3,7 @@ Static drop at the regfile column
 
 Runs ``layout-4`` and ``signoff-3``, 2026-12-20. ``make synth`` from the
 current RTL (the output data register's new load condition), with
-``make eqcheck-synth`` equivalent, then ``make layout`` with the grid below,
+``make equiv-synth`` equivalent, then ``make layout`` with the grid below,
 then ``signoff run signoff/fec_rx.toml --only
 power,ir,grid,macros,routing,drc,lvs,slack,clocks,electrical,equiv,rtl,structure
 -j 8 --out build/signoff/ir``. The sign-off log and ``report.json`` are kept
