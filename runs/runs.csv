@@ -20,3 +20,4 @@ layout-4,2026-12-20,b444f4a netlist 2e5a8743,final (GDS),930.2,51.4,0.0,9.1,1,0,
 signoff-3,2026-12-20,b444f4a netlist 2e5a8743,sign-off (13 checks),930.2,56.9,0.0,8.9,1,0,,--only power ir grid macros routing drc lvs slack clocks electrical equiv rtl structure on layout-4: all pass but ir on its two pending rows; ir VDD 1.76% (12.3 mV) and VSS 1.62% (11.3 mV) at the regfile column; rows removed
 signoff-4,2026-12-20,b444f4a netlist 2e5a8743,sign-off (power and ir),930.2,,,,,,,--only power ir on layout-4 with the two ir rows removed from pending: both pass; VDD 1.76% and VSS 1.62%
 signoff-5,2026-12-20,9490881 netlist 2e5a8743,sign-off (whole; recorded),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 with --record: SIGNOFF PASS; 28 checks pass; ir VDD 1.76% and VSS 1.62%; mutants 29 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; skew 29.5 ps; power 78.8 mW
+signoff-6,2026-12-20,1fc489e netlist 2e5a8743,sign-off (whole),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 after the bench's last tests: SIGNOFF PASS; 29 checks pass with the record check within 2% of signoff-5; mutants 29 of 30 and 20 of 20

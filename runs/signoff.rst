@@ -133,3 +133,14 @@ uncovered lines are the ``default`` arm of the flit side's read index, which no
 fabric command reaches, and two arms of the fabric side's configuration read
 just after a fabric reset. The verdict lines of every check are in
 runs/signoff_final_excerpt.txt.
+
+signoff-6, after the bench's last tests
+---------------------------------------
+
+The same layout, run again from commit 1fc489e after the bench gained its
+tests for the handshake survivors of a second mutant draw. It ends in::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its record check finds every figure of ``signoff-5`` again. The verdict
+lines in runs/signoff_final_excerpt.txt are from this run.
