@@ -18,9 +18,9 @@ ci:
 
 check: ci
 
-# Function group of the sign-off command: lock, design.json, bench and mutants.
+# Function group of the sign-off command: lock, design.json, bench, coverage and mutants.
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design.
 signoff-early:

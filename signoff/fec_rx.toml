@@ -52,11 +52,7 @@ scheme = "qualified"
 from = ["u_registers.u_flit_registers.response_data", "u_registers.u_flit_registers.response_error"]
 reason = "handshake response: loaded before the acknowledge rises and held until the next command, sampled by the fabric side only after the synchronized acknowledge"
 
-# Outline frozen with the RTL: die 285.12 x 142.56 um, core 280.80 x 138.24 um, 46.3% at the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 40646.71
-
+# Core outline frozen with the RTL: 280.80 x 138.24 um, 46.3% at the floorplan (the die is a locked goal)
 [[goal]]
 figure = "core_area_um2"
 max = 38817.80
