@@ -61,12 +61,36 @@ set macro_gap 2.16
 lassign [macro_size fakeregfile_64x64] db_w db_h
 set db [macros_of fakeregfile_64x64]
 if {[llength $db] != 4} { utl::error FLW 812 "Expected 4 fakeregfile_64x64, found [llength $db]" }
+
+# Order by half, then bank. The two banks of a half share their write data and meet in one read
+# multiplexer, so they stand next to each other. In name order the shared write data of each half
+# ran past the pin edge of the other half's regfile, and the pin edge overflowed on M6.
+set by_half {}
+foreach name $db {
+  if {![regexp {g_bank\\?\[(\d+)\\?\]\.g_half\\?\[(\d+)\\?\]} $name -> bank half]} {
+    utl::error FLW 814 "No bank and half in the regfile name $name"
+  }
+  lappend by_half [list $half $bank $name]
+}
+set db {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_half]] {
+  lappend db [lindex $entry 2]
+}
+
+# Over a regfile only M6 crosses the column from west to east. The channel between the halves lets
+# M2 and M4 cross too, at the middle of the column, where the logic of both sides meets. At two
+# keep-outs wide it holds no row.
 set db_x [on_site [expr {$syn_east_x + $syn_w + $macro_gap}]]
 set db_pitch [on_track [expr {$db_h + 0.96}]]
-set column_h [expr {3 * $db_pitch + $db_h}]
+set channel_pitch [on_track [expr {$db_h + 3.96}]]
+set column_h [expr {2 * $db_pitch + $channel_pitch + $db_h}]
 set db_top [on_track [expr {($core_y0 + $core_y1 + $column_h) / 2.0 - $db_h}]]
-for {set k 0} {$k < 4} {incr k} {
-  put [lindex $db $k] $db_x [expr {$db_top - $k * $db_pitch}] MY
+set db_y [list $db_top]
+foreach step [list $db_pitch $channel_pitch $db_pitch] {
+  lappend db_y [expr {[lindex $db_y end] - $step}]
+}
+foreach name $db y $db_y {
+  put $name $db_x $y MY
 }
 
 # CRC SRAMs: a facing pair against the north edge at the west end of the CRC array, with room
