@@ -1,0 +1,72 @@
+# Stepping-B timing rounds (laypnr) on the frozen base database, and each round's netlist proven
+# equal to the base netlist (eqcheck)
+
+ECO_DIR          = $(shell realpath -m $(BUILD))/eco
+ECO_BASE_ODB    ?= $(PNR_RESULTS)/6_final.odb
+ECO_BASE_NETLIST ?= $(PNR_DIR)/6_final.v
+ECO_FLIT_PS     ?= 892.9
+ECO_THREADS     ?= 3
+ECO_ROUNDS      := $(shell ls eco/round_*.tcl 2>/dev/null | sed 's|.*round_\([0-9]*\)\.tcl|\1|' | sort -n)
+ECO_LAST        := $(lastword $(ECO_ROUNDS))
+ECO_OUTPUTS     := 6_final.odb 6_final.def 6_final.gds 6_final.v
+
+# Each round has a flow folder of its own, so that the flow's GDS merge reads the round's DEF
+ECO_ROUND_DIR    = $(ECO_DIR)/round_$(ECO_ROUND)
+ECO_RESULTS      = $(ECO_ROUND_DIR)/flow/results/asap7/fec_rx/base
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_ROUND_DIR)/flow NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR)
+
+.PHONY: eco eco-round equiv-eco
+
+# Rounds in order, each on the database of the one before, the first on the frozen base
+eco:
+	@test -n "$(ECO_ROUNDS)" || { echo "No round scripts in eco/"; exit 1; }
+	@test -f $(ECO_BASE_ODB) || { echo "No frozen base database at $(ECO_BASE_ODB)"; exit 1; }
+	rm -rf $(ECO_DIR)
+	input=$(ECO_BASE_ODB); for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_INPUT=$$input || exit 1; \
+	  input=$(ECO_DIR)/round_$$round/6_final.odb; \
+	done
+	mkdir -p $(ECO_DIR)/final
+	for file in $(ECO_OUTPUTS); do cp $(ECO_DIR)/round_$(ECO_LAST)/$$file $(ECO_DIR)/final/$$file || exit 1; done
+	ls -l $(ECO_DIR)/final
+
+# One round: the script writes the database, DEF and netlist, the flow's merge makes the GDS, and
+# the clock report times the result at the stepping-B clock
+eco-round:
+	@test -f "$(ECO_INPUT)" || { echo "No input database for round $(ECO_ROUND): $(ECO_INPUT)"; exit 1; }
+	rm -rf $(ECO_ROUND_DIR)
+	mkdir -p $(ECO_RESULTS)
+	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/round_$(ECO_ROUND).tcl) \
+	  RUN_LOG_NAME_STEM=round ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_ROUND_DIR) \
+	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/round.log 2>&1; status=$$?; \
+	  grep -E "^(round breaks|round took|resized|SLVT swaps|threshold pass|clock tree:|\[ERROR)" $(ECO_ROUND_DIR)/round.log; \
+	  test $$status -eq 0 && test -f $(ECO_RESULTS)/6_final.odb \
+	  || { tail -n 20 $(ECO_ROUND_DIR)/round.log; echo "FAIL round $(ECO_ROUND), log in $(ECO_ROUND_DIR)/round.log"; exit 1; }
+	$(ECO_FLOW) do-gds > $(ECO_ROUND_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_ROUND_DIR)/gds.log; exit 1; }
+	for file in $(ECO_OUTPUTS); do cp $(ECO_RESULTS)/$$file $(ECO_ROUND_DIR)/$$file || exit 1; done
+	sed -n '1,8p' $(ECO_ROUND_DIR)/counts.txt
+	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(ECO_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+	  RUN_LOG_NAME_STEM=clock_report REPORT_DIR=$(ECO_ROUND_DIR) REPORT_STAGE=6_final \
+	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/clock_report.log 2>&1 \
+	  || { tail -n 20 $(ECO_ROUND_DIR)/clock_report.log; exit 1; }
+	grep -A3 "^corner" $(ECO_ROUND_DIR)/clock_report_6_final.txt
+
+# Equivalence of every round with the frozen base netlist, scan held off and scan_out taken off
+# both sides. Registers keep their names through a round, so they are paired one to one.
+equiv-eco:
+	@test -n "$(ECO_ROUNDS)" || { echo "No round scripts in eco/"; exit 1; }
+	@test -f $(ECO_BASE_NETLIST) || { echo "No frozen base netlist at $(ECO_BASE_NETLIST)"; exit 1; }
+	@for round in $(ECO_ROUNDS); do \
+	  dir=$(ECO_DIR)/eq/round_$$round; \
+	  test -f $(ECO_DIR)/round_$$round/6_final.v || { echo "FAIL no netlist of round $$round: run make eco"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir/in; \
+	  python3 tools/drop_outputs.py $(ECO_BASE_NETLIST) $$dir/in/base.v scan_out || exit 1; \
+	  python3 tools/drop_outputs.py $(ECO_DIR)/round_$$round/6_final.v $$dir/in/fec_rx.v scan_out || exit 1; \
+	  sed "s|@LIBERTY@|$$(paste -sd, $(SYNTH_DIR)/liberty.txt | sed 's/,/, /g')|" tools/eqcheck/eco.yaml > $$dir/job.yaml; \
+	  (cd $$dir && eqcheck --config job.yaml > eqcheck.out 2>&1); status=$$?; \
+	  tail -n 1 $$dir/eqcheck.out; \
+	  test $$status -eq 0 || { echo "FAIL round $$round: the checker exited $$status, log in $$dir/eqcheck.out"; exit 1; }; \
+	  echo "PASS round $$round equals the frozen base netlist"; \
+	done
