@@ -437,3 +437,49 @@ pin sides and layers, routing layers (M2 to M7, supply pins on M9), the M7 band
 pattern, no supply shape in a band, and the 16 chains with their clocks, ends,
 ``scan_en`` tree and record. A DEF with the west syndrome SRAM of the north
 pair turned to R0 fails it on the facing pair.
+
+Stepping-B timing rounds
+------------------------
+
+Stepping B reaches 892.9 ps in timing rounds on the frozen base database. Each
+round is a script ``eco/round_N.tcl`` that reads the routed database of the
+round before (round 1 reads the base), and ``make eco`` runs them in order
+into ``build/eco/round_N/``. The last round is copied to ``build/eco/final/``.
+A round writes the database, the DEF and the netlist, and the flow's own merge
+with the kit's cells makes its GDS, so that sign-off reads it like the base.
+``make equiv-eco`` proves each round's netlist equal to the base netlist, with
+``scan_en`` held low and ``scan_out`` taken off both sides. Registers keep
+their names through a round, so they are compared one to one.
+
+A round times the functional constraints at 892.9 ps on extracted wires and
+works only on the setup endpoints whose slack lies below the guard band
+(``setup_guard_ps`` in the script, which ``ECO_SETUP_GUARD_PS`` overrides).
+The cheapest change comes first:
+
+#. LVT and RVT cells on those paths are swapped to SLVT. The flavours share
+   one footprint, so the wires stay and nothing is placed or routed again.
+   The slowest stages of a path are swapped first, until the expected gain
+   covers its shortfall with a fifth to spare.
+#. Cells are upsized where the swaps fall short.
+#. Buffers are added where upsizing falls short.
+
+Hold is then checked at both corners and repaired if a swap broke it. The
+clock tree of both clocks (buffers, clock gates and the macro clock taps, found
+by tracing each clock port forward), every register and every macro are marked
+``dont_touch`` before any change, and the clock nets as well.
+
+Where a cell was resized, added or moved, the fill along its rows is taken out
+within 5 um and the rows beside it, every other cell is locked, and the
+detailed placer legalizes the changed cells with at most 5 um of
+displacement. The wires of their nets are removed, and global routing (started
+incrementally before the first change) and the detailed router route them
+again. The fill is then put back and the supplies joined.
+
+Each round checks its limits on its own database and stops with an error when
+one is broken: a move over 5 um, a changed clock-tree cell, SLVT over 35% of
+the logic cells, a hold miss at either corner or a setup miss. It writes
+``counts.txt`` with the instances resized, swapped, added, removed and moved
+against its input, the largest move, and a line for each change, so that
+the touched instances of all rounds can be summed against the 5% limit.
+Fill, tap and decap cells are not counted. ``make eco`` also runs the clock
+report on each round at 892.9 ps.

@@ -21,3 +21,4 @@ signoff-3,2026-12-20,b444f4a netlist 2e5a8743,sign-off (13 checks),930.2,56.9,0.
 signoff-4,2026-12-20,b444f4a netlist 2e5a8743,sign-off (power and ir),930.2,,,,,,,--only power ir on layout-4 with the two ir rows removed from pending: both pass; VDD 1.76% and VSS 1.62%
 signoff-5,2026-12-20,9490881 netlist 2e5a8743,sign-off (whole; recorded),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 with --record: SIGNOFF PASS; 28 checks pass; ir VDD 1.76% and VSS 1.62%; mutants 29 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; skew 29.5 ps; power 78.8 mW
 signoff-6,2026-12-20,1fc489e netlist 2e5a8743,sign-off (whole),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 after the bench's last tests: SIGNOFF PASS; 29 checks pass with the record check within 2% of signoff-5; mutants 29 of 30 and 20 of 20
+eco-trial,2026-12-20,399deff netlist 2e5a8743,ECO round 1 (trial on layout-4),892.9,45.5,0.0,9.1,,,,trial round on the base layout before the pin plan: 7 SLVT swaps on 4 endpoints under a 40 ps guard band; no placement or routing; equal to the base netlist
