@@ -1,21 +1,75 @@
-# Hand-off views of the finished layout: GDS, LEF abstract, netlist, SPEF and Liberty at the
-# slow, typical and fast corners, and the SDC of each mode, in build/handoff/REVISION
+# Hand-off views of a finished revision: GDS, LEF abstract, netlist, SPEF and Liberty at the
+# slow, typical and fast corners, and a plain SDC of each mode, in build/handoff/REVISION
 
 HANDOFF_REVISION ?= base
 HANDOFF_OUT = $(abspath $(BUILD))/handoff/$(HANDOFF_REVISION)
 
-.PHONY: handoff
+# Finished layout of each revision. Stepping B's is written by the ECO rounds.
+ECO_FINAL ?= $(abspath $(BUILD))/eco/final
+HANDOFF_LAYOUT_base = $(PNR_RESULTS)
+HANDOFF_LAYOUT_b = $(ECO_FINAL)
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_REVISION))
 
+# Stepping B runs the flit clock at 892.9 ps. The base keeps the period of the constraints.
+HANDOFF_PERIOD_b = FLIT_PERIOD_PS=892.9
+HANDOFF_PERIOD = $(HANDOFF_PERIOD_$(HANDOFF_REVISION))
+
+HANDOFF_RUN = $(HANDOFF_PERIOD) $(PNR_FLOW) run HANDOFF_DATABASE=$(HANDOFF_LAYOUT)/6_final.odb \
+  HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_REVISION=$(HANDOFF_REVISION)
+
+.PHONY: handoff handoff-check
+
+# The SPEF is extracted by OpenROAD from the DEF, as at sign-off, because laypnr's own extraction
+# put the slow setup slack 5 ps below the sign-off figure. Every later session reads that file.
 handoff:
-	@test -f $(PNR_RESULTS)/6_final.odb || { echo "No finished layout: run make layout first"; exit 1; }
+	@test -n "$(HANDOFF_LAYOUT)" || { echo "Unknown revision $(HANDOFF_REVISION): base or b"; exit 1; }
+	@for file in odb def gds; do \
+	  test -f $(HANDOFF_LAYOUT)/6_final.$$file || { echo "No 6_final.$$file in $(HANDOFF_LAYOUT)"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)
-	for corner in WC:slow TC:typical BC:fast; do \
-	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$${corner#*:} \
-	    HANDOFF_CORNER=$${corner%%:*} HANDOFF_NAME=$${corner#*:} HANDOFF_DIR=$(HANDOFF_OUT) \
+	$(PNR_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run RUN_SCRIPT=$(abspath flow/handoff_spef.tcl) RUN_LOG_NAME_STEM=handoff_spef \
+	  HANDOFF_DEF=$(HANDOFF_LAYOUT)/6_final.def HANDOFF_DIR=$(HANDOFF_OUT) > $(HANDOFF_OUT)/handoff_spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_OUT)/handoff_spef.log; exit 1; }
+	for corner in WC:slow BC:fast TC:typical; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$${corner#*:} \
+	    HANDOFF_CORNER=$${corner%%:*} HANDOFF_NAME=$${corner#*:} \
 	    FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(HANDOFF_OUT)/handoff_$${corner#*:}.log 2>&1 \
 	    || { tail -20 $(HANDOFF_OUT)/handoff_$${corner#*:}.log; exit 1; }; \
 	done
-	cp $(PNR_RESULTS)/6_final.gds $(HANDOFF_OUT)/fec_rx.gds
-	cp constraints/fec_rx_common.sdc constraints/fec_rx_func.sdc constraints/fec_rx_shift.sdc $(HANDOFF_OUT)/
+	for mode in func shift; do \
+	  $(HANDOFF_RUN) RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(abspath constraints)/fec_rx_$$mode.sdc \
+	    > $(HANDOFF_OUT)/handoff_sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_OUT)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_OUT)/fec_rx.gds
 	ls -l $(HANDOFF_OUT)
+
+# The plain SDCs with the hand-off netlist and SPEF in a bare timing session, against the
+# revision's sign-off figures
+HANDOFF_SIGNOFF_base = $(BUILD)/signoff/fec_rx/report.json
+HANDOFF_SIGNOFF_b = $(BUILD)/signoff/fec_rx_b/report.json
+HANDOFF_SIGNOFF_REPORT ?= $(HANDOFF_SIGNOFF_$(HANDOFF_REVISION))
+HANDOFF_TOLERANCE_PS ?= 3
+HANDOFF_CHECK_SDC ?= $(HANDOFF_OUT)
+HANDOFF_CHECK_MODES ?= func shift
+HANDOFF_CHECK_CORNERS ?= SS FF
+STA ?= sta
+
+handoff-check:
+	@test -f $(HANDOFF_SIGNOFF_REPORT) || { echo "FAIL no sign-off report at $(HANDOFF_SIGNOFF_REPORT)"; exit 1; }
+	rm -f $(HANDOFF_OUT)/check_*.log
+	status=0; \
+	for mode in $(HANDOFF_CHECK_MODES); do \
+	  for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_SDC=$(abspath $(HANDOFF_CHECK_SDC))/fec_rx_$$mode.sdc \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    HANDOFF_REFERENCE=$(abspath $(HANDOFF_SIGNOFF_REPORT)) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	      $(STA) -no_splash -threads 2 -exit $(abspath scripts/handoff_check.tcl) \
+	      > $(HANDOFF_OUT)/check_$${mode}_$$corner.log 2>&1; \
+	    grep -E "^(PASS|FAIL)" $(HANDOFF_OUT)/check_$${mode}_$$corner.log || echo "FAIL $$mode $$corner: no verdict"; \
+	    grep -q "^PASS" $(HANDOFF_OUT)/check_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
