@@ -80,8 +80,89 @@ the netlist.
 Hand-off views
 --------------
 
-Each revision is delivered as GDS, a LEF abstract, Liberty timing models for
-the slow, typical and fast corners, the final netlist, SPEF for each corner,
-and the SDC of each mode. ``make handoff`` builds them into
-``build/handoff/REVISION``. The SRAM models behind the Liberty views are
+Each revision is delivered in a folder of its own. ``make handoff`` builds
+the base into ``build/handoff/base`` from the routed database of the layout
+flow, and ``make handoff HANDOFF_REVISION=b`` builds stepping B into
+``build/handoff/b`` from the database that the last ECO round leaves in
+``build/eco/final`` (``ECO_FINAL`` names another folder). Both folders hold
+the same files.
+
+===========================  ===============================================================
+file                         content
+===========================  ===============================================================
+``fec_rx.gds``               layout
+``fec_rx.lef``               abstract, every used layer blocked whole except M7, which is
+                             open over the 15 reserved bands
+``fec_rx.v``                 final netlist, with the filler, decap and tap instances
+``fec_rx.spef``              parasitics, for every corner
+``fec_rx_slow.lib``          timing model at SS, and likewise ``_typical`` (TT) and
+                             ``_fast`` (FF)
+``fec_rx_func.sdc``          constraints of the functional mode
+``fec_rx_shift.sdc``         constraints of the scan shift mode
+===========================  ===============================================================
+
+The SPEF is extracted from the DEF with the kit's rules and the platform's via
+resistances, in the same way as at sign-off. The kit has one set of extraction
+rules, so one file serves all three corners. We first used the router's own
+extraction, which left the slow setup slack 5 ps below the sign-off figure.
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints and this SPEF. The ports are driven ideally in
+those sessions, because the model would otherwise count the driving cell of
+the clock port into every arc. The SRAM models behind the Liberty views are
 typical-only estimates, so every figure on a macro path carries a 10% derate.
+
+The SDCs are plain constraints. They source no file and read no environment
+variable, and every exception names the ports and pins it covers. Times are in
+ps and capacitances in fF. They are written back from the routed database
+after the mode's constraints have been read with the clock tree built. Our
+port budgets count from the mean clock arrival at the block's registers, which
+the written file expresses as a reference pin. Every input and output delay
+names the clock pin of one register (``-reference_pin``), the one whose
+arrival lies nearest the mean at both the slow and the fast corner. The
+constraints therefore hold only for the flat netlist with propagated clocks.
+In stepping B the flit clock period is 892.9 ps, and the flit port delays
+follow it (357.16 ps at the flit inputs, for example).
+
+The kit's clock gate (``ICGx*``) carries a condition on ENA and SE on its
+arcs from CLK to GCLK. OpenSTA passes no clock edge through such an arc while
+``scan_en`` holds SE at 1, so in the shift mode it leaves every register
+behind a gate untimed. The check below reads copies of the sequential
+libraries without that condition, and the chip's timing must do the same.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads each mode's SDC with the netlist and the SPEF in
+a bare OpenSTA session, one for each mode at SS and at FF, with nothing else
+loaded. A session fails on any finding of OpenSTA's ``check_timing`` (an
+unclocked register, a port without a delay, a loop or an unconstrained
+endpoint), or when its worst setup or hold slack lies more than 3 ps
+(``HANDOFF_TOLERANCE_PS``) from the figure of the same mode and corner in the
+revision's sign-off report. An endpoint that only ports under a full false
+path reach is not counted. These are the first flop of each scan chain in the
+functional mode (16) and the register inputs that only functional inputs
+reach in shift (130).
+
+For the base revision, against the sign-off report of the signed-off layout,
+every session passed with no unconstrained endpoint:
+
+======  ======  ===============  ===============  ==============  ==============
+mode    corner  setup (ps)       setup at         hold (ps)       hold at
+                                 sign-off (ps)                    sign-off (ps)
+======  ======  ===============  ===============  ==============  ==============
+func    SS      56.9             56.9             30.1            30.1
+func    FF      283.3            283.3            8.9             8.9
+shift   SS      6906.9           6906.4           30.1            30.1
+shift   FF      7063.7           7063.7           8.9             8.9
+======  ======  ===============  ===============  ==============  ==============
+
+The 0.4 ps in shift at SS comes from the reference pin, which sign-off picks
+for each corner alone. The check was seen to fail on bad copies of the
+functional SDC. Without ``clk_fab`` it found 504 unclocked register pins and
+2,203 unconstrained endpoints, without the output delays of ten flit outputs
+it found those 10 endpoints, and with the flit period 10 ps longer it found a
+setup gap of 10.0 ps.
+
+Stepping B has no ECO database and no sign-off report yet, so its views have
+not been checked. The revision's make logic was tried on the base database,
+where it wrote the 892.9 ps flit period into the functional SDC.

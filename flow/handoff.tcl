@@ -8,17 +8,20 @@ set out $::env(HANDOFF_DIR)
 foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_db $::env(HANDOFF_DATABASE)
+read_spef $out/fec_rx.spef
 
 # Views are timed from ideal port drivers, because the model would otherwise count the
-# driving cell of the clock port into every arc.
+# driving cell of the clock port into every arc. The constraints' driving cells are skipped
+# while they are read, since set_drive does not replace one.
+rename set_driving_cell constraints_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+rename set_driving_cell {}
+rename constraints_set_driving_cell set_driving_cell
 set_drive 0 [all_inputs]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/fec_rx_$name.spef
 write_timing_model -library_name fec_rx_$name -cell_name fec_rx $out/fec_rx_$name.lib
 
 # M7 outside the reserved bands, as rectangles in microns. The bands are the block's M7
