@@ -6,7 +6,8 @@ export BUILD
 
 SIGNOFF_CONFIG := signoff/fec_rx.toml
 
-.PHONY: all ci check signoff-function signoff-early signoff
+.PHONY: all ci check signoff-function signoff-early signoff signoff-base signoff-b checks-base checks-b \
+  final-floorplan eco-check handoff-base handoff-b
 
 all: check
 
@@ -26,18 +27,57 @@ signoff-function:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# From the sources to GDS, the whole sign-off run, the project's own checks on the final
-# netlist, and the hand-off views.
-FINAL_NETLIST = $(BUILD)/pnr/6_final.v
+# From the sources to GDS for both revisions: the base layout, its whole sign-off run, the
+# project's own checks and hand-off views, then the stepping-B rounds on that database with the
+# same. Every step runs even when one before it fails, and the run ends with a count.
+SIGNOFF_B_CONFIG := signoff/fec_rx_b.toml
+BASE_DEF     = $(BUILD)/pnr/6_final.def
+BASE_NETLIST = $(BUILD)/pnr/6_final.v
+B_DIR        = $(BUILD)/eco/final
+B_NETLIST    = $(B_DIR)/6_final.v
+ECO_LAST_DIR = $(BUILD)/eco/round_$(lastword $(ECO_ROUNDS))
+
+SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base \
+  eco equiv-eco eco-check signoff-b checks-b handoff-b
 
 signoff:
-	$(MAKE) --no-print-directory synth equiv-synth
-	$(MAKE) --no-print-directory layout
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-base:
 	signoff run $(SIGNOFF_CONFIG) -j 8
+
+signoff-b:
+	signoff run $(SIGNOFF_B_CONFIG) -j 8
+
+# Own checks of a finished netlist: four-state start-up, scan shift through every chain, SLVT
+# share, floorplan and scan, skew and insertion delay at every corner
+checks-base:
 	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory vt-share NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(BASE_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BASE_NETLIST)
+	$(MAKE) --no-print-directory vt-share NETLIST=$(BASE_NETLIST)
+	$(MAKE) --no-print-directory final-floorplan FINAL_DEF=$(BASE_DEF)
+	python3 scripts/clock_check.py $(BUILD)/pnr/clock_report_6_final.txt
+
+checks-b:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(B_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B_NETLIST)
+	$(MAKE) --no-print-directory vt-share NETLIST=$(B_NETLIST) VT_CAP=35
+	$(MAKE) --no-print-directory final-floorplan FINAL_DEF=$(B_DIR)/6_final.def
+	python3 scripts/clock_check.py $(ECO_LAST_DIR)/clock_report_6_final.txt
+
+final-floorplan:
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/pnr/2_floorplan.def \
+	  --config flow/config.mk --chains $(BUILD)/pnr/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+
+# Changes of the stepping-B database against the frozen base, held to the ECO limits
+eco-check:
+	python3 scripts/eco_check.py $(BASE_DEF) $(B_DIR)/6_final.def
+
+handoff-base:
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=base
+
+handoff-b:
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=b
 
 include $(sort $(wildcard mk/*.mk tools/*.mk))
