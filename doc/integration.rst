@@ -15,6 +15,49 @@ flit output pins are on the east edge, facing the link layer. The AHB-Lite
 port, ``clk_fab``, ``rst_fab_n`` and the scan ports are on the north edge.
 ``clk_flit`` and ``rst_flit_n`` enter on the west edge with the flit data.
 
+Every pin has a fixed place, and every bus runs in bit order. The table gives
+the centre of each pin, measured from the lower-left corner of the die
+(285.12 x 142.56 um), along the edge: y on the west and east edges, x on the
+north edge. Pins on M4 are 0.084 um deep and 0.024 um wide, pins on M5
+0.024 um wide and 0.084 um deep, and each touches the die edge. Within a row
+the pins follow in the order listed at the stated pitch, so that pin ``n`` of
+a row lies at the first centre plus ``n`` pitches. Bit 0 of the flit buses is
+at the south end of its edge, so ``flit_in_data[j]`` and ``flit_out_data[j]``
+run the same way and no lane crosses another between the PHY and the link
+layer.
+
+======  =====  ========  ==========================================  ============  ============
+edge    layer  pitch     pins in order                               first (um)    last (um)
+======  =====  ========  ==========================================  ============  ============
+west    M4     0.288 um  ``flit_in_data[0]`` to ``[127]``,           y 52.572      y 90.012
+                         ``flit_in_valid``, ``rst_flit_n``,
+                         ``clk_flit``
+east    M4     0.960 um  ``flit_out_data[0]`` to ``[127]``,          y 7.452       y 135.132
+                         ``flit_out_valid``, ``flit_out_first``,
+                         ``flit_out_last``, ``flit_out_corrected``,
+                         ``flit_out_uncorrectable``,
+                         ``flit_out_crc_error``
+north   M5     0.192 um  ``clk_fab``, ``rst_fab_n``, ``ahb_hsel``,   x 100.524     x 117.996
+                         ``ahb_hready``, ``ahb_htrans[0]`` and
+                         ``[1]``,
+                         ``ahb_hwrite``, ``ahb_hsize[0]`` to
+                         ``[2]``,
+                         ``ahb_hreadyout``, ``ahb_hresp``,
+                         ``ahb_haddr[0]`` to ``[15]``,
+                         ``ahb_hwdata[0]`` to ``[31]``,
+                         ``ahb_hrdata[0]`` to ``[31]``
+north   M5     4.800 um  ``scan_in[0]``, ``scan_out[0]``,            x 38.220      x 52.620
+                         ``scan_in[15]``, ``scan_out[15]``
+north   M5     2.400 um  ``scan_in[1]``, ``scan_en``,                x 92.652      x 97.452
+                         ``scan_out[1]``
+north   M5     6.288 um  ``scan_in[2]``, ``scan_out[2]``,            x 122.412     x 279.612
+                         ``scan_in[3]`` and on to ``scan_out[14]``
+======  =====  ========  ==========================================  ============  ============
+
+For example, ``flit_out_data[64]`` is pin 64 of the east row, at
+y = 7.452 + 64 x 0.96 = 68.892 um, and ``ahb_hwdata[0]`` is pin 28 of the AHB
+row, at x = 100.524 + 28 x 0.192 = 105.900 um. The south edge has no pins.
+
 Signal routing stays on M2 to M7. A third of the M7 tracks, in vertical bands
 of 6.4 um every 19.2 um across the whole block, is left free for the PHY lane
 buses that cross to the next slice; the abstract carries these bands as

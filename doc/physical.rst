@@ -84,19 +84,76 @@ piece under 14 um remains beside a macro. Such a piece would get no well tap.
 Pins
 ----
 
-=====================================  ======  ==========================  ========
-ports                                  edge    span (um)                   layers
-=====================================  ======  ==========================  ========
-``clk_flit``, ``rst_flit_n``,          west    50.96 to 91.60, between     M4, M6
-``flit_in_*``                                  the syndrome SRAM pairs
-``flit_out_*``                         east    whole edge                  M4, M6
-``clk_fab``, ``rst_fab_n``, ``ahb_*``  north   90.88 to 172.73, over the   M5
-                                               AHB port and CRC SRAMs
-``scan_en``, ``scan_in``,              north   whole edge                  M5
-``scan_out``
-=====================================  ======  ==========================  ========
+Every pin has a fixed place, and each bus runs in bit order, so that the eight
+copies on the I/O die can be wired to the PHY and the link layer without
+crossings and so that the plan stays the same from one netlist to the next.
+``flow/pins.tcl`` finds the windows from the macros and the core, puts each row
+on the track nearest its start, and steps along the edge at a pitch that is a
+whole number of tracks. The script runs before the first placement step, so
+the flow skips its placement without pins, and the flow's own pin step finds
+nothing left to place. The exact places are tabled in the integration notes.
 
-Within its span the placer puts each pin next to the logic that it connects to.
+The plan follows the data. A beat enters on the west edge between the two
+syndrome SRAM pairs, where the input register feeds the lane products in both
+channels. The corrected beat leaves on the east edge, beyond the CRC array.
+The AHB port drops straight into the 20 um channel between the regfile column
+and the CRC SRAMs, where the port logic and the configuration registers sit.
+
+======================  ======  =====  ========  ===================================================
+row                     edge    layer  pitch     pin centres (um)
+======================  ======  =====  ========  ===================================================
+flit input              west    M4     0.288 um  y 52.572 to 90.012, centred between the syndrome
+                                                 SRAM pairs (50.96 to 91.60 with the keep-outs)
+flit output             east    M4     0.96 um   y 7.452 to 135.132, centred on the core
+AHB                     north   M5     0.192 um  x 100.524 to 117.996, centred on the channel from
+                                                 the regfile column (99.242) to the CRC SRAMs
+                                                 (119.286)
+scan, syndrome channel  north   M5     4.8 um    x 38.220 to 52.620, chains 0 and 15
+scan, regfile column    north   M5     2.4 um    x 92.652 to 97.452, chain 1 and ``scan_en``
+scan, CRC array         north   M5     6.288 um  x 122.412 to 279.612, chains 2 to 14
+======================  ======  =====  ========  ===================================================
+
+The flit input row holds ``flit_in_data`` and then ``flit_in_valid``,
+``rst_flit_n`` and ``clk_flit``. The flit output row holds ``flit_out_data``
+and then ``flit_out_valid`` with the five flags. The AHB row is grouped by
+signal: clock and reset, the controls, ``ahb_haddr``, ``ahb_hwdata`` and
+``ahb_hrdata``. Bit 0 is at the south end of the west and east rows and at
+the west end of each north group.
+
+The east pitch is wide on purpose. Left to the pin placer, the output pins
+bunched at the south end of the east edge and were fed by a bundle along the
+south edge, and the output register sat up to 214 um from its pins, because
+the port paths have slack to spare. The spread row gives each lane of the
+output its own 7.7 um of the edge.
+
+The pitch of the AHB row is 4 M5 tracks, so that its 92 pins fit over the
+channel. The scan pairs stand over the strips that the stitch cuts from each
+clock's flops in equal counts: chain 0 and the ``clk_fab`` chain in the west,
+chain 1 about the regfile column, and chains 2 to 14 at 12.576 um over the CRC
+array. Within a pair ``scan_in`` is the western pin.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Fixed pins alone did not bring the flit registers to the edges. With the
+pins fixed and nothing else, the timing-driven placer left the output register
+up to 254 um from its pins and the input register up to 129 um, 98 um at the
+median over all flit pins. Each lane's registers are therefore given a
+placement region at their pins. A region is 5.4 um deep from the core edge and
+spans the lane's eight pins (2.3 um on the west, 7.0 um on the east), and
+``flit_in_valid``, with the beat counter bit that it feeds, and the output flags
+have one each. The regions are inclusive, so other cells may share them. The
+registers are found from the ports through buffers and inverters and at most
+one gate (``flit_in_valid`` meets the synchronous reset in an AND before its
+register).
+
+Note that the output register now sits at the east edge, 285 um from
+``rst_flit_n``, which holds its enable. That input path is the one that the
+repair has to buffer across the whole die.
+
+``scripts/port_registers.py`` reports the register behind each flit pin, the
+distance from pin to register and, on a routed DEF, the wire between them. It
+fails when a flit port reaches no register.
 
 Layers and the reserved M7 bands
 --------------------------------
@@ -177,8 +234,9 @@ Scan
 After the floorplan, every DFFHQN is replaced by the SDFH of the same drive
 and threshold, with SE on ``scan_en``. The layout database cannot swap a master
 with more pins in place, so the script makes a new instance of the same name
-and moves the connections to it. After the first global placement the flops
-are stitched into 16 chains by location. Each chain keeps to one clock:
+and moves the connections to it. The flops are stitched into 16 chains by
+location on the final global placement, ahead of the repair and legalization
+steps, which move them only a little. Each chain keeps to one clock:
 
 ======  ============  ===========  ====================  ====================
 chains  clock         flops each   scan inputs           scan outputs
@@ -189,7 +247,23 @@ chains  clock         flops each   scan inputs           scan outputs
 
 The flops of a clock are cut into equal vertical strips, one a chain. A chain
 runs south through the western half of its strip and back north through the
-eastern half, so both of its ends lie near the north edge and its ports.
+eastern half. The flop nearest ``scan_in`` is then taken to the start of the
+chain and the flop nearest ``scan_out`` to its end.
+
+The chains were first stitched on the placement that the flow makes before
+its pin step. The final global placement starts again from the centre, so it
+moved the CRC flops away from the strips they had been cut from, and on the
+routed design the chain ends lay a mean of 59.6 um and up to 116.5 um from
+their ports. Stitched on the final global placement, they are a mean of
+24.7 um and at most 48.3 um away.
+
+Every scan port must be within 50 um of the flop at its end of the chain
+(Manhattan distance, pin centre to cell centre). A pair over a CRC SRAM can
+only reach flops south of the SRAM and its keep-out, 46.2 um below the die
+edge, and the bound adds a quarter of the 12.576 um strip to that depth.
+Chain 5, whose strip lies under the low-half CRC SRAM, has the largest
+distance. Chains 11 to 13 reach 41 to 47 um, as the CRC array thins out
+towards the north-east corner.
 
 SDFH has only the output QN, and SI of each flop takes QN of the one before it.
 Each stage therefore inverts. A flop at position ``i`` (0 at ``scan_in``) holds
@@ -433,7 +507,11 @@ Checks
 plan: the die aspect and outline, utilization within one point of 46% (from the
 floorplan DEF, which holds the scan-inserted netlist), macro count, grid,
 legality, keep-outs, orientation and facing pairs, row pieces of 14 um or more,
-pin sides and layers, routing layers (M2 to M7, supply pins on M9), the M7 band
-pattern, no supply shape in a band, and the 16 chains with their clocks, ends,
-``scan_en`` tree and record. A DEF with the west syndrome SRAM of the north
-pair turned to R0 fails it on the facing pair.
+pin sides and layers, the pin plan (every row on its edge and layer, fixed, on
+tracks, in order at its pitch and inside its window), routing layers (M2 to
+M7, supply pins on M9), the M7 band pattern, no supply shape in a band, and the
+16 chains with their clocks, ends, distance from the scan ports, ``scan_en``
+tree and record. A DEF with the west syndrome SRAM of the north pair turned to
+R0 fails it on the facing pair, one with ``flit_out_data[3]`` and ``[4]``
+swapped fails it on the flit output row, and one with the last flop of chain 7
+moved 60 um south fails it on the scan ports.

@@ -47,8 +47,10 @@ export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M5
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
+# The pins are fixed ahead of the placement without pins, which the flow then skips. The chains are
+# stitched on the final global placement, so that the placer cannot move their ends off the pins.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1

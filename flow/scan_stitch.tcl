@@ -1,4 +1,4 @@
-# fec_rx scan chains, stitched by location after the first global placement
+# fec_rx scan chains, stitched by location on the final global placement
 
 set block [ord::get_db_block]
 
@@ -92,7 +92,7 @@ puts "Scan: [dict size $domain] flops, [dict size $first_stages] fed from the ot
 # Order by location
 # Each clock's flops are cut into equal vertical strips, one a chain. A chain runs south through
 # the western half of its strip and back north through the eastern half, so both of its ends are
-# near the north edge, where the scan ports are.
+# near the north edge, where the scan ports stand over the strips.
 proc strip_order {flops} {
   set keyed {}
   foreach inst $flops {
@@ -106,7 +106,33 @@ proc strip_order {flops} {
   return [lmap item [concat $down $up] { lindex $item 0 }]
 }
 
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} { utl::error FLW 833 "No placed port $name" }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index of the flop in a chain nearest to a port, among those not in skip
+proc nearest_to {chain port skip} {
+  lassign [pin_centre $port] px py
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < [llength $chain]} {incr i} {
+    set inst [lindex $chain $i]
+    if {[dict exists $skip $inst]} { continue }
+    lassign [centre_of $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set chains {}
+set index 0
 dict for {clock count} $chain_plan {
   set keyed {}
   foreach inst [dict get $flops_of $clock] {
@@ -119,14 +145,16 @@ dict for {clock count} $chain_plan {
     set last [expr {($k + 1) * $total / $count - 1}]
     set chain [strip_order [lrange $sorted $first $last]]
 
-    # A chain must not end on a synchronizer's first stage: bring the nearest other flop to the end.
-    if {[dict exists $first_stages [lindex $chain end]]} {
-      for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
-        if {![dict exists $first_stages [lindex $chain $i]]} { break }
-      }
-      set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
-    }
+    # The flop nearest scan_in starts the chain and the one nearest scan_out ends it. A chain must
+    # not end on a synchronizer's first stage, so the end is chosen among the others.
+    set i [nearest_to $chain "scan_in\[$index\]" {}]
+    set chain [concat [list [lindex $chain $i]] [lreplace $chain $i $i]]
+    set skip [dict merge $first_stages [dict create [lindex $chain 0] 1]]
+    set i [nearest_to $chain "scan_out\[$index\]" $skip]
+    if {$i < 0} { utl::error FLW 834 "Chain $index has no flop that may end it" }
+    set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
     lappend chains [list $clock $chain]
+    incr index
   }
 }
 

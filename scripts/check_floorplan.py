@@ -16,12 +16,39 @@ BAND_PITCH_UM = 19.2
 BAND_WIDTH_UM = 6.4
 CHAIN_PLAN = {"clk_flit": 15, "clk_fab": 1}
 CHAIN_SPREAD = 0.02
+# A scan pair over a CRC SRAM reaches its chain under the SRAM and its keep-out, 46.2 um below the
+# die edge, so the bound is that depth and a quarter of the 12.576 um strip
+SCAN_END_UM = 50.0
 SCAN_EN_FANOUT = 32
 MIN_ROW_UM = 14.0
 PIN_SIDES = [
     ("west", ["clk_flit", "rst_flit_n", "flit_in_*"]),
     ("east", ["flit_out_*"]),
     ("north", ["clk_fab", "rst_fab_n", "ahb_*", "scan_*"]),
+]
+
+
+def bus(name, width):
+    return [f"{name}[{bit}]" for bit in range(width)]
+
+
+# Pin plan: rows of pins in order (south to north on the west and east edges, west to east on the
+# north edge), each at one pitch on one layer, inside a window given by the floorplan
+PIN_ROWS = [
+    ("flit input", "west", "M4", 0.288, "between the syndrome SRAM pairs",
+     bus("flit_in_data", 128) + ["flit_in_valid", "rst_flit_n", "clk_flit"]),
+    ("flit output", "east", "M4", 0.96, "along the core",
+     bus("flit_out_data", 128) + ["flit_out_valid", "flit_out_first", "flit_out_last", "flit_out_corrected",
+                                  "flit_out_uncorrectable", "flit_out_crc_error"]),
+    ("AHB", "north", "M5", 0.192, "between the regfile column and the CRC SRAMs",
+     ["clk_fab", "rst_fab_n", "ahb_hsel", "ahb_hready"] + bus("ahb_htrans", 2) + ["ahb_hwrite"] + bus("ahb_hsize", 3)
+     + ["ahb_hreadyout", "ahb_hresp"] + bus("ahb_haddr", 16) + bus("ahb_hwdata", 32) + bus("ahb_hrdata", 32)),
+    ("scan, syndrome channel", "north", "M5", 4.8, "over the north syndrome channel",
+     ["scan_in[0]", "scan_out[0]", "scan_in[15]", "scan_out[15]"]),
+    ("scan, regfile column", "north", "M5", 2.4, "over the regfile column",
+     ["scan_in[1]", "scan_en", "scan_out[1]"]),
+    ("scan, CRC array", "north", "M5", 6.288, "from the CRC SRAMs to the core edge",
+     [name for k in range(2, 15) for name in (f"scan_in[{k}]", f"scan_out[{k}]")]),
 ]
 SYNDROME_SRAM = "fakeram7_64x256"
 DELAY_REGFILE = "fakeregfile_64x64"
@@ -87,12 +114,16 @@ def read_lef(path, masters, layers):
 def read_def(path):
     design = {
         "components": {}, "pins": {}, "blockages": [], "placement_blockages": [],
-        "rows": [], "nets": {}, "special_wires": [], "special_vias": [], "vias": {},
+        "rows": [], "nets": {}, "special_wires": [], "special_vias": [], "vias": {}, "tracks": {},
     }
     text = Path(path).read_text()
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
+
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        design["tracks"].setdefault((layer, axis), []).append((int(start), int(count), int(step)))
 
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
@@ -126,10 +157,13 @@ def read_def(path):
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         design["pins"][match.group(1)] = {
             "net": match.group(2),
             "layers": layers,
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
+            "status": place.group(1) if place else None,
+            "shape": tuple(int(value) for value in shape.groups()) if shape else None,
             "direction": direction.group(1) if direction else None,
             "special": "+ SPECIAL" in entry,
         }
@@ -391,6 +425,73 @@ def check_pins(results, design, units, settings):
                   f"signal pins on {sorted(layers)}, allowed {sorted(allowed)}")
 
 
+def check_pin_plan(results, design, by_master, core, units):
+    x0, y0, x1, y1 = design["die"]
+    boxes = {master: [item[1]["box"] for item in items] for master, items in by_master.items()}
+    syndrome = boxes.get(SYNDROME_SRAM, [])
+    middle = (core[1] + core[3]) // 2
+    north_pair = sorted(box for box in syndrome if box[1] > middle)
+    regfiles = boxes.get(DELAY_REGFILE, [])
+    crc = boxes.get(CRC_SRAM, [])
+    if len(syndrome) != 4 or len(north_pair) != 2 or not regfiles or not crc:
+        results.check("pin plan", False, "the macros that bound the pin windows are missing")
+        return
+    windows = {
+        "flit input": (max(box[3] for box in syndrome if box[3] < middle), min(box[1] for box in north_pair)),
+        "flit output": (core[1], core[3]),
+        "AHB": (max(box[2] for box in regfiles), min(box[0] for box in crc)),
+        "scan, syndrome channel": (north_pair[0][2], north_pair[1][0]),
+        "scan, regfile column": (min(box[0] for box in regfiles), max(box[2] for box in regfiles)),
+        "scan, CRC array": (min(box[0] for box in crc), core[2]),
+    }
+
+    def on_track(layer, axis, value):
+        return any((value - start) % step == 0 and 0 <= (value - start) // step < count
+                   for start, count, step in design["tracks"].get((layer, axis), []))
+
+    planned = []
+    for label, edge, layer, pitch, window_name, names in PIN_ROWS:
+        planned += names
+        problems = []
+        along = []
+        for name in names:
+            pin = design["pins"].get(name)
+            if pin is None or pin["location"] is None or pin["shape"] is None:
+                problems.append(f"{name} unplaced")
+                continue
+            (x, y), (left, bottom, right, top) = pin["location"], pin["shape"]
+            at_edge = {"west": x + left == x0, "east": x + right == x1, "north": y + top == y1}[edge]
+            centre = x + (left + right) // 2 if edge == "north" else y + (bottom + top) // 2
+            axis = "X" if edge == "north" else "Y"
+            if pin["status"] != "FIXED":
+                problems.append(f"{name} {pin['status']}")
+            if pin["layers"] != [layer]:
+                problems.append(f"{name} on {pin['layers']}")
+            if not at_edge:
+                problems.append(f"{name} off the {edge} edge")
+            if not on_track(layer, axis, centre):
+                problems.append(f"{name} off the {layer} tracks")
+            along.append((name, centre))
+        step = round(pitch * units)
+        for (name_a, a), (name_b, b) in zip(along, along[1:]):
+            if b - a != step:
+                problems.append(f"{name_b} {(b - a) / units:.3f} um after {name_a}")
+        low, high = windows[label]
+        if along and not (low < along[0][1] and along[-1][1] < high):
+            problems.append(f"row outside {low / units:.3f} to {high / units:.3f} um")
+        span = f", {along[0][1] / units:.3f} to {along[-1][1] / units:.3f} um" if along else ""
+        results.check(f"pin row {label}", not problems and len(along) == len(names),
+                      f"{len(names)} pins in order on {edge} {layer} every {pitch} um {window_name}{span}"
+                      + (f"; {len(problems)} faults: {problems[:4]}" if problems else ""))
+
+    signal = {name for name, pin in design["pins"].items() if not pin["special"]}
+    unplanned = sorted(signal - set(planned))
+    twice = sorted({name for name in planned if planned.count(name) > 1})
+    results.check("pin plan complete", not unplanned and not twice and set(planned) <= signal,
+                  f"{len(planned)} planned, {len(signal)} signal pins; unplanned {unplanned[:5]}, "
+                  f"planned twice {twice[:5]}, not in the design {sorted(set(planned) - signal)[:5]}")
+
+
 def check_layers(results, design, settings, layer_order):
     top = settings.get("MAX_ROUTING_LAYER")
     bottom = settings.get("MIN_ROUTING_LAYER")
@@ -557,6 +658,38 @@ def check_chains(results, design, masters, chain_file):
                   + ", ".join(f"{clock} {min(lengths)}-{max(lengths)}" for clock, lengths in per_clock.items())
                   + (f"; mixed {mixed}" if mixed else ""))
 
+    def flop_centre(name):
+        component = design["components"][name]
+        box = orient_box(masters[component["master"]], component["origin"], component["orient"], units)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def pin_centre(name):
+        pin = design["pins"].get(name)
+        if pin is None or pin["location"] is None or pin["shape"] is None:
+            return None
+        (x, y), (left, bottom, right, top) = pin["location"], pin["shape"]
+        return x + (left + right) / 2, y + (bottom + top) / 2
+
+    # Manhattan distance from each scan port to the flop at its end of the chain
+    units = design["units"]
+    distances = []
+    far = []
+    for port, ending, chain in complete:
+        for name, flop in ((port, chain[0]), (ending, chain[-1])):
+            pin = pin_centre(name)
+            if pin is None:
+                far.append(f"{name} unplaced")
+                continue
+            x, y = flop_centre(flop)
+            distance = (abs(x - pin[0]) + abs(y - pin[1])) / units
+            distances.append(distance)
+            if distance > SCAN_END_UM:
+                far.append(f"{name} {distance:.1f} um")
+    results.check("scan pins at chain ends", distances and not far and len(distances) == 2 * len(complete),
+                  f"{len(distances)} scan ports, mean {sum(distances) / max(1, len(distances)):.1f} um, "
+                  f"largest {max(distances, default=0):.1f} um from the flop at their chain's end, "
+                  f"limit {SCAN_END_UM} um" + (f"; over it: {far[:6]}" if far else ""))
+
     bad_ends = [port for port, ending, chain in complete if chain[-1] in first_stages]
     results.check("chain ends", not bad_ends,
                   f"{len(first_stages)} synchronizer first stages, none at a chain's end"
@@ -622,6 +755,7 @@ def main():
     by_master = check_macros(results, design, masters, core, units, settings)
     check_arrangement(results, by_master, core, units)
     check_pins(results, design, units, settings)
+    check_pin_plan(results, design, by_master, core, units)
     check_layers(results, design, settings, layer_order)
     check_bands(results, design, units)
     check_chains(results, design, masters, arguments.chains)
