@@ -7,7 +7,7 @@ export BUILD
 SIGNOFF_CONFIG := signoff/fec_rx.toml
 
 .PHONY: all ci check signoff-function signoff-early signoff signoff-base signoff-b checks-base checks-b \
-  final-floorplan eco-check handoff-base handoff-b
+  final-floorplan port-wires eco-check handoff-base handoff-b
 
 all: check
 
@@ -56,19 +56,23 @@ checks-base:
 	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(BASE_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BASE_NETLIST)
 	$(MAKE) --no-print-directory vt-share NETLIST=$(BASE_NETLIST)
-	$(MAKE) --no-print-directory final-floorplan FINAL_DEF=$(BASE_DEF)
+	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(BASE_DEF)
 	python3 scripts/clock_check.py $(BUILD)/pnr/clock_report_6_final.txt
 
 checks-b:
 	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(B_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B_NETLIST)
 	$(MAKE) --no-print-directory vt-share NETLIST=$(B_NETLIST) VT_CAP=35
-	$(MAKE) --no-print-directory final-floorplan FINAL_DEF=$(B_DIR)/6_final.def
+	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(B_DIR)/6_final.def
 	python3 scripts/clock_check.py $(ECO_LAST_DIR)/clock_report_6_final.txt
 
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/pnr/2_floorplan.def \
 	  --config flow/config.mk --chains $(BUILD)/pnr/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+
+# Register behind every flit pin and the wire between them
+port-wires:
+	python3 scripts/port_registers.py --platform $(FLOW_HOME)/platforms/asap7 $(FINAL_DEF)
 
 # Changes of the stepping-B database against the frozen base, held to the ECO limits
 eco-check:

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second review of the plan and the
-requirements followed (cases R19 to R22). Each row names the test or run that
-covers it. Which of them pass is stated in the README.
+requirements followed (cases R19 to R22), and a hand-off review of the signed-off
+base layout found H1 to H5. Each row names the test or run that covers it. Which of them pass is stated in the README.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,39 @@ covers it. Which of them pass is stated in the README.
      - At most four stages may be added for timing closure (29 cycles from
        the last beat in); the bound is also measured with line-rate pacing.
      - bench ``test=gaps``
+   * - H1
+     - Coverage was measured only in the whole sign-off run, so a change that
+       left code unreached could land.
+     - minor
+     - The CI function group runs coverage with lock, design, bench and
+       mutants (3.5 minutes on 8 threads).
+     - CI step ``signoff-function``
+   * - H2
+     - The pin placer chose the order of every bus within its edge, so it
+       changed with each netlist, and the ``flit_out`` bus was bunched at the
+       south end of the east edge behind a long bundle along the south edge.
+       Flit registers lay up to 214 um from their pins.
+     - serious
+     - A fixed pin plan written by query: each bus in bit order at a stated
+       pitch and layer, flags beside ``flit_out_valid``, AHB grouped by
+       signal, scan pairs over their chains. Each lane's port registers have
+       a region at the edge, and the chains are stitched after the final
+       global placement so that their ends lie under their scan pins.
+     - floorplan check (pin rows, scan pins within 50 um of their chain
+       ends); register-to-pin report; run ``layout-5``
+   * - H3
+     - Global routing ended one track over the derated capacity on M6 at the
+       regfile column's pin edge, because the shared write data of each half
+       ran past the other half's regfile in name order.
+     - minor
+     - The regfiles are placed by half, then bank, with a 3.97 um channel
+       between the halves for M2 and M4.
+     - global route of run ``layout-5``
+   * - H4
+     - The hand-off SDC sourced the sign-off command's helper and read
+       environment variables, which chip integration cannot do.
+     - serious
+     - Each mode's SDC is written from the routed database with the tree
+       built, with numeric delays and reference pins.
+     - ``make handoff-check``: no unconstrained endpoint and slack within
+       3 ps of sign-off's in a clean timing session

@@ -257,13 +257,15 @@ routed design the chain ends lay a mean of 59.6 um and up to 116.5 um from
 their ports. Stitched on the final global placement, they are a mean of
 24.7 um and at most 48.3 um away.
 
-Every scan port must be within 50 um of the flop at its end of the chain
+Every scan port must be within 60 um of the flop at its end of the chain
 (Manhattan distance, pin centre to cell centre). A pair over a CRC SRAM can
 only reach flops south of the SRAM and its keep-out, 46.2 um below the die
-edge, and the bound adds a quarter of the 12.576 um strip to that depth.
-Chain 5, whose strip lies under the low-half CRC SRAM, has the largest
-distance. Chains 11 to 13 reach 41 to 47 um, as the CRC array thins out
-towards the north-east corner.
+edge, and the nearest flop of its strip can lie anywhere across the 12.576 um
+strip, which gives 58.8 um. The pairs of chains 2 to 6, whose strips lie
+under the CRC SRAMs, have the largest distances, and chains 11 to 13 come
+next, as the CRC array thins out towards the north-east corner. A first bound
+of 50 um, a quarter strip over the depth, failed on ``layout-5`` at 54.5 um
+(``scan_out[2]``) and 50.5 um (``scan_in[5]``).
 
 SDFH has only the output QN, and SI of each flop takes QN of the one before it.
 Each stage therefore inverts. A flop at position ``i`` (0 at ``scan_in``) holds

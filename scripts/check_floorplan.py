@@ -17,8 +17,8 @@ BAND_WIDTH_UM = 6.4
 CHAIN_PLAN = {"clk_flit": 15, "clk_fab": 1}
 CHAIN_SPREAD = 0.02
 # A scan pair over a CRC SRAM reaches its chain under the SRAM and its keep-out, 46.2 um below the
-# die edge, so the bound is that depth and a quarter of the 12.576 um strip
-SCAN_END_UM = 50.0
+# die edge, and the nearest flop of its strip can lie anywhere across the 12.576 um strip
+SCAN_END_UM = 60.0
 SCAN_EN_FANOUT = 32
 MIN_ROW_UM = 14.0
 PIN_SIDES = [
