@@ -267,6 +267,16 @@ slot counting taken flits modulo 8. Bank ``slot[2]`` is one pair of macros,
 128 bits wide, at macro address ``{slot[1:0], beat}``. Both banks are read in
 the same cycle and the bank is selected after the read.
 
+The register files are read only to read out a flit, because every read costs
+power and the sign-off power figure takes the activity of the workload run.
+Beat ``b`` of a flit is read from all four macros at ``{slot[1:0], b}`` in
+cycle ``20 + b`` of the pipeline table, five cycles before it leaves on
+``flit_out_data`` in cycle ``25 + b``. In every other cycle the read enables
+are low: while the engine is idle, in the gaps between read-outs, in reset and
+in scan shift. A flit that leaves has therefore cost exactly 16 reads of each
+macro, and back-to-back traffic reads every macro in every cycle. A flit reset
+can cut a read-out short, and its reads then never leave.
+
 Rows of one CRC set (row ``t``, 128 bits):
 
 ========  =========================================================
@@ -361,6 +371,23 @@ other command. A fabric reset drops the request but not the payload, so a
 command that the flit side had already taken completes once, with its own
 data, and the fabric side starts the next one only after it has seen the
 acknowledge low.
+
+The fabric side marks a command that it sent for the transfer in progress as
+*issued*, so that the acknowledge of a refresh that it started on its own is
+never taken as the transfer's. Only an issued command can finish the transfer,
+and a not-ready that arrives while it is out ends the transfer with ERROR. The
+same flag also takes part in the decision that a transfer is still waiting to
+send its command, but there it changes nothing. While the command is out the
+request is high, so no new command can start, the enable cannot change, and
+the acknowledge and not-ready are never seen high together. The flit side
+clears its acknowledge at the same edge that raises not-ready, and both cross
+in two-flop synchronizers. Two formal proofs show that the flag read as 0 in
+that decision leaves every output of the fabric side unchanged, for a bus that
+keeps the AHB-Lite rules (``ahb_hready`` low and the write data held while the
+slave waits). Only in silicon can the two synchronizers resolve one cycle
+apart. A transfer whose acknowledge meets the reset in that way then gets
+OKAY, and it would get ERROR if the flag were missing from that decision. The
+interface allows both outcomes.
 
 The engine's enable resets to 0, so no flit is taken before software has
 written the matrices.
