@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/fec_rx.toml
 all: check
 
 # Steps of the continuous-integration run, in order.
-CI_STEPS := model-check unit signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early
+CI_STEPS := model-check unit formal signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -198,3 +198,16 @@ base layout found H1 to H5. Each row names the test or run that covers it. Which
        built, with numeric delays and reference pins.
      - ``make handoff-check``: no unconstrained endpoint and slack within
        3 ps of sign-off's in a clean timing session
+   * - H5
+     - Two mutants survived as unobservable with no better test: a delay-buffer
+       read enable stuck at 1 (default draw), whose extra reads cost power
+       that the sign-off power counts, and the fabric side's ``issued`` flag
+       stuck at 0 (draw with ``--seed 2``).
+     - minor
+     - The specification states when each register file is read, and the
+       bench checks every read against the output beat five cycles later.
+       The ``issued`` flag is redundant where the mutant reads it, because the
+       fabric side never sees acknowledge and not-ready high together; the
+       specification explains why.
+     - every bench run (the default draw now catches 30 of 30); ``make
+       formal`` (two proofs, each seen to fail on a bad input)
