@@ -17,7 +17,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_ROUND_DIR)/flow NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR)
 
-.PHONY: eco eco-round equiv-eco
+.PHONY: eco eco-round equiv-eco eco-slack
 
 # Rounds in order, each on the database of the one before, the first on the frozen base
 eco:
@@ -52,6 +52,27 @@ eco-round:
 	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/clock_report.log 2>&1 \
 	  || { tail -n 20 $(ECO_ROUND_DIR)/clock_report.log; exit 1; }
 	grep -A3 "^corner" $(ECO_ROUND_DIR)/clock_report_6_final.txt
+
+# Setup and hold slack of every endpoint under ECO_SLACK_LIMIT_PS and ECO_HOLD_LIMIT_PS as the
+# rounds' own timer reads it, by default on the frozen base, to hold against sign-off's table
+ECO_SLACK_DIR       = $(shell realpath -m $(BUILD))/eco_slack
+ECO_SLACK_INPUT    ?= $(ECO_BASE_ODB)
+ECO_SLACK_LIMIT_PS ?= 200
+ECO_HOLD_LIMIT_PS  ?= 30
+
+eco-slack:
+	@test -f "$(ECO_SLACK_INPUT)" || { echo "No database to time: $(ECO_SLACK_INPUT)"; exit 1; }
+	rm -rf $(ECO_SLACK_DIR)
+	mkdir -p $(ECO_SLACK_DIR)/flow/results/asap7/fec_rx/base
+	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_SLACK_DIR)/flow NUM_CORES=$(ECO_THREADS) \
+	  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR) \
+	  run RUN_SCRIPT=$(abspath scripts/endpoint_slack.tcl) RUN_LOG_NAME_STEM=slack \
+	  ECO_INPUT=$(ECO_SLACK_INPUT) SLACK_LIMIT_PS=$(ECO_SLACK_LIMIT_PS) HOLD_LIMIT_PS=$(ECO_HOLD_LIMIT_PS) SLACK_TABLE=$(ECO_SLACK_DIR)/slack.tsv \
+	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_SLACK_DIR)/slack.log 2>&1 \
+	  || { tail -n 20 $(ECO_SLACK_DIR)/slack.log; exit 1; }
+	grep -E "endpoints under" $(ECO_SLACK_DIR)/slack.log
+	test -s $(ECO_SLACK_DIR)/slack.tsv
 
 # Equivalence of every round with the frozen base netlist, scan held off and scan_out taken off
 # both sides. Registers keep their names through a round, so they are paired one to one.
