@@ -543,7 +543,9 @@ The cheapest change comes first:
 #. Cells are upsized where the swaps fall short.
 #. Buffers are added where upsizing falls short.
 
-Hold is then checked at both corners and repaired if a swap broke it. The
+Hold is then checked at both corners and repaired up to the hold guard band
+(``hold_guard_ps``, overridden by ``ECO_HOLD_GUARD_PS``) if a change ate into
+it. Both guard bands are derived in the specification (Timing budget). The
 clock tree of both clocks (buffers, clock gates and the macro clock taps, found
 by tracing each clock port forward), every register and every macro are marked
 ``dont_touch`` before any change, and the clock nets as well.
@@ -556,10 +558,17 @@ incrementally before the first change) and the detailed router route them
 again. The fill is then put back and the supplies joined.
 
 Each round checks its limits on its own database and stops with an error when
-one is broken: a move over 5 um, a changed clock-tree cell, SLVT over 35% of
-the logic cells, a hold miss at either corner or a setup miss. It writes
+one is broken: a move over 5 um, more than 5% of the instances touched in the
+round, a changed clock-tree cell, SLVT over 35% of the logic cells, a hold miss
+at either corner or a setup miss. It writes
 ``counts.txt`` with the instances resized, swapped, added, removed and moved
 against its input, the largest move, and a line for each change, so that
 the touched instances of all rounds can be summed against the 5% limit.
 Fill, tap and decap cells are not counted. ``make eco`` also runs the clock
 report on each round at 892.9 ps.
+
+``make eco-slack`` writes the setup and hold slack of every endpoint under a
+limit as a round's timer reads it, on the base unless ``ECO_SLACK_INPUT`` names
+another database. ``scripts/slack_spread.py`` holds that table against
+sign-off's endpoint table of the same corner and gives the largest amount by
+which the round reads more slack, which is what a guard band must cover.

@@ -441,3 +441,48 @@ and add nothing to the clock tree, so the base tree and placement are built
 for the faster clock: synthesis, the clock tree and its repair aim at
 0.8929 ns. SLVT is limited to 30% of the base's cells, so that the ECO rounds
 can add up to 5 points and stay under the cap of 35%.
+
+Stepping B
+~~~~~~~~~~
+
+Stepping B runs the frozen base at 892.9 ps (1.12 GHz) and reaches it only by
+timing rounds on the routed database. A round may resize cells, swap their
+threshold flavour, add buffers and move cells, within these limits:
+
+* at most 5% of the base's logic instances changed or added over all rounds
+  (fill, decap and tap cells are not counted, so 3,110 of the 62,202 in the
+  base),
+* no cell moved by more than 5 um,
+* nothing added to, changed on or taken from the clock tree of either clock,
+* SLVT at most 35% of the logic cells,
+* every round's netlist proven equal to the base netlist by the equivalence
+  checker, register by register.
+
+The port budgets and the setup uncertainty are fractions of the period, so
+they follow it. At 892.9 ps the flit inputs get 357.2 ps outside the block,
+the flit outputs 401.8 ps, and the setup uncertainty is 27 ps (3% rounded up
+to a whole ps). The hold uncertainty of 8 ps and the AHB and scan budgets do
+not change.
+
+A round works only on setup endpoints below a guard band, and its figure
+comes from the one place where the round can be wrong, which is its own
+timer. The round times both corners in one session with the flow's extraction,
+while sign-off extracts again and times each mode and corner in a session of
+its own. We timed the base at 892.9 ps both ways and compared the slow-corner
+setup slack of every endpoint under 100 ps (275 endpoints). The round's timer
+read less slack than sign-off on 274 of them (5.5 ps less at the median, up to
+17.6 ps less) and more on one, by 1.03 ps (a delay buffer input register, 98.5
+against 97.5 ps). The setup guard band is therefore 2 ps. We do not add the 2%
+record tolerance (17.9 ps) to it, because that tolerance bounds the drift
+between two sign-off runs and says nothing about the round's timer.
+
+The SRAMs and register files have typical views only, which both timers read
+with the same 10% derate, so the views add no spread of their own. The SRAM
+read paths do show the largest optimism of any path class (up to 3.3 ps), but
+they keep 263 ps of setup slack at the slow corner and never come near the
+guard band. Their figures remain estimates until the memories have corner
+views.
+
+Hold is compared the same way at the fast corner. Over the 5,948 endpoints
+under 20 ps the round's timer read at most 2.95 ps more than sign-off, so a
+round repairs hold up to a guard band of 3 ps.

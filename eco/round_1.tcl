@@ -11,10 +11,16 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
-# Setup guard band in ps. Only endpoints whose slack is below it are worked on.
-set setup_guard_ps 40.0
+# Guard bands in ps, from the largest slack that this timer reads over sign-off's on the base
+# (setup at the slow corner, hold at the fast one). Only setup endpoints under the first are
+# worked on, and hold is repaired up to the second.
+set setup_guard_ps 2.0
 if {[info exists ::env(ECO_SETUP_GUARD_PS)]} {
   set setup_guard_ps $::env(ECO_SETUP_GUARD_PS)
+}
+set hold_guard_ps 3.0
+if {[info exists ::env(ECO_HOLD_GUARD_PS)]} {
+  set hold_guard_ps $::env(ECO_HOLD_GUARD_PS)
 }
 
 set start_time [clock seconds]
@@ -27,7 +33,9 @@ puts [slack_header]
 puts [slack_figures "input"]
 set late [late_endpoints $setup_guard_ps]
 puts "[llength $late] endpoints under $setup_guard_ps ps"
-report_checks -path_delay max -group_path_count [llength $late] -format end -slack_max $setup_guard_ps
+if {[llength $late]} {
+  report_checks -path_delay max -group_path_count [llength $late] -format end -slack_max $setup_guard_ps
+}
 
 # Cells that no round may touch: the clock tree of both clocks, every register and macro
 lassign [clock_tree {clk_flit clk_fab}] tree_cells tree_nets
@@ -77,8 +85,8 @@ if {$remaining} {
 retime
 set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], \
   [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {$hold_worst < 0} {
-  repair_timing -hold -hold_margin 0 -skip_last_gasp
+if {$hold_worst < 1e-12 * $hold_guard_ps} {
+  repair_timing -hold -hold_margin $hold_guard_ps -skip_last_gasp
   puts [slack_figures "after hold repair"]
 }
 
@@ -167,6 +175,14 @@ puts [format "resized %d, SLVT swaps %d, added %d, removed %d, moved %d, largest
 set faults {}
 if {$largest > 5.0} { lappend faults [format "a cell moved %.3f um" $largest] }
 if {$share > 35.0} { lappend faults [format "SLVT at %.2f%% of cells" $share] }
+
+# Touched share of this round alone; the 5% limit holds for all rounds together against the base
+set logic 0
+dict for {name entry} $before {
+  if {![is_physical [lindex $entry 0]]} { incr logic }
+}
+set touched_share [expr {100.0 * ($resized + $swap_count + $added + $removed) / $logic}]
+if {$touched_share > 5.0} { lappend faults [format "%.2f%% of instances touched" $touched_share] }
 foreach name $tree_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
