@@ -78,13 +78,16 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_half]] {
 }
 
 # Over a regfile only M6 crosses the column from west to east. The channel between the halves lets
-# M2 and M4 cross too, at the middle of the column, where the logic of both sides meets. At two
-# keep-outs wide it holds no row.
+# M2 and M4 cross too. At two keep-outs wide it holds no row.
+# The column stands against the north edge, with only its keep-out above it, so that the channel
+# comes up to the sequencer. The sequencer is placed on both sides of the column at about y 74 to
+# 93 um, and its nets filled M6 over the regfile there while the channel lower down stayed half
+# empty.
 set db_x [on_site [expr {$syn_east_x + $syn_w + $macro_gap}]]
 set db_pitch [on_track [expr {$db_h + 0.96}]]
 set channel_pitch [on_track [expr {$db_h + 3.96}]]
-set column_h [expr {2 * $db_pitch + $channel_pitch + $db_h}]
-set db_top [on_track [expr {($core_y0 + $core_y1 + $column_h) / 2.0 - $db_h}]]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set db_top [on_track [expr {$core_y1 - $halo_y - $db_h}]]
 set db_y [list $db_top]
 foreach step [list $db_pitch $channel_pitch $db_pitch] {
   lappend db_y [expr {[lindex $db_y end] - $step}]
@@ -105,7 +108,6 @@ put [lindex $crc 0] $crc_x $crc_y MY
 put [lindex $crc 1] [on_site [expr {$crc_x + $crc_w + $channel}]] $crc_y R0
 
 # Fixed, with a placement keep-out round each macro
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 foreach name $placed {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
@@ -118,3 +120,21 @@ foreach name $placed {
   puts [format "%-40s %-6s %9.3f %9.3f" $name [$inst getOrient] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
+
+# Second keep-out east of the regfile column
+# The write data of each half reaches the pins of both its regfiles, so 64 wires run up and down
+# the pin edge. With cells on the first free site east of the edge these wires ran on M5 and M7
+# over the regfile and joined their pins on M6, which overflowed beside the pin edge. The extra
+# 2 um leaves M3 and M5 free beside the edge for them. It starts behind the row end caps, which
+# stand at the keep-out edge.
+set pin_edge_room 2.0
+set end_cap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set column_boxes [lmap name $db { [$block findInst $name] getBBox }]
+set row_start [on_site [expr {[[lindex $column_boxes 0] xMax] / double($dbu) + $halo_x}]]
+set x0 [expr {round($row_start * $dbu) + [$end_cap getWidth]}]
+set x1 [expr {$x0 + round($pin_edge_room * $dbu)}]
+set y0 [expr {max([$core yMin], [[lindex $column_boxes end] yMin] - round($halo_y * $dbu))}]
+set y1 [expr {min([$core yMax], [[lindex $column_boxes 0] yMax] + round($halo_y * $dbu))}]
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+puts [format "Pin edge keep-out: %.3f to %.3f um by %.3f to %.3f um" \
+  [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
