@@ -7,6 +7,25 @@ and its link layer. This note covers what the chip team needs to place, wire,
 program and time it. Ports and registers are defined in the interface
 specification, and the function in the specification.
 
+Revisions
+---------
+
+Two revisions of the block are delivered, with the same netlist, floorplan,
+pins and clock tree, so that one slot in the floorplan and one set of wiring
+serves both.
+
+=============  ============  ==========================================================
+revision       ``clk_flit``  use
+=============  ============  ==========================================================
+base           1.075 GHz     with the logical PHY in its standard gearbox mode
+stepping B     1.12 GHz      only once the PHY's faster gearbox mode is qualified, since
+                             the flit rate follows the PHY's clock
+=============  ============  ==========================================================
+
+Stepping B is the base database after timing rounds (the physical design's
+section on them), signed off at 892.9 ps. Its ports, timing budgets as
+fractions of the period, registers and programming are those of the base.
+
 Placement and wiring
 --------------------
 

@@ -450,7 +450,7 @@ timing rounds on the routed database. A round may resize cells, swap their
 threshold flavour, add buffers and move cells, within these limits:
 
 * at most 5% of the base's logic instances changed or added over all rounds
-  (fill, decap and tap cells are not counted, so 3,110 of the 62,202 in the
+  (fill, decap and tap cells are not counted, so 3,106 of the 62,134 in the
   base),
 * no cell moved by more than 5 um,
 * nothing added to, changed on or taken from the clock tree of either clock,
@@ -469,20 +469,23 @@ comes from the one place where the round can be wrong, which is its own
 timer. The round times both corners in one session with the flow's extraction,
 while sign-off extracts again and times each mode and corner in a session of
 its own. We timed the base at 892.9 ps both ways and compared the slow-corner
-setup slack of every endpoint under 100 ps (275 endpoints). The round's timer
-read less slack than sign-off on 274 of them (5.5 ps less at the median, up to
-17.6 ps less) and more on one, by 1.03 ps (a delay buffer input register, 98.5
-against 97.5 ps). The setup guard band is therefore 2 ps. We do not add the 2%
+setup slack of every endpoint under 100 ps. On the first rebuild of the base
+(275 endpoints) the round's timer read less slack than sign-off on 274 of them
+(5.5 ps less at the median, up to 17.6 ps less) and more on one, by 1.03 ps (a
+delay buffer input register, 98.5 against 97.5 ps). On the frozen base (100
+endpoints) it read less on every one, by 1.2 ps at the closest. The setup
+guard band is therefore 2 ps, from the larger of the two. We do not add the 2%
 record tolerance (17.9 ps) to it, because that tolerance bounds the drift
 between two sign-off runs and says nothing about the round's timer.
 
 The SRAMs and register files have typical views only, which both timers read
 with the same 10% derate, so the views add no spread of their own. The SRAM
 read paths do show the largest optimism of any path class (up to 3.3 ps), but
-they keep 263 ps of setup slack at the slow corner and never come near the
+they keep over 240 ps of setup slack at the slow corner and never come near the
 guard band. Their figures remain estimates until the memories have corner
 views.
 
 Hold is compared the same way at the fast corner. Over the 5,948 endpoints
-under 20 ps the round's timer read at most 2.95 ps more than sign-off, so a
+under 20 ps of the first rebuild the round's timer read at most 2.95 ps more
+than sign-off, and over the 6,020 of the frozen base at most 2.72 ps, so a
 round repairs hold up to a guard band of 3 ps.
