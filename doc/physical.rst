@@ -53,33 +53,69 @@ the RTL.
 Macros
 ------
 
-The macro scripts find the SRAMs by their master and place them in name order.
-Every fakeram and fakeregfile has its signal pins on the west edge of its LEF
-(M4), so the orientation MY turns them to face east.
+The macro script finds the SRAMs by their master. The syndrome and CRC SRAMs
+are placed in name order, and the regfiles by half and then by bank. Every
+fakeram and fakeregfile has its signal pins on the west edge of its LEF (M4),
+so the orientation MY turns them to face east. The positions below are those
+of ``layout-6``:
 
-==========================  ======  ==================  =========  =================================
+==========================  ======  ==================  =========  ===========================
 macro                       orient  lower left (um)     pins face  place
-==========================  ======  ==================  =========  =================================
+==========================  ======  ==================  =========  ===========================
 syndrome SRAM 0             MY      (2.160, 93.600)     east       north pair, west
 syndrome SRAM 1             R0      (55.458, 93.600)    west       north pair, east
 syndrome SRAM 2             MY      (2.160, 2.160)      east       south pair, west
 syndrome SRAM 3             R0      (55.458, 2.160)     west       south pair, east
-delay-buffer regfiles 0-3   MY      (90.882, 100.704)   east       column, 28.944 um pitch downwards
+regfile, bank 0, half 0     MY      (90.882, 110.400)   east       column, first from north
+regfile, bank 1, half 0     MY      (90.882, 81.456)    east       column, second
+regfile, bank 0, half 1     MY      (90.882, 49.488)    east       column, third
+regfile, bank 1, half 1     MY      (90.882, 20.544)    east       column, fourth
 CRC SRAM (high half)        MY      (119.286, 98.400)   east       north pair, west
 CRC SRAM (low half)         R0      (156.006, 98.400)   west       north pair, east
-==========================  ======  ==================  =========  =================================
+==========================  ======  ==================  =========  ===========================
 
 Each pair faces across a channel of 20 um (20.048 um for the syndrome pairs, as
 the east SRAM goes to the next site). The channels hold the lane products of
-the syndrome array and the start of the CRC load register. The regfile column
-stands 2.174 um east of the syndrome SRAMs and is centred on the core height,
-with 0.944 um between regfiles. The 20 um between the column and the CRC SRAMs
-is for the AHB port and the configuration registers.
+the syndrome array and the start of the CRC load register. The 20 um between
+the regfile column and the CRC SRAMs is for the AHB port and the configuration
+registers.
+
+Regfile column
+~~~~~~~~~~~~~~
+
+The four regfiles of the delay buffer stand in one column, 2.174 um east of
+the syndrome SRAMs. The two banks of a half share their write data and meet in
+one read multiplexer, so they stand next to each other: both banks of half 0
+at the top, then both banks of half 1. The banks of a half are 0.944 um apart.
+In name order (bank 0 half 0, bank 0 half 1, and so on) the shared write data
+of each half ran past the pin edge of the other half's regfile.
+
+Over a regfile, M1 to M4 are obstructed, so M6 is the only layer on which a
+wire can cross the column from west to east. The halves are therefore 3.968 um
+apart (y 77.488 to 81.456 um), which lets M2 and M4 cross as well. The gap is
+narrower than two keep-outs, so it holds no row. The column stands against the
+north edge, with only its keep-out above it, so that this channel comes level
+with the beat sequencer. The sequencer's cells are placed on both sides of the
+column at about y 74 to 93 um, and when the column was centred they filled M6 over the
+regfile there while the channel lower down stayed half empty. Below the column
+16.4 um of rows remain at the south edge.
+
+A second placement keep-out, 2 um wide, runs beside the pin edge of the column
+(x 101.358 to 103.358 um, y 18.544 to 140.400 um). It starts behind the row end
+caps, which stand at the edge of the macro keep-out. The write data of a half
+reaches the pins of both its regfiles, 29 um apart, so its 64 wires run up and
+down the pin edge. With cells on the first free site east of the edge, these
+wires ran on M5 and M7 over the regfile and stepped onto M6 in the last two
+gcells before their pins, and M6 overflowed there. The free strip keeps M3 and
+M5 beside the edge open for them. It costs 2 um of the AHB room, so 13.9 um of
+rows remain between the column and the keep-out of the CRC SRAMs. The run
+record of the pin plan gives the global route before and after each step.
 
 Each macro has a placement keep-out of 2 um on every side, clipped at the core
 edge, and the rows are cut 2 um from it. Gaps narrower than two keep-outs are
-covered completely, and the macros are flush with the core edges, so no row
-piece under 14 um remains beside a macro. Such a piece would get no well tap.
+covered completely, and every macro is either flush with a core edge or one
+keep-out from it, so no row piece under 14 um remains beside a macro. Such a
+piece would get no well tap.
 
 Pins
 ----
@@ -153,7 +189,9 @@ repair has to buffer across the whole die.
 
 ``scripts/port_registers.py`` reports the register behind each flit pin, the
 distance from pin to register and, on a routed DEF, the wire between them. It
-fails when a flit port reaches no register.
+fails when a flit port reaches no register. On ``layout-6`` the farthest
+register lies 11.8 um from its pin (``flit_out_data[0]``), the median is
+7.2 um, and the 263 flit ports have 3,711 um of routed wire in all.
 
 Layers and the reserved M7 bands
 --------------------------------
@@ -200,26 +238,26 @@ no routing. The run record of the IR fix gives the drop before and after.
 
 Static drop at sign-off, on the workload's instance powers with the
 specification's macro powers added, fed at the M9 pins, at the typical corner
-(0.7 V), from run ``signoff-3`` on ``layout-4``:
+(0.7 V), from the whole sign-off run ``signoff-8`` on ``layout-6``:
 
-======  =========  ======  =====  ===================================
+======  =========  ======  =====  ========================================
 rail    drop (mV)  drop    limit  worst place
-======  =========  ======  =====  ===================================
-VDD     12.3       1.76%   3%     regfile column, second from the top
-VSS     11.3       1.62%   3%     regfile column, lowest regfile
-======  =========  ======  =====  ===================================
+======  =========  ======  =====  ========================================
+VDD     12.2       1.74%   3%     regfile bank 0, half 0, top of the column
+VSS     11.8       1.69%   3%     regfile bank 0, half 0, top of the column
+======  =========  ======  =====  ========================================
 
 The early drop analysis runs at the first placement with the specification's
 SRAM powers (22.6 mW in all) and 20 mW of logic spread over the cells by area,
 fed at the M9 pins, at the slow corner (0.63 V). From ``make place`` of
-``layout-4``:
+``layout-6``:
 
-======  =========  ======  =====  ===================================
+======  =========  ======  =====  ========================================
 rail    drop (mV)  drop    limit  worst place
-======  =========  ======  =====  ===================================
-VDD     5.41       0.86%   3%     regfile column, lowest regfile
-VSS     4.34       0.69%   3%     regfile column, second from the top
-======  =========  ======  =====  ===================================
+======  =========  ======  =====  ========================================
+VDD     5.25       0.83%   3%     syndrome SRAM 2, in the south-west corner
+VSS     5.16       0.82%   3%     regfile bank 0, half 0, top of the column
+======  =========  ======  =====  ========================================
 
 M8 and M9 have no resistance in the platform, so the early analysis gives them
 8.4 and 8.9 mohm/um, about a thirtieth of what sign-off takes for a 1.6 um
@@ -265,7 +303,9 @@ strip, which gives 58.8 um. The pairs of chains 2 to 6, whose strips lie
 under the CRC SRAMs, have the largest distances, and chains 11 to 13 come
 next, as the CRC array thins out towards the north-east corner. A first bound
 of 50 um, a quarter strip over the depth, failed on ``layout-5`` at 54.5 um
-(``scan_out[2]``) and 50.5 um (``scan_in[5]``).
+(``scan_out[2]``) and 50.5 um (``scan_in[5]``). On the legal placement of
+``layout-6`` the farthest scan port lies 51.9 um from its chain end, and the
+mean over the 32 ports is 26.8 um.
 
 SDFH has only the output QN, and SI of each flop takes QN of the one before it.
 Each stage therefore inverts. A flop at position ``i`` (0 at ``scan_in``) holds
@@ -297,35 +337,42 @@ files of the floorplan (``build/pnr/2_floorplan.def``), of global placement
 placement, the grid, the density and the estimated congestion
 (``fec_rx_*.png``), all from global placement.
 
-At global placement, setup at the slow corner with ideal clocks, OCV and the
-clock uncertainty:
+At global placement of ``layout-6`` the standard cells take 9,851 um2 and the
+macros 8,565 um2, which is 47.4% of the core (47.8% with the well taps).
+Setup at the slow corner with ideal clocks, OCV and the clock uncertainty, by
+layout:
 
-===============  ==================  ==================
-clock            layout-3 WNS / TNS  layout-4 WNS / TNS
-                 (ps)                (ps)
-===============  ==================  ==================
-930.2 ps (base)  -157.4 / -313.5     -68.2 / -143.4
-892.9 ps         -193.7 / -507.7     -104.5 / -396.7
-===============  ==================  ==================
+===============  ===============  ===============  ===============
+clock            layout-4         layout-5         layout-6
+                 WNS / TNS (ps)   WNS / TNS (ps)   WNS / TNS (ps)
+===============  ===============  ===============  ===============
+930.2 ps (base)  -68.2 / -143.4   -48.7 / -112.0   -4.3 / -5.8
+892.9 ps         -104.5 / -396.7  -85.0 / -283.0   -40.6 / -239.1
+===============  ===============  ===============  ===============
 
-In ``layout-3`` the worst paths at both clocks are in the CRC1 products, from
-the byte mask and beat registers through the XOR trees of the B rows, which
-synthesis builds partly from full adders (FAx1, sum output). Where such a cell drives a long
-wire, it is left for the repair after placement. On the worst path an FAx1
-behind an INVx1 on 12 fF takes 246 ps alone. The repair after the clock tree
-closes these paths (see below).
+The worst paths run into the CRC unit, through XOR trees that synthesis
+builds partly from full adders (FAx1, sum output). Where such a cell drives a
+long wire, it is left for the repair after placement. In ``layout-6`` the
+worst path at 892.9 ps is the CRC state update (``state_q[0]`` to
+``state_q[3]``), on which one FAx1 drives 6.7 fF and takes 262 ps alone. The
+next are the CRC1 products from the delay buffer's beat registers. The repair
+after the clock tree closes these paths (see below).
 
 .. figure:: images/fec_rx_density.png
    :width: 600
 
-   Placement density at global placement of ``layout-4`` (share of the free
-   area in each bin).
+   Placement density at global placement (share of the free area in each
+   bin), from the first run with the fixed pin plan, before the regfile
+   column was moved.
 
-The CRC array takes the area east of the regfile column: 99.5% of its
-registers lie there, and they are 95.8% of the registers there. It fills the
-east at 45-55% of the free area, and thins out along the east edge and in the
-north-east corner. A global route of the placement finds no gcell edge over
-capacity.
+The CRC array takes the area east of the regfile column. In ``layout-6``
+99.1% of its registers lie there, and they are 91.3% of the registers there
+(95.8% in ``layout-4``, before the pin plan). It fills the east at 45-56% of
+the free area, and thins out along the east edge and in the north-east
+corner. A global route of the placement finds
+43 gcell edges one track over capacity, all on the gcell boundary at
+x 98.6 um beside the regfile pin edge (y 39.3 to 133.9 um). The global route
+after the clock tree clears them (see Routing).
 
 The density was chosen from a sweep on an earlier netlist of the same RTL
 structure (the table below), whose placement at 0.55 gave -14.1 ps. Higher
@@ -355,18 +402,19 @@ The leaves aim at a slew of 55 ps at the slow corner, which keeps the typical
 slew at the clock pins well under the kit's 60 ps. For the estimates the clock
 wires are taken as M5, where most of the tree runs.
 
-The tree of ``layout-3``:
+The tree of ``layout-6``, from the tree builder's report:
 
 ========  =======  ============  ======  =====================
 clock     buffers  leaf drivers  levels  wire at the tree (um)
 ========  =======  ============  ======  =====================
-clk_flit  1,203    983           7 to 8  39,207
-clk_fab   24       17            4       782
+clk_flit  1,045    912           6 to 8  43,357
+clk_fab   26       20            4       798
 ========  =======  ============  ======  =====================
 
-The gated branches are balanced against the free ones. A clock gate is
-reached about 155 ps before the registers behind it, which is the delay of the
-gate and the sub-tree that it drives.
+The ten macro tap buffers (see below) come on top of these. The gated
+branches are balanced against the free ones. In ``layout-6`` the builder
+reaches a clock gate 147 ps before the last register of ``clk_flit``, which is
+the delay of the gate and the sub-tree that it drives.
 
 Macro clock taps
 ~~~~~~~~~~~~~~~~
@@ -382,19 +430,20 @@ delay, then with the delay that the first choice measured, wire to the macro
 included. A tree net hung straight onto a macro 70 um away left the macro
 170 ps late, since the long wire loaded a small tree buffer.
 
-The leads on the routed design of ``layout-4``, against the registers' mean
-arrival (354.3 ps slow, 204.7 ps fast):
+The leads on the routed design of ``layout-6``, against the registers' mean
+arrival (351.4 ps slow, 210.5 ps fast):
 
 ======================  =========  =========
 macros                  slow (ps)  fast (ps)
 ======================  =========  =========
-syndrome SRAMs          41 to 93   10 to 42
-delay-buffer regfiles   42 to 89   21 to 44
-CRC SRAMs               99 to 104  49 to 55
+syndrome SRAMs          38 to 97   9 to 42
+delay-buffer regfiles   36 to 73   12 to 35
+CRC SRAMs               39 to 44   10 to 15
 ======================  =========  =========
 
 The placement estimate of the tree step prices the long tap wires higher than
-extraction does, so the routed leads came out up to 60 ps larger than chosen.
+extraction does, so the routed leads came out up to 41 ps larger than chosen
+(``build/pnr/macro_clock_taps.txt`` holds the choice and its estimate).
 Every macro is early at both corners, and hold repair covers the rest of the
 50 ps. The early clock costs setup only on the paths into the macros, which
 have room.
@@ -422,8 +471,10 @@ The repair aims at the stepping-B clock (892.9 ps), not the base clock, so
 that the base keeps that margin in hand for the ECO rounds of stepping B,
 which may not touch the tree. The make target passes the period to the tree
 step alone, and the later steps read the constraints that it wrote. Setup
-repair at the tree of ``layout-3`` resizes 6,119 cells, 4,321 of them by
-threshold, and SLVT ends at 1.6% of the cells.
+repair at the tree of ``layout-6`` resizes 16,114 cells, 11,462 of them by
+threshold. The repair sizes every cell for slack and area at this step, so
+most of them lie on paths that met. SLVT ends at 1.4% of the logic cells of
+the routed design (879 of 62,124).
 
 Routing
 -------
@@ -431,28 +482,30 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7, with the platform's
 adjustment of 0.25 on every layer. The reserved M7 bands are routing
 obstructions, so the router takes a third of the M7 tracks out of its
-resources before it starts. In ``layout-4``, global routing starts with 27,506
-tracks over capacity on 4,415 gcell edges and ends, after six rounds, with one
-gcell edge one track over the adjusted capacity on M6, with free tracks left.
-That edge lies at (98.3, 75.5) um, over a regfile next to its pin edge, where
-the hold buffers of the regfile inputs gather (``layout-3`` had its one edge at
-(101.5, 51.3) um, at the same pin edge). After another hold repair on the
-global routes, detailed routing is clean after six iterations (2,462, 749,
-292, 69, 32 and 0 violations). The kit has no antenna rules, and the antenna
-repair that runs after both routing steps finds nothing.
+resources before it starts. In ``layout-6``, global routing starts with 31,487
+tracks over capacity on 3,974 gcell edges and ends, after five rounds, with no
+gcell edge over the adjusted capacity. Its tightest place lies at the south
+end of the north syndrome channel, (52.4, 91.2) to (54.7, 93.5) um, at 92% of
+what detailed routing can fill. The layouts before ended one track over on M6
+beside the regfile pin edge (one edge in ``layout-4``, four in ``layout-5``),
+which the regfile column's order, channel, north place and pin-edge keep-out
+have cleared. After another hold repair on the global routes, detailed routing
+is clean after six iterations (2,531, 770, 281, 55, 21 and 0 violations). The
+kit has no antenna rules, and the antenna repair that runs after both routing
+steps finds nothing.
 
-Signal wire by layer on the routed design of ``layout-4`` (468,031 um in all,
-521,674 vias):
+Signal wire by layer on the routed design of ``layout-6`` (445,139 um in all,
+518,007 vias):
 
 =====  =========  =====
 layer  wire (um)  share
 =====  =========  =====
-M2     61,666     13.2%
-M3     100,493    21.5%
-M4     117,253    25.1%
-M5     83,795     17.9%
-M6     74,379     15.9%
-M7     30,445     6.5%
+M2     61,887     13.9%
+M3     96,149     21.6%
+M4     110,801    24.9%
+M5     76,206     17.1%
+M6     70,919     15.9%
+M7     29,176     6.6%
 =====  =========  =====
 
 ``make route-report`` checks the final DEF: no signal wire or via above M7,
@@ -464,43 +517,56 @@ cells go in after detailed routing, and the GDS is merged from the flow's DEF
 
 .. figure:: images/fec_rx_layout.png
 
-   The routed block, from ``make layout-image``: macros in green, signal
-   wiring up to M7, supply left out.
+   The routed block of ``layout-6``, from ``make layout-image``: macros in
+   green, signal wiring up to M7, supply left out.
 
 Figures by stage
 ----------------
 
-Figures of ``layout-4``, from ``make clock-report`` at each stage. Slack is from the committed constraints at both clocks, with propagated
-clocks, the 5% derates and the clock uncertainty. The clock tree stage uses
-placement estimates, the global route stage estimates from the global routes,
-and the final stage extracted wires. Skew and insertion delay are taken at the
-flops, midway between early and late arrival.
+Figures of ``layout-6``, from ``make clock-report`` at each stage. Slack is
+from the committed constraints at both clocks, with propagated clocks, the 5%
+derates and the clock uncertainty. The clock tree stage uses placement
+estimates, the global route stage estimates from the global routes, and the
+final stage extracted wires. Skew and insertion delay are taken at the flops,
+midway between early and late arrival.
 
 =======================================  ===========  ============  ========
 figure                                   clock tree   global route  final
 =======================================  ===========  ============  ========
-setup WNS at 930.2 ps, slow (ps)         +39.6        +48.9         +51.4
-setup WNS at 892.9 ps, slow (ps)         +18.2        +12.6         +15.1
-hold WNS, slow (ps)                      +28.0        +30.8         +29.4
-hold WNS, fast (ps)                      +5.6         +11.1         +9.1
-hold WNS in shift mode, fast (ps)        +6.6         +7.1          +9.1
-clk_flit insertion, slow (ps)            380.2        383.0         354.3
-clk_flit insertion, fast (ps)            222.3        224.6         204.7
-clk_flit skew at flops, slow (ps)        31.0         32.3          24.5
-clk_flit skew at flops, fast (ps)        30.6         35.0          28.2
-port registers from the mean, fast (ps)  18.7         23.4          16.0
-standard cells (um2, no taps)            10,441       10,600        10,600
-hold buffers                             4,711        6,501         6,501
-gcell overflow, router violations        --           1 track       0
+setup WNS at 930.2 ps, slow (ps)         +59.5        +56.4         +70.3
+setup WNS at 892.9 ps, slow (ps)         +23.2        +23.5         +42.0
+hold WNS, slow (ps)                      +23.6        +30.8         +25.8
+hold WNS, fast (ps)                      +6.7         +10.9         +6.8
+hold WNS in shift mode, fast (ps)        +8.9         +10.9         +6.8
+clk_flit insertion, slow (ps)            368.8        383.1         351.4
+clk_flit insertion, fast (ps)            222.5        235.2         210.5
+clk_flit skew at flops, slow (ps)        33.0         35.1          33.4
+clk_flit skew at flops, fast (ps)        29.6         32.8          28.8
+port registers from the mean, fast (ps)  15.2         19.6          16.0
+standard cells (um2, no taps)            10,554       10,734        10,734
+hold buffers                             6,866        8,860         8,860
+gcell overflow, router violations        --           0             0
 =======================================  ===========  ============  ========
 
 No setup or hold path fails at either corner, so TNS is zero throughout.
-``clk_fab`` has 179 ps of insertion and 2.8 ps of skew at the slow corner.
-The standard cells grew 8% from the placement (9,827 um2) to the routed
-design, mostly by the clock buffers and the 6,501 hold buffers. The
-layout before (``layout-3``, from the netlist before the output data
-register's change) had +72.2 and +50.8 ps of final setup slack at the two
-clocks and +8.1 ps of hold at the fast corner.
+``clk_fab`` has 201 ps of insertion and 3.0 ps of skew at the slow corner.
+The standard cells grew 9% from the legal placement (9,853 um2) to the routed
+design, mostly by the clock buffers and the 8,860 hold buffers. The two
+layouts before, on the same netlist, ended as follows:
+
+=======================================  ========  ========  ========
+final figure                             layout-4  layout-5  layout-6
+=======================================  ========  ========  ========
+setup WNS at 930.2 ps, slow (ps)         +51.4     +57.6     +70.3
+setup WNS at 892.9 ps, slow (ps)         +15.1     +21.3     +42.0
+hold WNS, fast (ps)                      +9.1      +8.3      +6.8
+clk_flit skew at flops, slow (ps)        24.5      31.1      33.4
+hold buffers                             6,501     8,810     8,860
+=======================================  ========  ========  ========
+
+The skew at the flops has grown by 9 ps since ``layout-4`` and the hold
+margin at the fast corner has shrunk by 2.3 ps, while the setup margin at the
+stepping-B clock has nearly tripled.
 
 Checks
 ------

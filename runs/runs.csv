@@ -22,3 +22,6 @@ signoff-4,2026-12-20,b444f4a netlist 2e5a8743,sign-off (power and ir),930.2,,,,,
 signoff-5,2026-12-20,9490881 netlist 2e5a8743,sign-off (whole; recorded),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 with --record: SIGNOFF PASS; 28 checks pass; ir VDD 1.76% and VSS 1.62%; mutants 29 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; skew 29.5 ps; power 78.8 mW
 signoff-6,2026-12-20,1fc489e netlist 2e5a8743,sign-off (whole),930.2,56.9,0.0,8.9,1,0,10600,whole run on layout-4 after the bench's last tests: SIGNOFF PASS; 29 checks pass with the record check within 2% of signoff-5; mutants 29 of 30 and 20 of 20
 eco-trial,2026-12-20,399deff netlist 2e5a8743,ECO round 1 (trial on layout-4),892.9,45.5,0.0,9.1,,,,trial round on the base layout before the pin plan: 7 SLVT swaps on 4 endpoints under a 40 ps guard band; no placement or routing; equal to the base netlist
+layout-5,2026-12-20,aa8029e netlist 2e5a8743,final (GDS),930.2,57.6,0.0,8.3,4,0,10732,fixed pin plan with port register regions; scan stitched on the final global placement (54.5 um failed the first 50 um bound of the floorplan check; bound set to 60 um and the flow resumed at the clock tree); regfiles by half then bank with a 3.968 um channel; +21.3 at 892.9; skew 31.1 ps slow; 4 M6 edges one track over at the regfile pin edge; flit pin to register 12.8 um and flit port wire 3834 um (layout-4 213.8 and 22221)
+signoff-7,2026-12-20,aa8029e netlist 2e5a8743,sign-off (whole),930.2,63.3,0.0,8.3,4,0,10732,whole run on layout-5: SIGNOFF PASS; 28 checks pass; ir VDD 1.76% (12.3 mV) and VSS 1.61% (11.3 mV) at regfile bank 1 half 0; mutants 29 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; skew 32.3 ps; power 78.9 mW
+layout-6,2026-12-20,abd8319 netlist 2e5a8743,final (GDS),930.2,70.3,0.0,6.8,0,0,10734,regfile column against the north edge and a 2 um keep-out beside its pin edge; global route ends with no overflow; +42.0 at 892.9; skew 33.4 ps slow; 8860 hold buffers; flit pin to register 11.8 um and flit port wire 3711 um; scan port to chain end 51.9 um
