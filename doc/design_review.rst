@@ -180,16 +180,20 @@ base layout found H1 to H5. Each row names the test or run that covers it. Which
        signal, scan pairs over their chains. Each lane's port registers have
        a region at the edge, and the chains are stitched after the final
        global placement so that their ends lie under their scan pins.
-     - floorplan check (pin rows, scan pins within 50 um of their chain
-       ends); register-to-pin report; run ``layout-5``
+     - floorplan check (pin rows, scan pins within 60 um of their chain
+       ends); register-to-pin report; runs ``layout-5`` and ``layout-6``
    * - H3
      - Global routing ended one track over the derated capacity on M6 at the
        regfile column's pin edge, because the shared write data of each half
-       ran past the other half's regfile in name order.
+       ran past the other half's regfile in name order, and the write-data
+       runs along the pin edge joined their pins on M6 over the macro.
      - minor
      - The regfiles are placed by half, then bank, with a 3.97 um channel
-       between the halves for M2 and M4.
-     - global route of run ``layout-5``
+       between the halves for M2 and M4, the column stands against the north
+       edge so that the channel meets the sequencer, and a second 2 um
+       keep-out beside the pin edge leaves M3 and M5 free for the write data.
+     - global route of run ``layout-6`` (no overflow; ``layout-5``, with the
+       first step only, ended 4 edges over)
    * - H4
      - The hand-off SDC sourced the sign-off command's helper and read
        environment variables, which chip integration cannot do.

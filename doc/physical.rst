@@ -362,8 +362,7 @@ after the clock tree closes these paths (see below).
    :width: 600
 
    Placement density at global placement (share of the free area in each
-   bin), from the first run with the fixed pin plan, before the regfile
-   column was moved.
+   bin), from ``layout-6``.
 
 The CRC array takes the area east of the regfile column. In ``layout-6``
 99.1% of its registers lie there, and they are 91.3% of the registers there
