@@ -25,3 +25,6 @@ eco-trial,2026-12-20,399deff netlist 2e5a8743,ECO round 1 (trial on layout-4),89
 layout-5,2026-12-20,aa8029e netlist 2e5a8743,final (GDS),930.2,57.6,0.0,8.3,4,0,10732,fixed pin plan with port register regions; scan stitched on the final global placement (54.5 um failed the first 50 um bound of the floorplan check; bound set to 60 um and the flow resumed at the clock tree); regfiles by half then bank with a 3.968 um channel; +21.3 at 892.9; skew 31.1 ps slow; 4 M6 edges one track over at the regfile pin edge; flit pin to register 12.8 um and flit port wire 3834 um (layout-4 213.8 and 22221)
 signoff-7,2026-12-20,aa8029e netlist 2e5a8743,sign-off (whole),930.2,63.3,0.0,8.3,4,0,10732,whole run on layout-5: SIGNOFF PASS; 28 checks pass; ir VDD 1.76% (12.3 mV) and VSS 1.61% (11.3 mV) at regfile bank 1 half 0; mutants 29 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; skew 32.3 ps; power 78.9 mW
 layout-6,2026-12-20,abd8319 netlist 2e5a8743,final (GDS),930.2,70.3,0.0,6.8,0,0,10734,regfile column against the north edge and a 2 um keep-out beside its pin edge; global route ends with no overflow; +42.0 at 892.9; skew 33.4 ps slow; 8860 hold buffers; flit pin to register 11.8 um and flit port wire 3711 um; scan port to chain end 51.9 um
+signoff-8,2026-12-20,abd8319 netlist 2e5a8743,sign-off (whole),930.2,74.9,0.0,6.7,0,0,10734,whole run on layout-6: SIGNOFF FAIL on design alone (the bench's read check bound a tap into the register-file model: the bench reached inside the design); 27 checks pass; ir VDD 1.74% and VSS 1.69%; skew 33.9 ps; power 78.9 mW; the check now sits in the model
+eco-0,2026-12-20,abd8319 netlist 2e5a8743,sign-off (timing) on layout-6 at stepping B,892.9,45.3,0.0,6.7,,,,round 0: --only timing on the frozen base with the stepping-B constraints: 8 checks pass; flow report +42.0 setup and +6.8 hold; round timer below sign-off on all 100 setup endpoints under 100 ps (1.03 ps over on layout-5: guard band 2 ps) and at most 2.72 ps over on fast hold (guard band 3 ps)
+eco-1,2026-12-20,bf049ab netlist 2e5a8743,ECO round 1 on layout-6,892.9,42.0,0.0,6.8,0,0,,no endpoint under the guard bands: 0 instances touched; equal to the base netlist; eco-check PASS (0.000% touched; largest move 0; 0 clock-tree changes; SLVT 1.41%)
