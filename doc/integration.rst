@@ -205,26 +205,31 @@ path reach is not counted. These are the first flop of each scan chain in the
 functional mode (16) and the register inputs that only functional inputs
 reach in shift (130).
 
-For the base revision, against the sign-off report of the signed-off layout,
-every session passed with no unconstrained endpoint:
+Against the reports of the whole sign-off runs ``signoff-9`` (base) and
+``signoff-b1`` (stepping B), every session passed with no unconstrained
+endpoint:
 
-======  ======  ===============  ===============  ==============  ==============
-mode    corner  setup (ps)       setup at         hold (ps)       hold at
-                                 sign-off (ps)                    sign-off (ps)
-======  ======  ===============  ===============  ==============  ==============
-func    SS      56.9             56.9             30.1            30.1
-func    FF      283.3            283.3            8.9             8.9
-shift   SS      6906.9           6906.4           30.1            30.1
-shift   FF      7063.7           7063.7           8.9             8.9
-======  ======  ===============  ===============  ==============  ==============
+========  ======  ======  ===============  ===============  ==============  ==============
+revision  mode    corner  setup (ps)       setup at         hold (ps)       hold at
+                                           sign-off (ps)                    sign-off (ps)
+========  ======  ======  ===============  ===============  ==============  ==============
+base      func    SS      73.6             74.9             25.5            25.5
+base      func    FF      301.2            301.5            6.7             6.7
+base      shift   SS      6903.2           6904.5           25.5            25.5
+base      shift   FF      7063.7           7064.0           6.7             6.7
+b         func    SS      45.3             45.3             25.5            25.5
+b         func    FF      279.8            280.1            6.7             6.7
+b         shift   SS      6903.2           6904.5           25.5            25.5
+b         shift   FF      7063.7           7064.0           6.7             6.7
+========  ======  ======  ===============  ===============  ==============  ==============
 
-The 0.4 ps in shift at SS comes from the reference pin, which sign-off picks
-for each corner alone. The check was seen to fail on bad copies of the
+The gaps of up to 1.3 ps come from the reference pin, which sign-off picks for
+each corner alone. The check was seen to fail on bad copies of the
 functional SDC. Without ``clk_fab`` it found 504 unclocked register pins and
 2,203 unconstrained endpoints, without the output delays of ten flit outputs
 it found those 10 endpoints, and with the flit period 10 ps longer it found a
 setup gap of 10.0 ps.
 
-Stepping B has no ECO database and no sign-off report yet, so its views have
-not been checked. The revision's make logic was tried on the base database,
-where it wrote the 892.9 ps flit period into the functional SDC.
+The functional SDC of stepping B has the 892.9 ps flit period. Both
+revisions' views were built by ``make handoff-base handoff-b`` from the
+layouts that those runs judged.

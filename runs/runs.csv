@@ -28,3 +28,5 @@ layout-6,2026-12-20,abd8319 netlist 2e5a8743,final (GDS),930.2,70.3,0.0,6.8,0,0,
 signoff-8,2026-12-20,abd8319 netlist 2e5a8743,sign-off (whole),930.2,74.9,0.0,6.7,0,0,10734,whole run on layout-6: SIGNOFF FAIL on design alone (the bench's read check bound a tap into the register-file model: the bench reached inside the design); 27 checks pass; ir VDD 1.74% and VSS 1.69%; skew 33.9 ps; power 78.9 mW; the check now sits in the model
 eco-0,2026-12-20,abd8319 netlist 2e5a8743,sign-off (timing) on layout-6 at stepping B,892.9,45.3,0.0,6.7,,,,round 0: --only timing on the frozen base with the stepping-B constraints: 8 checks pass; flow report +42.0 setup and +6.8 hold; round timer below sign-off on all 100 setup endpoints under 100 ps (1.03 ps over on layout-5: guard band 2 ps) and at most 2.72 ps over on fast hold (guard band 3 ps)
 eco-1,2026-12-20,bf049ab netlist 2e5a8743,ECO round 1 on layout-6,892.9,42.0,0.0,6.8,0,0,,no endpoint under the guard bands: 0 instances touched; equal to the base netlist; eco-check PASS (0.000% touched; largest move 0; 0 clock-tree changes; SLVT 1.41%)
+signoff-9,2026-12-21,bf049ab netlist 2e5a8743,sign-off (whole; recorded),930.2,74.9,0.0,6.7,0,0,10734,whole run on layout-6 with --record: SIGNOFF PASS; 28 checks pass; ir VDD 1.74% and VSS 1.69% at the top regfile; mutants 30 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; power 78.9 mW; 31 min beside signoff-b1
+signoff-b1,2026-12-21,bf049ab netlist 2e5a8743,sign-off of stepping B (whole; recorded),892.9,45.3,0.0,6.7,0,0,10734,whole run of fec_rx_b on ECO round 1 with --record: SIGNOFF PASS; 29 checks pass with frozen (ports logic clock_tree pins pin_order outline: 0 changes); ir VDD 1.80% and VSS 1.74%; power 81.0 mW at 0.8929 ns; mutants 30 of 30 and 20 of 20; 31 min beside signoff-9

@@ -144,3 +144,45 @@ tests for the handshake survivors of a second mutant draw. It ends in::
 
 and its record check finds every figure of ``signoff-5`` again. The verdict
 lines in runs/signoff_final_excerpt.txt are from this run.
+
+signoff-7 to signoff-9 and signoff-b1, the rebuilt and frozen base
+------------------------------------------------------------------
+
+The base was rebuilt with the fixed pin plan and the new regfile column (run
+record runs/layout_pin_plan.rst). ``signoff-7`` on ``layout-5`` passed with 28
+checks. ``signoff-8`` on ``layout-6`` failed one check::
+
+  FAIL  design       13 of 14 items passed, 79 s
+          fail bench/inside: 1 places where the bench reaches inside the design: tb/fec_rx_tb.sv:2595 bind fakeregfile_64x64
+
+The bench's new read check had bound a tap into the register-file model.
+The model now notes its own reads in a package of its own, and the bench
+reads that package. Both whole runs then ran side by side from commit
+bf049ab, each on seven jobs, in 31 minutes::
+
+  SIGNOFF PASS fec_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fec_rx_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Both were recorded in runs/signoff.csv, so their record checks compared
+nothing. The worst setup path of the base at SS is the input port path from
+``flit_in_valid`` to the beat counter, and that of stepping B is the CRC state
+loop (``product_first_q`` to ``state_q[19]``).
+
+==========================  ===============  ===============  ===============
+figure                      signoff-6        signoff-9        signoff-b1
+==========================  ===============  ===============  ===============
+layout                      layout-4         layout-6         eco-1
+flit clock period (ns)      0.9302           0.9302           0.8929
+setup slack, SS (ps)        +56.9            +74.9            +45.3
+hold slack, FF (ps)         +8.9             +6.7             +6.7
+static drop VDD / VSS       1.76% / 1.62%    1.74% / 1.69%    1.80% / 1.74%
+mutants caught, all         29 of 30         30 of 30         30 of 30
+mutants caught, control     20 of 20         20 of 20         20 of 20
+coverage, lines / branches  99.8% / 98.6%    99.8% / 98.6%    99.8% / 98.6%
+power (mW)                  78.8             78.9             81.0
+frozen                      --               --               0 changes
+==========================  ===============  ===============  ===============
+
+The frozen check of ``signoff-b1`` holds ports, logic, clock tree, pins, pin
+order and outline to the base DEF with no change and no exception. The
+verdict lines of both runs are in runs/signoff_final_excerpt.txt.
