@@ -77,9 +77,8 @@ opens a channel of 3.968 um between the halves, so that M2 and M4 can cross
 there. On the old pins the reorder alone left 2 tracks over on 2 M6 edges, at
 (98.61, 58.14) and (98.61, 81.51) um, and with the channel the global route
 ended clean. On the new pins, though, ``layout-5`` ended with 4 M6 edges one
-track over, again at the pin edge, with free tracks left::
-
-  [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+track over the adjusted capacity, again at the pin edge, all with free tracks
+left.
 
 In ``layout-5``, 285 nets crossed the column on M6 between y 41 and 102 um:
 112 write data, 11 read address, 7 write address and about 150 of logic and
@@ -108,12 +107,10 @@ north, with 15% of M6 reserved         2 on 2            +59.5         +28.7    
 north, with the pin-edge keep-out      0                 +56.4         +23.5         +10.9
 =====================================  ================  ============  ============  =========
 
-We took the last, which is ``layout-6``. Its global route ends clean after
-five rounds::
-
-  [INFO GRT-9038] Overflow of the first routes: 31487 tracks on 3974 gcell edges, 2685 edges short of tracks.
-  [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-  M6              635994        145889           22.94%             0 /  0 /  0
+We took the last, which is ``layout-6``. Its first routes were 31,487 tracks
+over on 3,974 gcell edges, the fourth round left one track over on one edge,
+and the fifth ended clean. The final congestion table of the global route
+reads 0 on every layer, M6 included (22.9% of its resource used).
 
 Results
 -------

@@ -36,6 +36,6 @@ router violations                   0           0
 
 Global routing of ``layout-2`` ended with two gcell edges on M6, just east of
 the regfile column at x 97 to 101 um, each one track over the adjusted
-capacity (GRT-9010: "all have free tracks"). ``layout-1`` had none. The nets
+capacity, all with free tracks. ``layout-1`` had none. The nets
 there are hold buffers and scan enables at the regfile pins, and detailed
 routing closed without violations. This is left open, not repaired.
