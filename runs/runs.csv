@@ -30,3 +30,4 @@ eco-0,2026-12-20,abd8319 netlist 2e5a8743,sign-off (timing) on layout-6 at stepp
 eco-1,2026-12-20,bf049ab netlist 2e5a8743,ECO round 1 on layout-6,892.9,42.0,0.0,6.8,0,0,,no endpoint under the guard bands: 0 instances touched; equal to the base netlist; eco-check PASS (0.000% touched; largest move 0; 0 clock-tree changes; SLVT 1.41%)
 signoff-9,2026-12-21,bf049ab netlist 2e5a8743,sign-off (whole; recorded),930.2,74.9,0.0,6.7,0,0,10734,whole run on layout-6 with --record: SIGNOFF PASS; 28 checks pass; ir VDD 1.74% and VSS 1.69% at the top regfile; mutants 30 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches; power 78.9 mW; 31 min beside signoff-b1
 signoff-b1,2026-12-21,bf049ab netlist 2e5a8743,sign-off of stepping B (whole; recorded),892.9,45.3,0.0,6.7,0,0,10734,whole run of fec_rx_b on ECO round 1 with --record: SIGNOFF PASS; 29 checks pass with frozen (ports logic clock_tree pins pin_order outline: 0 changes); ir VDD 1.80% and VSS 1.74%; power 81.0 mW at 0.8929 ns; mutants 30 of 30 and 20 of 20; 31 min beside signoff-9
+release-1.0,2026-12-21,f8d555f netlist 2e5a8743,make signoff from a clean checkout (both revisions),930.2 / 892.9,74.9 / 45.3,0.0,6.7,0,0,10734,12 steps passed in 71 min 34 s: the base to GDS (DEF identical to layout-6); SIGNOFF PASS fec_rx (29) and fec_rx_b (30) with their record checks; own checks and hand-off views of both; ECO round 1 equal to the base with 0 instances touched

@@ -1,0 +1,58 @@
+Release 1.0: make signoff from a clean checkout
+===============================================
+
+Run ``release-1.0`` is ``make signoff`` from a fresh clone of commit f8d555f,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs.
+It rebuilt both revisions from the committed files in 71 minutes 34 seconds
+and ended::
+
+  12 passed, 0 failed
+
+================  ========  ==================================================================
+step              time (s)  result
+================  ========  ==================================================================
+synth             15        47,949 cells, netlist 2e5a8743, the frozen base's
+equiv-synth       17        synthesized netlist equal to the RTL
+layout            364       DEF identical, byte for byte, to ``layout-6``; +70.3 ps at
+                            930.2 ps and +42.0 ps at 892.9 ps in the flow's report
+signoff-base      1,661     ``SIGNOFF PASS fec_rx: 29 passed``, record within 2% of
+                            ``signoff-9``
+checks-base       38        four-state start-up on RTL and netlist, scan shift through all
+                            16 chains, SLVT 1.41%, floorplan and scan check, every flit pin
+                            on a register, skew and insertion at every corner and mode
+handoff-base      270       views built; SDCs within 1.3 ps of sign-off at SS and FF, no
+                            unconstrained endpoint
+eco               51        round 1: no endpoint under the guard bands, 0 instances touched
+equiv-eco         4         round 1 equal to the frozen base netlist
+eco-check         9         0.000% touched, largest move 0 um, 0 clock-tree changes, SLVT
+                            1.41%
+signoff-b         1,605     ``SIGNOFF PASS fec_rx_b: 30 passed``, frozen 6 of 6, record
+                            within 2% of ``signoff-b1``
+checks-b          48        the same own checks on the stepping-B netlist and DEF
+handoff-b         211       views built; SDCs within 1.3 ps of sign-off, no unconstrained
+                            endpoint
+================  ========  ==================================================================
+
+The figures equal those of the README, which come from ``signoff-9`` and
+``signoff-b1`` on the same layout:
+
+==============================  ===============  ===============
+figure                          fec_rx           fec_rx_b
+==============================  ===============  ===============
+flit clock period (ns)          0.9302           0.8929
+setup slack, SS (ps)            +74.9            +45.3
+hold slack, FF (ps)             +6.7             +6.7
+power (mW)                      78.9             81.0
+standard cells (um2)            10,734           10,734
+signal wire (um)                445,140          445,140
+beats per cycle, latency        1, 40 cycles     1, 40 cycles
+==============================  ===============  ===============
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks compared every figure with runs/signoff.csv and passed, so
+nothing was recorded by this run. Nothing failed, so the run left no work
+behind it.
