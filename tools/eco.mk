@@ -1,12 +1,26 @@
 # Stepping-B timing rounds (laypnr) on the frozen base database, and each round's netlist proven
 # equal to the base netlist (eqcheck)
 
-ECO_DIR          = $(shell realpath -m $(BUILD))/eco
-ECO_BASE_ODB    ?= $(PNR_RESULTS)/6_final.odb
+# ECO_STEPPING picks the rounds: b runs eco/round_N.tcl on the frozen base at 892.9 ps, c runs
+# eco/c_round_N.tcl on stepping B's routed database at 833.3 ps. Every round of either is held
+# against the frozen base: its netlist by equivalence, its DEF by the ECO limit check.
+ECO_STEPPING    ?= b
 ECO_BASE_NETLIST ?= $(PNR_DIR)/6_final.v
+ECO_BASE_DEF    ?= $(PNR_DIR)/6_final.def
+ECO_BASE_ODB    ?= $(PNR_RESULTS)/6_final.odb
+ECO_THREADS     ?= 8
+ifeq ($(ECO_STEPPING),c)
+ECO_DIR          = $(shell realpath -m $(BUILD))/eco_c
+ECO_START_ODB   ?= $(shell realpath -m $(BUILD))/eco/final/6_final.odb
+ECO_FLIT_PS     ?= 833.3
+ECO_PREFIX      := c_round_
+else
+ECO_DIR          = $(shell realpath -m $(BUILD))/eco
+ECO_START_ODB   ?= $(ECO_BASE_ODB)
 ECO_FLIT_PS     ?= 892.9
-ECO_THREADS     ?= 3
-ECO_ROUNDS      := $(shell ls eco/round_*.tcl 2>/dev/null | sed 's|.*round_\([0-9]*\)\.tcl|\1|' | sort -n)
+ECO_PREFIX      := round_
+endif
+ECO_ROUNDS      := $(shell ls eco/$(ECO_PREFIX)*.tcl 2>/dev/null | sed 's|.*/$(ECO_PREFIX)\([0-9]*\)\.tcl|\1|' | sort -n)
 ECO_LAST        := $(lastword $(ECO_ROUNDS))
 ECO_OUTPUTS     := 6_final.odb 6_final.def 6_final.gds 6_final.v
 
@@ -19,12 +33,12 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco eco-round equiv-eco eco-slack
 
-# Rounds in order, each on the database of the one before, the first on the frozen base
+# Rounds in order, each on the database of the one before, the first on the stepping's start
 eco:
 	@test -n "$(ECO_ROUNDS)" || { echo "No round scripts in eco/"; exit 1; }
-	@test -f $(ECO_BASE_ODB) || { echo "No frozen base database at $(ECO_BASE_ODB)"; exit 1; }
+	@test -f $(ECO_START_ODB) || { echo "No database to start stepping $(ECO_STEPPING) from at $(ECO_START_ODB)"; exit 1; }
 	rm -rf $(ECO_DIR)
-	input=$(ECO_BASE_ODB); for round in $(ECO_ROUNDS); do \
+	input=$(ECO_START_ODB); for round in $(ECO_ROUNDS); do \
 	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_INPUT=$$input || exit 1; \
 	  input=$(ECO_DIR)/round_$$round/6_final.odb; \
 	done
@@ -38,7 +52,7 @@ eco-round:
 	@test -f "$(ECO_INPUT)" || { echo "No input database for round $(ECO_ROUND): $(ECO_INPUT)"; exit 1; }
 	rm -rf $(ECO_ROUND_DIR)
 	mkdir -p $(ECO_RESULTS)
-	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/round_$(ECO_ROUND).tcl) \
+	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/$(ECO_PREFIX)$(ECO_ROUND).tcl) \
 	  RUN_LOG_NAME_STEM=round ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_ROUND_DIR) \
 	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/round.log 2>&1; status=$$?; \
 	  grep -E "^(round breaks|round took|resized|SLVT swaps|threshold pass|clock tree:|\[ERROR)" $(ECO_ROUND_DIR)/round.log; \
@@ -52,11 +66,14 @@ eco-round:
 	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/clock_report.log 2>&1 \
 	  || { tail -n 20 $(ECO_ROUND_DIR)/clock_report.log; exit 1; }
 	grep -A3 "^corner" $(ECO_ROUND_DIR)/clock_report_6_final.txt
+	python3 scripts/eco_check.py $(ECO_BASE_DEF) $(ECO_ROUND_DIR)/6_final.def > $(ECO_ROUND_DIR)/eco_check.txt 2>&1; \
+	  status=$$?; cat $(ECO_ROUND_DIR)/eco_check.txt; \
+	  test $$status -eq 0 || { echo "FAIL round $(ECO_ROUND) breaks the ECO limits against the frozen base"; exit 1; }
 
 # Setup and hold slack of every endpoint under ECO_SLACK_LIMIT_PS and ECO_HOLD_LIMIT_PS as the
-# rounds' own timer reads it, by default on the frozen base, to hold against sign-off's table
-ECO_SLACK_DIR       = $(shell realpath -m $(BUILD))/eco_slack
-ECO_SLACK_INPUT    ?= $(ECO_BASE_ODB)
+# rounds' own timer reads it, by default on the stepping's start, to hold against sign-off's table
+ECO_SLACK_DIR       = $(shell realpath -m $(BUILD))/eco_slack_$(ECO_STEPPING)
+ECO_SLACK_INPUT    ?= $(ECO_START_ODB)
 ECO_SLACK_LIMIT_PS ?= 200
 ECO_HOLD_LIMIT_PS  ?= 30
 
@@ -91,3 +108,25 @@ equiv-eco:
 	  test $$status -eq 0 || { echo "FAIL round $$round: the checker exited $$status, log in $$dir/eqcheck.out"; exit 1; }; \
 	  echo "PASS round $$round equals the frozen base netlist"; \
 	done
+
+# What the worst setup paths are made of (cells, Vt, drive, cell and wire delay, fanout, wire
+# length), by default on the stepping's start, at its clock
+ECO_MAKEUP_DIR     = $(shell realpath -m $(BUILD))/eco_makeup_$(ECO_STEPPING)
+ECO_MAKEUP_INPUT  ?= $(ECO_START_ODB)
+ECO_MAKEUP_LIMIT_PS ?= 30
+ECO_MAKEUP_PATHS  ?= 40
+
+.PHONY: eco-makeup
+eco-makeup:
+	@test -f "$(ECO_MAKEUP_INPUT)" || { echo "No database to time: $(ECO_MAKEUP_INPUT)"; exit 1; }
+	rm -rf $(ECO_MAKEUP_DIR)
+	mkdir -p $(ECO_MAKEUP_DIR)/flow/results/asap7/fec_rx/base
+	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_MAKEUP_DIR)/flow NUM_CORES=$(ECO_THREADS) \
+	  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR) \
+	  run RUN_SCRIPT=$(abspath scripts/path_makeup.tcl) RUN_LOG_NAME_STEM=makeup \
+	  ECO_INPUT=$(ECO_MAKEUP_INPUT) SLACK_LIMIT_PS=$(ECO_MAKEUP_LIMIT_PS) PATH_COUNT=$(ECO_MAKEUP_PATHS) \
+	  MAKEUP_TABLE=$(ECO_MAKEUP_DIR)/makeup.tsv FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) \
+	  > $(ECO_MAKEUP_DIR)/makeup.log 2>&1 || { tail -n 20 $(ECO_MAKEUP_DIR)/makeup.log; exit 1; }
+	grep -E "paths under" $(ECO_MAKEUP_DIR)/makeup.log
+	test -s $(ECO_MAKEUP_DIR)/makeup.tsv
