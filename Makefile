@@ -6,8 +6,9 @@ export BUILD
 
 SIGNOFF_CONFIG := signoff/fec_rx.toml
 
-.PHONY: all ci check signoff-function signoff-early signoff signoff-base signoff-b checks-base checks-b \
-  final-floorplan port-wires eco-check handoff-base handoff-b
+.PHONY: all ci check signoff-function signoff-early signoff signoff-base signoff-b signoff-c checks-base \
+  checks-b checks-c final-floorplan port-wires eco-check eco-c equiv-eco-c eco-check-c handoff-base \
+  handoff-b handoff-c
 
 all: check
 
@@ -27,18 +28,24 @@ signoff-function:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# From the sources to GDS for both revisions: the base layout, its whole sign-off run, the
+# From the sources to GDS for the three revisions: the base layout, its whole sign-off run, the
 # project's own checks and hand-off views, then the stepping-B rounds on that database with the
-# same. Every step runs even when one before it fails, and the run ends with a count.
+# same, then the stepping-C rounds on stepping B's database with the same. Every step runs even
+# when one before it fails, and the run ends with a count.
 SIGNOFF_B_CONFIG := signoff/fec_rx_b.toml
+SIGNOFF_C_CONFIG := signoff/fec_rx_c.toml
 BASE_DEF     = $(BUILD)/pnr/6_final.def
 BASE_NETLIST = $(BUILD)/pnr/6_final.v
 B_DIR        = $(BUILD)/eco/final
 B_NETLIST    = $(B_DIR)/6_final.v
 ECO_LAST_DIR = $(BUILD)/eco/round_$(lastword $(ECO_ROUNDS))
+C_DIR        = $(BUILD)/eco_c/final
+C_NETLIST    = $(C_DIR)/6_final.v
+C_LAST_DIR   = $(BUILD)/eco_c/round_$(lastword $(shell ls eco/c_round_*.tcl 2>/dev/null | sed 's|.*c_round_\([0-9]*\)\.tcl|\1|' | sort -n))
 
 SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base \
-  eco equiv-eco eco-check signoff-b checks-b handoff-b
+  eco equiv-eco eco-check signoff-b checks-b handoff-b \
+  eco-c equiv-eco-c eco-check-c signoff-c checks-c handoff-c
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -48,6 +55,9 @@ signoff-base:
 
 signoff-b:
 	signoff run $(SIGNOFF_B_CONFIG) -j 8
+
+signoff-c:
+	signoff run $(SIGNOFF_C_CONFIG) -j 8
 
 # Own checks of a finished netlist: four-state start-up, scan shift through every chain, SLVT
 # share, floorplan and scan, skew and insertion delay at every corner
@@ -66,6 +76,13 @@ checks-b:
 	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(B_DIR)/6_final.def
 	python3 scripts/clock_check.py $(ECO_LAST_DIR)/clock_report_6_final.txt
 
+checks-c:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(C_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(C_NETLIST)
+	$(MAKE) --no-print-directory vt-share NETLIST=$(C_NETLIST) VT_CAP=35
+	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(C_DIR)/6_final.def
+	python3 scripts/clock_check.py $(C_LAST_DIR)/clock_report_6_final.txt
+
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/pnr/2_floorplan.def \
 	  --config flow/config.mk --chains $(BUILD)/pnr/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
@@ -74,14 +91,28 @@ final-floorplan:
 port-wires:
 	python3 scripts/port_registers.py --platform $(FLOW_HOME)/platforms/asap7 $(FINAL_DEF)
 
-# Changes of the stepping-B database against the frozen base, held to the ECO limits
+# Changes of the stepping-B and stepping-C databases against the frozen base, held to the ECO
+# limits (all rounds of B and C together)
 eco-check:
 	python3 scripts/eco_check.py $(BASE_DEF) $(B_DIR)/6_final.def
+
+eco-check-c:
+	python3 scripts/eco_check.py $(BASE_DEF) $(C_DIR)/6_final.def
+
+# Stepping-C rounds on stepping B's routed database, and their equivalence with the frozen base
+eco-c:
+	$(MAKE) --no-print-directory eco ECO_STEPPING=c
+
+equiv-eco-c:
+	$(MAKE) --no-print-directory equiv-eco ECO_STEPPING=c
 
 handoff-base:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=base
 
 handoff-b:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=b
+
+handoff-c:
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=c
 
 include $(sort $(wildcard mk/*.mk tools/*.mk))
