@@ -637,3 +637,51 @@ limit as a round's timer reads it, on the base unless ``ECO_SLACK_INPUT`` names
 another database. ``scripts/slack_spread.py`` holds that table against
 sign-off's endpoint table of the same corner and gives the largest amount by
 which the round reads more slack, which is what a guard band must cover.
+
+Stepping-C timing rounds
+------------------------
+
+Stepping C reaches 833.3 ps in further timing rounds that start from stepping
+B's routed database. Each is a script ``eco/c_round_N.tcl``, and
+``make eco-c`` runs them in order into ``build/eco_c/round_N/``, the first on
+``build/eco/final``, and copies the last to ``build/eco_c/final/``. Stepping
+B's own rounds and their folder are not touched, so ``make eco`` still
+rebuilds stepping B as released. The shared steps of a stepping-C round are in
+``eco/c_steps.tcl`` beside those of ``eco/common.tcl``:
+
+* ``protect_fixed`` marks the clock tree of both clocks, every register and
+  every macro ``dont_touch``, as in stepping B;
+* ``repair_broken_hold`` lists the hold endpoints under the hold guard band at
+  SS and FF before the round's edits and again after them, and repairs only
+  the new ones. The repair command works on every endpoint under its margin,
+  so the step stops with an error if any endpoint was under the band before the
+  round, instead of repairing more than the round broke. On stepping B's
+  database none was (fast hold +6.8 ps in the round's timer);
+* ``place_and_route`` legalizes the resized, added and moved cells with every
+  other cell locked and routes their nets again incrementally, as in stepping
+  B, and writes the global router's congestion report when it routes;
+* ``round_limits`` counts the round against its input and stops it on a move
+  over 5 um, more than 5% touched, a changed clock-tree cell, SLVT over 35%, a
+  hold miss at either corner or a setup miss.
+
+Since the limits hold for the rounds of B and C together against the frozen
+base, ``make eco-c`` also runs ``scripts/eco_check.py`` on each round's DEF
+against the base DEF (``eco_check.txt`` in the round's folder), and the round
+fails if it breaks one. ``make equiv-eco-c`` proves each round's netlist equal
+to the base netlist as for stepping B, and ``make eco-check-c`` runs the limit
+check on the final database.
+
+``make eco-makeup`` writes what the worst setup paths are made of (each
+stage's cell, Vt, drive, cell and wire delay, fanout and routed wire length)
+as a round's timer sees them, on the stepping's start database unless
+``ECO_MAKEUP_INPUT`` names another. Round 0 (``runs/eco_c0.rst``) found the
+delay of the failing CRC state loop and of the CRC products in RVT cells of
+their XOR and full-adder trees, with about 1.5% of it in wire.
+
+Round 1 therefore swaps the slowest RVT and LVT cells of every path under the
+setup guard band to SLVT, and upsizes and buffers only what the swaps leave.
+On stepping B's database the first pass of swaps took four full adders
+(``FAx1``) of the loop and the products to SLVT, after which no endpoint was
+under the guard band, so no cell was resized, added or moved, nothing was
+placed or routed again, and no hold endpoint was broken. The round's record is
+``runs/eco_c1.rst``.

@@ -489,3 +489,33 @@ Hold is compared the same way at the fast corner. Over the 5,948 endpoints
 under 20 ps of the first rebuild the round's timer read at most 2.95 ps more
 than sign-off, and over the 6,020 of the frozen base at most 2.72 ps, so a
 round repairs hold up to a guard band of 3 ps.
+
+Stepping C
+~~~~~~~~~~
+
+Stepping C runs the same frozen base at 833.3 ps (1.2 GHz at SS, 0.63 V,
+100 C). It is reached only by further timing rounds, which start from
+stepping B's routed database and leave stepping B as released. With a flop's
+90 ps, the setup uncertainty of 25 ps and the 5% derate, about 685 ps are left
+for logic and wire.
+
+The port budgets and the setup uncertainty follow the period as for stepping
+B. At 833.3 ps the flit inputs get 333.3 ps outside the block (500.0 ps
+inside), the flit outputs 375.0 ps (458.3 ps inside), and the setup
+uncertainty is 25 ps (3% rounded up to a whole ps). The hold uncertainty of
+8 ps and the AHB and scan budgets do not change.
+
+The limits of stepping B hold for the rounds of B and C together, counted
+against the frozen base and not against stepping B: at most 5% of the base's
+logic instances changed or added (3,106 of 62,134), no cell moved by more than
+5 um from its place in the base, nothing added to, changed on or taken from
+either clock tree, SLVT at most 35% of the logic cells, hold met at SS and FF,
+and every round's netlist proven equal to the base netlist. A round that
+breaks one of these stops with an error, and each round is checked against
+the base DEF as soon as it is written.
+
+The guard bands of stepping B are kept. Stepping B's database is the base
+unchanged, and timed at 833.3 ps the round's timer read at most 1.35 ps more
+setup slack than sign-off at SS (348 endpoints under 100 ps) and at most
+2.72 ps more hold slack at FF (6,020 endpoints under 20 ps), both inside the
+bands of 2 and 3 ps.
