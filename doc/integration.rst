@@ -10,9 +10,9 @@ specification, and the function in the specification.
 Revisions
 ---------
 
-Two revisions of the block are delivered, with the same netlist, floorplan,
+Three revisions of the block are delivered, with the same netlist, floorplan,
 pins and clock tree, so that one slot in the floorplan and one set of wiring
-serves both.
+serves all three.
 
 =============  ============  ==========================================================
 revision       ``clk_flit``  use
@@ -20,11 +20,15 @@ revision       ``clk_flit``  use
 base           1.075 GHz     with the logical PHY in its standard gearbox mode
 stepping B     1.12 GHz      only once the PHY's faster gearbox mode is qualified, since
                              the flit rate follows the PHY's clock
+stepping C     1.2 GHz       as stepping B, for a PHY gearbox mode that runs the flit
+                             clock at 1.2 GHz; a speed grade of the same block
 =============  ============  ==========================================================
 
 Stepping B is the base database after timing rounds (the physical design's
-section on them), signed off at 892.9 ps. Its ports, timing budgets as
-fractions of the period, registers and programming are those of the base.
+section on them), signed off at 892.9 ps. Stepping C is stepping B's database
+after further timing rounds, signed off at 833.3 ps. Their ports, timing
+budgets as fractions of the period, registers and programming are those of
+the base. Each revision's views carry only its own period.
 
 Placement and wiring
 --------------------
@@ -146,8 +150,10 @@ Each revision is delivered in a folder of its own. ``make handoff`` builds
 the base into ``build/handoff/base`` from the routed database of the layout
 flow, and ``make handoff HANDOFF_REVISION=b`` builds stepping B into
 ``build/handoff/b`` from the database that the last ECO round leaves in
-``build/eco/final`` (``ECO_FINAL`` names another folder). Both folders hold
-the same files.
+``build/eco/final`` (``ECO_FINAL`` names another folder), and
+``make handoff HANDOFF_REVISION=c`` builds stepping C into
+``build/handoff/c`` from ``build/eco_c/final`` (``ECO_C_FINAL``). All three
+folders hold the same files.
 
 ===========================  ===============================================================
 file                         content
@@ -183,7 +189,8 @@ names the clock pin of one register (``-reference_pin``), the one whose
 arrival lies nearest the mean at both the slow and the fast corner. The
 constraints therefore hold only for the flat netlist with propagated clocks.
 In stepping B the flit clock period is 892.9 ps, and the flit port delays
-follow it (357.16 ps at the flit inputs, for example).
+follow it (357.16 ps at the flit inputs, for example); in stepping C it is
+833.3 ps (333.32 ps at the flit inputs).
 
 The kit's clock gate (``ICGx*``) carries a condition on ENA and SE on its
 arcs from CLK to GCLK. OpenSTA passes no clock edge through such an arc while
@@ -205,9 +212,9 @@ path reach is not counted. These are the first flop of each scan chain in the
 functional mode (16) and the register inputs that only functional inputs
 reach in shift (130).
 
-Against the reports of the whole sign-off runs ``signoff-9`` (base) and
-``signoff-b1`` (stepping B), every session passed with no unconstrained
-endpoint:
+Against the reports of the whole sign-off runs ``signoff-9`` (base),
+``signoff-b1`` (stepping B) and ``signoff-c1`` (stepping C), every session
+passed with no unconstrained endpoint:
 
 ========  ======  ======  ===============  ===============  ==============  ==============
 revision  mode    corner  setup (ps)       setup at         hold (ps)       hold at
@@ -221,6 +228,10 @@ b         func    SS      45.3             45.3             25.5            25.5
 b         func    FF      279.8            280.1            6.7             6.7
 b         shift   SS      6903.2           6904.5           25.5            25.5
 b         shift   FF      7063.7           7064.0           6.7             6.7
+c         func    SS      10.6             10.6             25.5            25.5
+c         func    FF      246.1            246.4            6.7             6.7
+c         shift   SS      6903.2           6904.5           25.5            25.5
+c         shift   FF      7063.7           7064.0           6.7             6.7
 ========  ======  ======  ===============  ===============  ==============  ==============
 
 The gaps of up to 1.3 ps come from the reference pin, which sign-off picks for
@@ -230,6 +241,7 @@ functional SDC. Without ``clk_fab`` it found 504 unclocked register pins and
 it found those 10 endpoints, and with the flit period 10 ps longer it found a
 setup gap of 10.0 ps.
 
-The functional SDC of stepping B has the 892.9 ps flit period. Both
-revisions' views were built by ``make handoff-base handoff-b`` from the
-layouts that those runs judged.
+The functional SDC of stepping B has the 892.9 ps flit period, and that of
+stepping C the 833.3 ps one. The views were built by
+``make handoff-base handoff-b handoff-c`` from the layouts that those runs
+judged.

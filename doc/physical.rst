@@ -656,7 +656,11 @@ rebuilds stepping B as released. The shared steps of a stepping-C round are in
   the new ones. The repair command works on every endpoint under its margin,
   so the step stops with an error if any endpoint was under the band before the
   round, instead of repairing more than the round broke. On stepping B's
-  database none was (fast hold +6.8 ps in the round's timer);
+  database none was (fast hold +6.8 ps in the round's timer). The stop was
+  seen to fire on a copy of round 1 that listed the endpoints under 10 ps
+  before the edits and held them to 12 ps after: it counted 289 endpoints
+  between the two as broken and stopped the round, since 43 endpoints were
+  on the list from before the edits;
 * ``place_and_route`` legalizes the resized, added and moved cells with every
   other cell locked and routes their nets again incrementally, as in stepping
   B, and writes the global router's congestion report when it routes;

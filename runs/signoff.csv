@@ -29,3 +29,18 @@ fec_rx_b,setup_slack_ns,0.045327
 fec_rx_b,synth_cells,47949
 fec_rx_b,timed_endpoints,64748
 fec_rx_b,wire_length_um,445139
+fec_rx_c,bench_beats_per_cycle,1
+fec_rx_c,bench_flit_latency_cycles,40
+fec_rx_c,cell_area_um2,10733.7
+fec_rx_c,core_area_um2,38817.8
+fec_rx_c,die_area_um2,40646.7
+fec_rx_c,excepted_endpoints,7334
+fec_rx_c,exceptions,12
+fec_rx_c,hold_slack_ns,0.006665
+fec_rx_c,max_delays_ns,27.0832
+fec_rx_c,period_ns,0.8333
+fec_rx_c,power_mw,84.8736
+fec_rx_c,setup_slack_ns,0.010614
+fec_rx_c,synth_cells,47949
+fec_rx_c,timed_endpoints,64748
+fec_rx_c,wire_length_um,445139

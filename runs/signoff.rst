@@ -186,3 +186,36 @@ frozen                      --               --               0 changes
 The frozen check of ``signoff-b1`` holds ports, logic, clock tree, pins, pin
 order and outline to the base DEF with no change and no exception. The
 verdict lines of both runs are in runs/signoff_final_excerpt.txt.
+
+signoff-c1, stepping C
+----------------------
+
+``signoff-c1`` is the whole run of ``fec_rx_c`` on the database of stepping-C
+ECO round 1 (``eco-c1``), from commit 010fb8a, on eight jobs, in 17 minutes,
+with ``--record``::
+
+  SIGNOFF PASS fec_rx_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ===============  ===============
+figure                      signoff-b1       signoff-c1
+==========================  ===============  ===============
+layout                      eco-1            eco-c1
+flit clock period (ns)      0.8929           0.8333
+setup slack, SS (ps)        +45.3            +10.6
+hold slack, FF (ps)         +6.7             +6.7
+static drop VDD / VSS       1.80% / 1.74%    1.90% / 1.84%
+mutants caught, all         30 of 30         30 of 30
+mutants caught, control     20 of 20         20 of 20
+coverage, lines / branches  99.8% / 98.6%    99.8% / 98.6%
+power (mW)                  81.0             84.9
+frozen                      0 changes        0 changes (4 cells resized in
+                                             Vt, 0 added, removed or moved,
+                                             0 nets routed again)
+==========================  ===============  ===============
+
+The worst setup path at SS is the CRC state loop, ``product_first_q`` to
+``state_q[25]``, whose cells no round changed. The worst drop is at the
+register file of bank 0, half 0, at the top of the regfile column. The frozen
+check holds the ports, logic, clock tree, pins, pin order and outline of the
+base DEF with no exception; the four threshold swaps are not among the kept
+items. The verdict lines are in runs/signoff_final_excerpt.txt.
