@@ -1,6 +1,8 @@
 # Steps of the stepping-C timing rounds, beside the shared ones of common.tcl. A round script opens
 # stepping B's database (or the round before), reads the constraints at FLIT_PERIOD_PS, then calls
 # these in order: protect_fixed, its own edits, repair_broken_hold, place_and_route, round_limits.
+# Stepping B's round_1.tcl keeps its own inline copy of the protection, placement, routing and
+# limit steps, since stepping B is rebuilt from that script as released.
 
 # Clock-tree cells and nets of both clocks, every register and every macro are set dont_touch, so
 # that no edit reaches the tree or a sink. Returns the tree's cells, its nets and the protected set.
