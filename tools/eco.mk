@@ -71,11 +71,13 @@ eco-round:
 	  test $$status -eq 0 || { echo "FAIL round $(ECO_ROUND) breaks the ECO limits against the frozen base"; exit 1; }
 
 # Setup and hold slack of every endpoint under ECO_SLACK_LIMIT_PS and ECO_HOLD_LIMIT_PS as the
-# rounds' own timer reads it, by default on the stepping's start, to hold against sign-off's table
+# rounds' own timer reads it, by default on the stepping's start in the functional mode
+# (ECO_SLACK_SDC names the shift mode's constraints instead), to hold against sign-off's table
 ECO_SLACK_DIR       = $(shell realpath -m $(BUILD))/eco_slack_$(ECO_STEPPING)
 ECO_SLACK_INPUT    ?= $(ECO_START_ODB)
 ECO_SLACK_LIMIT_PS ?= 200
 ECO_HOLD_LIMIT_PS  ?= 30
+ECO_SLACK_SDC      ?= constraints/fec_rx_func.sdc
 
 eco-slack:
 	@test -f "$(ECO_SLACK_INPUT)" || { echo "No database to time: $(ECO_SLACK_INPUT)"; exit 1; }
@@ -86,7 +88,7 @@ eco-slack:
 	  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR) \
 	  run RUN_SCRIPT=$(abspath scripts/endpoint_slack.tcl) RUN_LOG_NAME_STEM=slack \
 	  ECO_INPUT=$(ECO_SLACK_INPUT) SLACK_LIMIT_PS=$(ECO_SLACK_LIMIT_PS) HOLD_LIMIT_PS=$(ECO_HOLD_LIMIT_PS) SLACK_TABLE=$(ECO_SLACK_DIR)/slack.tsv \
-	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_SLACK_DIR)/slack.log 2>&1 \
+	  FUNC_SDC=$(abspath $(ECO_SLACK_SDC)) > $(ECO_SLACK_DIR)/slack.log 2>&1 \
 	  || { tail -n 20 $(ECO_SLACK_DIR)/slack.log; exit 1; }
 	grep -E "endpoints under" $(ECO_SLACK_DIR)/slack.log
 	test -s $(ECO_SLACK_DIR)/slack.tsv
