@@ -7,16 +7,18 @@ stepping C's constraints, before any round edits it. Sign-off's timing checks
 ran on that DEF and GDS with the stepping-C configuration and no ``[frozen]``
 table (``--only timing``, four jobs, its own output folder), and the rounds'
 own timer (``make eco-slack ECO_STEPPING=c``, the round's session without the
-edits) timed the same database at 833.3 ps. Both modes were timed at the slow
-and fast corners. Commit 010fb8a, netlist of the frozen base.
+edits) timed the same database at 833.3 ps, the shift mode with
+``ECO_SLACK_SDC`` naming its constraints. Both modes were timed at the slow
+and fast corners. Commit 010fb8a, netlist of the frozen base; the shift mode
+in the round's timer was added at a later commit, on the same database.
 
 ========  ======  ==============  =============  ==================================
 mode      corner  setup WNS (ps)  hold WNS (ps)  round's timer (ps)
 ========  ======  ==============  =============  ==================================
 func      SS      -12.3           +25.5          -15.6 setup (TNS -16.6), +25.8 hold
 func      FF      +246.4          +6.7           +250.7 setup, +6.8 hold
-shift     SS      +6,904.5        +25.5          not timed by the round
-shift     FF      +7,064.0        +6.7           not timed by the round
+shift     SS      +6,904.5        +25.5          +6,900.2 setup, +25.8 hold
+shift     FF      +7,064.0        +6.7           +7,065.0 setup, +6.8 hold
 ========  ======  ==============  =============  ==================================
 
 Sign-off's timing group failed on one item: setup in the functional mode at
