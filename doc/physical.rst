@@ -633,8 +633,10 @@ Fill, tap and decap cells are not counted. ``make eco`` also runs the clock
 report on each round at 892.9 ps.
 
 ``make eco-slack`` writes the setup and hold slack of every endpoint under a
-limit as a round's timer reads it, on the base unless ``ECO_SLACK_INPUT`` names
-another database. ``scripts/slack_spread.py`` holds that table against
+limit as a round's timer reads it, on the stepping's start (the base for
+stepping B, stepping B's database with ``ECO_STEPPING=c``) unless
+``ECO_SLACK_INPUT`` names another database, and in the functional mode unless
+``ECO_SLACK_SDC`` names the shift mode's constraints. ``scripts/slack_spread.py`` holds that table against
 sign-off's endpoint table of the same corner and gives the largest amount by
 which the round reads more slack, which is what a guard band must cover.
 
