@@ -1,5 +1,8 @@
-Release 1.0: make signoff from a clean checkout
-===============================================
+make signoff from a clean checkout
+==================================
+
+Release 1.0
+-----------
 
 Run ``release-1.0`` is ``make signoff`` from a fresh clone of commit f8d555f,
 with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs.
@@ -56,3 +59,74 @@ The sign-off verdict lines::
 Both record checks compared every figure with runs/signoff.csv and passed, so
 nothing was recorded by this run. Nothing failed, so the run left no work
 behind it.
+
+Release 1.1
+-----------
+
+Run ``release-1.1`` is ``make signoff`` from a fresh clone of commit d0cbd4c,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
+beside a CI trial from a clean clone for its first ten minutes. It rebuilt the
+three revisions from the committed files in 62 minutes 47 seconds and ended::
+
+  18 passed, 0 failed
+
+================  ========  ==================================================================
+step              time (s)  result
+================  ========  ==================================================================
+synth             9         47,949 cells, netlist 2e5a8743, the frozen base's
+equiv-synth       13        synthesized netlist equal to the RTL
+layout            238       base DEF (md5 e850c98d) identical to the one rebuilt in this
+                            session from release 1.0's layout files
+signoff-base      892       ``SIGNOFF PASS fec_rx: 29 passed``, record 17 of 17
+checks-base       23        four-state start-up on RTL and netlist, scan shift through all
+                            16 chains, SLVT 1.41%, floorplan and scan check, every flit pin
+                            on a register, skew and insertion at every corner and mode
+handoff-base      156       views built; SDCs within 1.3 ps of sign-off, no unconstrained
+                            endpoint
+eco               32        stepping-B round 1: 0 instances touched; limit check against
+                            the base PASS
+equiv-eco         2         stepping-B round 1 equal to the frozen base netlist
+eco-check         5         0.000% touched, largest move 0 um, 0 clock-tree changes
+signoff-b         956       ``SIGNOFF PASS fec_rx_b: 30 passed``, frozen 6 of 6, record
+                            17 of 17
+checks-b          29        the same own checks on the stepping-B netlist and DEF
+handoff-b         206       views built; SDCs within 1.3 ps of sign-off
+eco-c             35        stepping-C round 1: the same four SLVT swaps as ``eco-c1``;
+                            DEF (md5 69d8114a) identical to the one ``signoff-c1`` judged
+equiv-eco-c       4         stepping-C round 1 equal to the frozen base netlist
+eco-check-c       5         0.006% touched, largest move 0 um, 0 clock-tree changes, SLVT
+                            1.42%
+signoff-c         966       ``SIGNOFF PASS fec_rx_c: 30 passed``, frozen 6 of 6, record
+                            17 of 17
+checks-c          26        the same own checks on the stepping-C netlist and DEF
+handoff-c         169       views built; SDCs within 1.3 ps of sign-off, no unconstrained
+                            endpoint
+================  ========  ==================================================================
+
+The figures equal those of the README, which come from ``signoff-9``,
+``signoff-b1`` and ``signoff-c1`` on the same databases:
+
+==============================  ===============  ===============  ===============
+figure                          fec_rx           fec_rx_b         fec_rx_c
+==============================  ===============  ===============  ===============
+flit clock period (ns)          0.9302           0.8929           0.8333
+setup slack, SS (ps)            +74.9            +45.3            +10.6
+hold slack, FF (ps)             +6.7             +6.7             +6.7
+static drop, VDD                1.74%            1.80%            1.90%
+power (mW)                      78.9             81.0             84.9
+standard cells (um2)            10,734           10,734           10,734
+signal wire (um)                445,139          445,139          445,139
+==============================  ===============  ===============  ===============
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All three record checks compared every figure with runs/signoff.csv and
+passed, so nothing was recorded by this run. Stepping C's GDS has the size
+of the one ``signoff-c1`` judged, and all 1,212 bytes that differ lie in the
+date fields of the library and cell headers. The base DEF
+could not be compared with the file of ``layout-6`` itself, which no longer
+exists on this machine; its figures equal ``signoff-9``'s to the last digit.

@@ -34,3 +34,4 @@ release-1.0,2026-12-21,f8d555f netlist 2e5a8743,make signoff from a clean checko
 eco-c0,2026-12-21,010fb8a netlist 2e5a8743,sign-off (timing) on stepping B at stepping C,833.3,-12.3,-12.3,6.7,,,,round 0: --only timing on stepping B's database with the stepping-C constraints: slack fails on 1 of 32347 endpoints (CRC state loop state_q[19]); CRC products +3.8; round timer -15.6 setup and +6.8 fast hold; spread at most +1.35 ps setup and +2.72 ps hold over sign-off (guard bands 2 and 3 ps kept); loop delay 685 ps of cells against 10 ps of wire
 eco-c1,2026-12-21,010fb8a netlist 2e5a8743,ECO round 1 of stepping C on stepping B,833.3,4.4,0.0,6.8,0,0,10734,4 full adders on the CRC loop and products swapped RVT to SLVT; nothing resized or added or moved; no hold repair; round timer +4.4 setup and +6.8 fast hold; equal to the base netlist; eco-check against the base PASS (0.006% touched; largest move 0; 0 clock-tree changes; SLVT 1.42%)
 signoff-c1,2026-12-21,010fb8a netlist 2e5a8743,sign-off of stepping C (whole; recorded),833.3,10.6,0.0,6.7,0,0,10734,whole run of fec_rx_c on ECO round eco-c1 with --record: SIGNOFF PASS; 29 checks pass with frozen (0 changes); ir VDD 1.90% and VSS 1.84%; power 84.9 mW at 0.8333 ns; mutants 30 of 30 and 20 of 20; hand-off check within 1.3 ps of it; 17 min on 8 jobs
+release-1.1,2026-12-21,d0cbd4c netlist 2e5a8743,make signoff from a clean checkout (three revisions),930.2 / 892.9 / 833.3,74.9 / 45.3 / 10.6,0.0,6.7,0,0,10734,18 steps passed in 62 min 47 s: the base to GDS; SIGNOFF PASS fec_rx (29) and fec_rx_b (30) and fec_rx_c (30) with their record checks; own checks and hand-off views of all three; stepping-B round 1 with 0 instances touched; stepping-C round 1 with the same 4 SLVT swaps and a DEF identical to the one signoff-c1 judged
