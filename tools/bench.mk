@@ -7,8 +7,11 @@ BENCH_THREADS   ?= 2
 BENCH_RUNS      ?= workload errors coverage gaps reload flit_reset fab_reset sram_access back_to_back vectors
 # Extra plusargs for a diagnosis, e.g. +verilator+error+limit+20 to see more than the first failure
 BENCH_PLUSARGS  ?=
-BENCH_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_SOURCES   := $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/fec_rx_tb_pkg.sv tb/fec_rx_tb.sv
+# BENCH_DESIGN names another revision's RTL and bench (stepping D)
+BENCH_DESIGN    ?= design.json
+BENCH_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_TB        := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_SOURCES   := $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) $(BENCH_TB)
 BENCH_BINARY    := $(BENCH_BUILD)/verilator/fec_rx_tb
 
 .PHONY: bench bench-verilator

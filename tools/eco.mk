@@ -14,6 +14,11 @@ ECO_DIR          = $(shell realpath -m $(BUILD))/eco_c
 ECO_START_ODB   ?= $(shell realpath -m $(BUILD))/eco/final/6_final.odb
 ECO_FLIT_PS     ?= 833.3
 ECO_PREFIX      := c_round_
+else ifeq ($(ECO_STEPPING),d)
+ECO_DIR          = $(shell realpath -m $(BUILD))/eco_d
+ECO_START_ODB   ?= $(shell realpath -m $(BUILD))/eco_c/final/6_final.odb
+ECO_FLIT_PS     ?= 833.3
+ECO_PREFIX      := d_round_
 else
 ECO_DIR          = $(shell realpath -m $(BUILD))/eco
 ECO_START_ODB   ?= $(ECO_BASE_ODB)
@@ -23,6 +28,13 @@ endif
 ECO_ROUNDS      := $(shell ls eco/$(ECO_PREFIX)*.tcl 2>/dev/null | sed 's|.*/$(ECO_PREFIX)\([0-9]*\)\.tcl|\1|' | sort -n)
 ECO_LAST        := $(lastword $(ECO_ROUNDS))
 ECO_OUTPUTS     := 6_final.odb 6_final.def 6_final.gds 6_final.v
+ECO_ROUND_FILES := $(if $(filter d,$(ECO_STEPPING)),scan_chains.txt added_flops.txt)
+
+# Stepping D is a functional change: its plan comes from the base and patched synthesized
+# netlists, and its rounds carry the scan chains on from the base's list
+ECO_PLAN        = $(ECO_DIR)/plan/plan.tcl
+ECO_BASE_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+ECO_D_SYNTH     ?= $(BUILD)/synth_d/fec_rx.v
 
 # Each round has a flow folder of its own, so that the flow's GDS merge reads the round's DEF
 ECO_ROUND_DIR    = $(ECO_DIR)/round_$(ECO_ROUND)
@@ -38,12 +50,19 @@ eco:
 	@test -n "$(ECO_ROUNDS)" || { echo "No round scripts in eco/"; exit 1; }
 	@test -f $(ECO_START_ODB) || { echo "No database to start stepping $(ECO_STEPPING) from at $(ECO_START_ODB)"; exit 1; }
 	rm -rf $(ECO_DIR)
-	input=$(ECO_START_ODB); for round in $(ECO_ROUNDS); do \
-	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_INPUT=$$input || exit 1; \
+ifeq ($(ECO_STEPPING),d)
+	@test -f $(ECO_D_SYNTH) || { echo "No patched synthesized netlist at $(ECO_D_SYNTH): run make synth-d"; exit 1; }
+	mkdir -p $(ECO_DIR)/plan
+	python3 scripts/functional_eco.py $(SYNTH_DIR)/fec_rx.v $(ECO_D_SYNTH) --liberty $(SYNTH_DIR)/liberty.txt \
+	  --plan $(ECO_PLAN) --report $(ECO_DIR)/plan/cones.txt
+endif
+	input=$(ECO_START_ODB); chains=$(ECO_BASE_CHAINS); for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_INPUT=$$input ECO_CHAINS_IN=$$chains || exit 1; \
 	  input=$(ECO_DIR)/round_$$round/6_final.odb; \
+	  test ! -f $(ECO_DIR)/round_$$round/scan_chains.txt || chains=$(ECO_DIR)/round_$$round/scan_chains.txt; \
 	done
 	mkdir -p $(ECO_DIR)/final
-	for file in $(ECO_OUTPUTS); do cp $(ECO_DIR)/round_$(ECO_LAST)/$$file $(ECO_DIR)/final/$$file || exit 1; done
+	for file in $(ECO_OUTPUTS) $(ECO_ROUND_FILES); do cp $(ECO_DIR)/round_$(ECO_LAST)/$$file $(ECO_DIR)/final/$$file || exit 1; done
 	ls -l $(ECO_DIR)/final
 
 # One round: the script writes the database, DEF and netlist, the flow's merge makes the GDS, and
@@ -54,8 +73,9 @@ eco-round:
 	mkdir -p $(ECO_RESULTS)
 	FLIT_PERIOD_PS=$(ECO_FLIT_PS) $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/$(ECO_PREFIX)$(ECO_ROUND).tcl) \
 	  RUN_LOG_NAME_STEM=round ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_ROUND_DIR) \
+	  ECO_PLAN=$(ECO_PLAN) ECO_CHAINS_IN=$(abspath $(ECO_CHAINS_IN)) \
 	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/round.log 2>&1; status=$$?; \
-	  grep -E "^(round breaks|round took|resized|SLVT swaps|threshold pass|clock tree:|\[ERROR)" $(ECO_ROUND_DIR)/round.log; \
+	  grep -E "^(round breaks|round took|resized|SLVT swaps|threshold pass|clock tree:|plan:|class |cells that|largest|\[ERROR)" $(ECO_ROUND_DIR)/round.log; \
 	  test $$status -eq 0 && test -f $(ECO_RESULTS)/6_final.odb \
 	  || { tail -n 20 $(ECO_ROUND_DIR)/round.log; echo "FAIL round $(ECO_ROUND), log in $(ECO_ROUND_DIR)/round.log"; exit 1; }
 	$(ECO_FLOW) do-gds > $(ECO_ROUND_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_ROUND_DIR)/gds.log; exit 1; }
@@ -66,7 +86,8 @@ eco-round:
 	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/clock_report.log 2>&1 \
 	  || { tail -n 20 $(ECO_ROUND_DIR)/clock_report.log; exit 1; }
 	grep -A3 "^corner" $(ECO_ROUND_DIR)/clock_report_6_final.txt
-	python3 scripts/eco_check.py $(ECO_BASE_DEF) $(ECO_ROUND_DIR)/6_final.def > $(ECO_ROUND_DIR)/eco_check.txt 2>&1; \
+	python3 scripts/eco_check.py $(ECO_BASE_DEF) $(ECO_ROUND_DIR)/6_final.def \
+	  $(if $(filter d,$(ECO_STEPPING)),--sinks-file $(ECO_ROUND_DIR)/added_flops.txt) > $(ECO_ROUND_DIR)/eco_check.txt 2>&1; \
 	  status=$$?; cat $(ECO_ROUND_DIR)/eco_check.txt; \
 	  test $$status -eq 0 || { echo "FAIL round $(ECO_ROUND) breaks the ECO limits against the frozen base"; exit 1; }
 
@@ -95,6 +116,18 @@ eco-slack:
 
 # Equivalence of every round with the frozen base netlist, scan held off and scan_out taken off
 # both sides. Registers keep their names through a round, so they are paired one to one.
+ifeq ($(ECO_STEPPING),d)
+# Stepping D changes the function, so each round is proven equal to the patched RTL, with the
+# hints of the patched RTL's synthesis run
+equiv-eco:
+	@test -n "$(ECO_ROUNDS)" || { echo "No round scripts in eco/"; exit 1; }
+	@for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory equiv-netlist SYNTH_DESIGN=design_d.json SYNTH_DIR=$(BUILD)/synth_d \
+	    EQ_NETLIST_DIR=$(ECO_DIR)/eq/round_$$round EQ_NETLIST=$(ECO_DIR)/round_$$round/6_final.v \
+	    || { echo "FAIL round $$round is not proven equal to the patched RTL"; exit 1; }; \
+	  echo "PASS round $$round equals the patched RTL"; \
+	done
+else
 equiv-eco:
 	@test -n "$(ECO_ROUNDS)" || { echo "No round scripts in eco/"; exit 1; }
 	@test -f $(ECO_BASE_NETLIST) || { echo "No frozen base netlist at $(ECO_BASE_NETLIST)"; exit 1; }
@@ -110,6 +143,7 @@ equiv-eco:
 	  test $$status -eq 0 || { echo "FAIL round $$round: the checker exited $$status, log in $$dir/eqcheck.out"; exit 1; }; \
 	  echo "PASS round $$round equals the frozen base netlist"; \
 	done
+endif
 
 # What the worst setup paths are made of (cells, Vt, drive, cell and wire delay, fanout, wire
 # length), by default on the stepping's start, at its clock

@@ -1,7 +1,9 @@
 # Synthesis (gatesyn) and its equivalence check against the RTL (eqcheck)
 
-SYNTH_DIR := $(BUILD)/synth
-SYNTH_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+# SYNTH_DESIGN and SYNTH_DIR name another revision's sources and folder (stepping D)
+SYNTH_DESIGN ?= design.json
+SYNTH_DIR    ?= $(BUILD)/synth
+SYNTH_RTL    := $(shell python3 -c 'import json; print(*json.load(open("$(SYNTH_DESIGN)"))["files"])')
 SYNTH_SDC := $(wildcard constraints/fec_rx_*.sdc)
 
 .PHONY: synth equiv-synth
@@ -35,3 +37,10 @@ EQ_DIR = $(shell realpath -m $(SYNTH_DIR)/eq)
 
 equiv-synth: $(SYNTH_DIR)/fec_rx.v
 	$(call eqcheck_against_rtl,$(EQ_DIR),$(SYNTH_DIR)/fec_rx.v)
+
+# Equivalence of a later netlist of the same RTL, such as a functional ECO round's, in a folder
+# of its own
+.PHONY: equiv-netlist
+equiv-netlist:
+	@test -f "$(EQ_NETLIST)" || { echo "FAIL no netlist at $(EQ_NETLIST)"; exit 1; }
+	$(call eqcheck_against_rtl,$(shell realpath -m $(EQ_NETLIST_DIR)),$(EQ_NETLIST))
