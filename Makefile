@@ -7,8 +7,8 @@ export BUILD
 SIGNOFF_CONFIG := signoff/fec_rx.toml
 
 .PHONY: all ci check signoff-function signoff-early signoff signoff-base signoff-b signoff-c checks-base \
-  checks-b checks-c final-floorplan port-wires eco-check eco-c equiv-eco-c eco-check-c handoff-base \
-  handoff-b handoff-c
+  checks-b checks-c checks-d final-floorplan port-wires eco-check eco-c equiv-eco-c eco-check-c eco-d \
+  equiv-eco-d eco-check-d signoff-d handoff-base handoff-b handoff-c handoff-d
 
 all: check
 
@@ -34,6 +34,7 @@ signoff-early:
 # when one before it fails, and the run ends with a count.
 SIGNOFF_B_CONFIG := signoff/fec_rx_b.toml
 SIGNOFF_C_CONFIG := signoff/fec_rx_c.toml
+SIGNOFF_D_CONFIG := signoff/fec_rx_d.toml
 BASE_DEF     = $(BUILD)/pnr/6_final.def
 BASE_NETLIST = $(BUILD)/pnr/6_final.v
 B_DIR        = $(BUILD)/eco/final
@@ -42,6 +43,9 @@ ECO_LAST_DIR = $(BUILD)/eco/round_$(lastword $(ECO_ROUNDS))
 C_DIR        = $(BUILD)/eco_c/final
 C_NETLIST    = $(C_DIR)/6_final.v
 C_LAST_DIR   = $(BUILD)/eco_c/round_$(lastword $(shell ls eco/c_round_*.tcl 2>/dev/null | sed 's|.*c_round_\([0-9]*\)\.tcl|\1|' | sort -n))
+D_DIR        = $(BUILD)/eco_d/final
+D_NETLIST    = $(D_DIR)/6_final.v
+D_LAST_DIR   = $(BUILD)/eco_d/round_$(lastword $(shell ls eco/d_round_*.tcl 2>/dev/null | sed 's|.*d_round_\([0-9]*\)\.tcl|\1|' | sort -n))
 
 SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base \
   eco equiv-eco eco-check signoff-b checks-b handoff-b \
@@ -58,6 +62,9 @@ signoff-b:
 
 signoff-c:
 	signoff run $(SIGNOFF_C_CONFIG) -j 8
+
+signoff-d: d-sources
+	signoff run $(SIGNOFF_D_CONFIG) -j 8
 
 # Own checks of a finished netlist: four-state start-up, scan shift through every chain, SLVT
 # share, floorplan and scan, skew and insertion delay at every corner
@@ -76,6 +83,13 @@ checks-b:
 	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(B_DIR)/6_final.def
 	python3 scripts/clock_check.py $(ECO_LAST_DIR)/clock_report_6_final.txt
 
+checks-d:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(D_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(D_NETLIST) SCAN_CHAINS=$(D_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory vt-share NETLIST=$(D_NETLIST) VT_CAP=35
+	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(D_DIR)/6_final.def FINAL_CHAINS=$(D_DIR)/scan_chains.txt
+	python3 scripts/clock_check.py $(D_LAST_DIR)/clock_report_6_final.txt
+
 checks-c:
 	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$(C_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(C_NETLIST)
@@ -83,9 +97,11 @@ checks-c:
 	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(C_DIR)/6_final.def
 	python3 scripts/clock_check.py $(C_LAST_DIR)/clock_report_6_final.txt
 
+FINAL_CHAINS ?= $(BUILD)/pnr/scan_chains.txt
+
 final-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/pnr/2_floorplan.def \
-	  --config flow/config.mk --chains $(BUILD)/pnr/scan_chains.txt --platform $(FLOW_HOME)/platforms/asap7
+	  --config flow/config.mk --chains $(FINAL_CHAINS) --platform $(FLOW_HOME)/platforms/asap7
 
 # Register behind every flit pin and the wire between them
 port-wires:
@@ -99,12 +115,24 @@ eco-check:
 eco-check-c:
 	python3 scripts/eco_check.py $(BASE_DEF) $(C_DIR)/6_final.def
 
+# Stepping D may add the log's flops to the clock tree's leaf nets, and nothing else
+eco-check-d:
+	python3 scripts/eco_check.py $(BASE_DEF) $(D_DIR)/6_final.def --sinks-file $(D_DIR)/added_flops.txt
+
 # Stepping-C rounds on stepping B's routed database, and their equivalence with the frozen base
 eco-c:
 	$(MAKE) --no-print-directory eco ECO_STEPPING=c
 
 equiv-eco-c:
 	$(MAKE) --no-print-directory equiv-eco ECO_STEPPING=c
+
+# Stepping-D rounds on stepping C's routed database: the patched RTL's cones brought in, each
+# round proven equal to the patched RTL
+eco-d:
+	$(MAKE) --no-print-directory eco ECO_STEPPING=d
+
+equiv-eco-d:
+	$(MAKE) --no-print-directory equiv-eco ECO_STEPPING=d
 
 handoff-base:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=base
@@ -114,5 +142,8 @@ handoff-b:
 
 handoff-c:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=c
+
+handoff-d:
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=d
 
 include $(sort $(wildcard mk/*.mk tools/*.mk))

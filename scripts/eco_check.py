@@ -191,11 +191,19 @@ def main():
     parser.add_argument("--max-move-um", type=float, default=5.0)
     parser.add_argument("--max-clock-cells", type=int, default=0)
     parser.add_argument("--max-slvt-pct", type=float, default=35.0)
+    parser.add_argument("--sinks-file", help="names of the flops that a functional change adds or removes, one a "
+                        "line; they may join or leave the clock tree's nets (default: none may)")
     parser.add_argument("--list", type=int, default=10, help="names to print in each group")
     args = parser.parse_args()
 
     lef_files = args.lef or sorted(glob.glob(os.path.join(PLATFORM_LEF, "*.lef")))
     try:
+        allowed_sinks = set()
+        if args.sinks_file:
+            with open(args.sinks_file) as names:
+                allowed_sinks = {line.strip() for line in names if line.strip()}
+            if not allowed_sinks:
+                raise Unparsed(f"{args.sinks_file} names no flop")
         macros = read_lef(lef_files)
         base_units, base_all, base_nets = read_def(args.base)
         round_units, round_all, round_nets = read_def(args.round)
@@ -234,8 +242,11 @@ def main():
     tree_removed = sorted(base_tree - round_tree)
     tree_resized = sorted(name for name in base_tree & round_tree if base_all[name][0] != round_all[name][0])
     tree_moved = sorted(name for name in base_tree & round_tree if base_all[name][1:3] != round_all[name][1:3])
-    sinks_added = sorted(round_sinks - base_sinks)
-    sinks_removed = sorted(base_sinks - round_sinks)
+    sinks_added = sorted(round_sinks - base_sinks - allowed_sinks)
+    sinks_removed = sorted(base_sinks - round_sinks - allowed_sinks)
+    sinks_allowed_added = sorted((round_sinks - base_sinks) & allowed_sinks)
+    sinks_allowed_removed = sorted((base_sinks - round_sinks) & allowed_sinks)
+    unused = sorted(allowed_sinks - set(sinks_allowed_added) - set(sinks_allowed_removed))
     tree_changes = len(tree_added) + len(tree_removed) + len(tree_resized) + len(tree_moved) + len(sinks_added) + len(sinks_removed)
 
     def show(label, names):
@@ -264,6 +275,10 @@ def main():
     show("tree cells moved", tree_moved)
     show("sinks added", sinks_added)
     show("sinks removed", sinks_removed)
+    if args.sinks_file:
+        show("sinks added by the functional change", sinks_allowed_added)
+        show("sinks removed by the functional change", sinks_allowed_removed)
+        show("named in the sinks file and not found on the tree", unused)
     print(f"SLVT share: {round_slvt[0]:.2f}% ({round_slvt[1]} of {round_slvt[2]}), base {base_slvt[0]:.2f}%")
 
     failures = []
@@ -273,6 +288,8 @@ def main():
         failures.append(f"largest move {largest_move:.3f} um above {args.max_move_um:g} um")
     if tree_changes > args.max_clock_cells:
         failures.append(f"{tree_changes} clock-tree changes, at most {args.max_clock_cells} allowed")
+    if unused:
+        failures.append(f"{len(unused)} flops of {args.sinks_file} neither joined nor left the clock tree")
     if round_slvt[0] > args.max_slvt_pct:
         failures.append(f"SLVT share {round_slvt[0]:.2f}% above {args.max_slvt_pct:g}%")
     for failure in failures:
