@@ -160,7 +160,13 @@ def decode(flit, format, crc_sets=SETS):
     return Result(out, outcomes, crc_set.run_reference(out), crc_set.residue)
 
 
-# Counters
+# Counters and the first-error log
+
+STATUS = 0x0100
+ERROR_FLIT = 0x0124
+COUNTER_OFFSETS = {0x0110: "FLITS", 0x0114: "CORRECTED", 0x0118: "UNCORRECTABLE", 0x011C: "CRC_ERRORS",
+                   0x0120: "UNCHECKED"}
+
 
 class Counters:
     NAMES = ("FLITS", "CORRECTED", "UNCORRECTABLE", "CRC_ERRORS", "UNCHECKED")
@@ -169,7 +175,12 @@ class Counters:
         self.clear()
 
     def clear(self):
+        """COUNTER_CLEAR or a flit reset: the counters and the log."""
         self.values = dict.fromkeys(self.NAMES, 0)
+        self.logged = False
+        self.logged_uncorrectable = False
+        self.logged_crc_error = False
+        self.error_flit = 0
 
     def count(self, result, checked=True):
         """Count one flit at its last beat out; returns its flit_out_crc_error."""
@@ -180,10 +191,32 @@ class Counters:
             "CRC_ERRORS": checked and result.crc_error,
             "UNCHECKED": not checked,
         }
+        # The log takes FLITS before this flit's own count
+        if not self.logged and (increments["UNCORRECTABLE"] or increments["CRC_ERRORS"]):
+            self.logged = True
+            self.logged_uncorrectable = bool(increments["UNCORRECTABLE"])
+            self.logged_crc_error = bool(increments["CRC_ERRORS"])
+            self.error_flit = self.values["FLITS"]
         for name, step in increments.items():
             if step:
                 self.values[name] = (self.values[name] + 1) & 0xFFFFFFFF
         return result.crc_error or not checked
+
+    def status_log(self, stepping_d):
+        """STATUS[9:7]; the released revisions read 0 there."""
+        if not stepping_d:
+            return 0
+        return (self.logged << 7) | (self.logged_uncorrectable << 8) | (self.logged_crc_error << 9)
+
+    def read(self, offset, stepping_d=False):
+        """A counter, ERROR_FLIT, or the log bits of STATUS; 0x0124 is unmapped and reads 0 before stepping D."""
+        if offset in COUNTER_OFFSETS:
+            return self.values[COUNTER_OFFSETS[offset]]
+        if offset == STATUS:
+            return self.status_log(stepping_d)
+        if offset == ERROR_FLIT and stepping_d:
+            return self.error_flit
+        return 0
 
 
 # SRAM images

@@ -8,9 +8,9 @@ import sys
 import gf256
 from build_cases import ROOT, Source
 from crc_sets import (CRC32, CRC64_ECMA, FLIT_BYTES, SETS, CrcMachine, CrcSet, build_sram_rows)
-from fec_model import (CHECK_BYTES, CLEAN, CRC_SET_STRIDE, FORMATS, LENGTHS, PATCH, UNCORRECTABLE,
-                       Counters, ImageDecoder, beats_flit, byte_index, codeword, decode, locate, make_valid,
-                       position, read_hex)
+from fec_model import (CHECK_BYTES, CLEAN, CRC_SET_STRIDE, ERROR_FLIT, FORMATS, LENGTHS, PATCH, STATUS,
+                       UNCORRECTABLE, Counters, ImageDecoder, beats_flit, byte_index, codeword, decode, encode,
+                       locate, make_valid, position, read_hex)
 
 SEED = 11
 RECORD_LINES = 33
@@ -290,6 +290,84 @@ def test_counters(decoder, source):
     return test
 
 
+def test_error_log(decoder, source):
+    test = Test("first-error log of stepping D")
+    format = FORMATS[0]
+
+    def flit_with(first, second, crc_field=False):
+        """Equal errors at two bytes of one codeword leave S0 at zero, so the codeword is uncorrectable."""
+        flit = make_valid(source.flit(), format)
+        value = source.nonzero()
+        if first is not None:
+            flit[first] ^= value
+            flit[second] ^= value
+        if crc_field:
+            flit[3] ^= value
+            flit = encode(flit, format)
+        return decoder.decode(flit, 0)
+
+    clean = flit_with(None, None)
+    uncorrectable = flit_with(CHECK_BYTES[0], CHECK_BYTES[3])
+    crc_error = flit_with(None, None, crc_field=True)
+    both = flit_with(0, 3)
+    test.check(clean.flags() == (0, 0, 0), "clean flit flags %s" % (clean.flags(),))
+    test.check(uncorrectable.flags() == (0, 1, 0), "check-byte double error flags %s" % (uncorrectable.flags(),))
+    test.check(crc_error.flags() == (0, 0, 1), "CRC field error flags %s" % (crc_error.flags(),))
+    test.check(both.flags() == (0, 1, 1), "data double error flags %s" % (both.flags(),))
+
+    def log(counters):
+        return counters.read(STATUS, True) >> 7, counters.read(ERROR_FLIT, True)
+
+    # first failure, later failures, clear
+    counters = Counters()
+    test.check(log(counters) == (0, 0), "log after reset %s" % (log(counters),))
+    for _ in range(3):
+        counters.count(clean)
+    counters.count(uncorrectable)
+    test.check(log(counters) == (0b011, 3), "first uncorrectable flit logs %s" % (log(counters),))
+    counters.count(crc_error)
+    counters.count(both)
+    test.check(log(counters) == (0b011, 3), "later failures changed the log to %s" % (log(counters),))
+    test.check(counters.values["UNCORRECTABLE"] == 2 and counters.values["CRC_ERRORS"] == 2,
+               "counters beside the log %s" % counters.values)
+    counters.clear()
+    test.check(log(counters) == (0, 0), "log after a clear %s" % (log(counters),))
+
+    counters.count(clean)
+    counters.count(crc_error)
+    test.check(log(counters) == (0b101, 1), "first CRC failure logs %s" % (log(counters),))
+    counters.clear()
+    counters.count(both)
+    test.check(log(counters) == (0b111, 0), "flit failing both ways logs %s" % (log(counters),))
+
+    # unchecked flits: logged only when counted in UNCORRECTABLE, and then never with [9]
+    counters.clear()
+    counters.count(clean, checked=False)
+    counters.count(crc_error, checked=False)
+    test.check(log(counters) == (0, 0), "flits counted only in UNCHECKED logged %s" % (log(counters),))
+    counters.count(both, checked=False)
+    test.check(log(counters) == (0b011, 2), "unchecked uncorrectable flit logs %s" % (log(counters),))
+
+    # ERROR_FLIT is FLITS before the flit, modulo 2^32 like FLITS
+    counters.clear()
+    counters.values["FLITS"] = 0xFFFFFFFF
+    counters.count(crc_error)
+    test.check(log(counters) == (0b101, 0xFFFFFFFF) and counters.values["FLITS"] == 0,
+               "failure at FLITS 0xFFFFFFFF logs %s" % (log(counters),))
+    counters.clear()
+    counters.values["FLITS"] = 0xFFFFFFFF
+    for _ in range(6):
+        counters.count(clean)
+    counters.count(uncorrectable)
+    test.check(log(counters) == (0b011, 5), "failure after 2^32 + 5 flits logs %s" % (log(counters),))
+
+    # released revisions: STATUS[9:7] read 0 and 0x0124 is unmapped, whatever the log holds
+    test.check(counters.logged and counters.read(STATUS) == 0 and counters.read(ERROR_FLIT) == 0,
+               "released revisions read the log")
+    test.check(counters.read(0x0118) == counters.read(0x0118, True) == 1, "UNCORRECTABLE read")
+    return test
+
+
 def test_check_overlap():
     test = Test("CRC run against the check bytes")
     for crc_set in SETS:
@@ -334,6 +412,7 @@ def main():
         test_check_overlap(),
         test_counters(decoder, source),
         test_vectors(decoder, vectors),
+        test_error_log(decoder, source),
     ]
 
     failed = 0

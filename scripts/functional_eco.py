@@ -317,6 +317,52 @@ def endpoints(netlist):
     return found
 
 
+def where(layout, cuts, patched, changed, added):
+    """Bounding box and centre of the cones' inputs and outputs in a DEF, by instance name prefix."""
+    places = {}
+    pins = {}
+    units = 1000
+    with open(layout) as def_file:
+        section = None
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] in ("COMPONENTS", "PINS") and len(words) > 1:
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section in ("COMPONENTS", "PINS"):
+                if words[0] == "-":
+                    current = words[1].replace("\\", "")
+                if ("PLACED" in words or "FIXED" in words) and "(" in words:
+                    at = words.index("(")
+                    target = places if section == "COMPONENTS" else pins
+                    target[current] = (int(words[at + 1]) / units, int(words[at + 2]) / units)
+    groups = defaultdict(list)
+    for net in cuts:
+        source = patched.cut_source(net)
+        if source[0] == "port":
+            groups["inputs: ports " + source[1].split("[")[0]].append(pins.get(source[1]))
+        elif source[1] not in added:
+            name = source[1]
+            groups["inputs: " + re.sub(r"[\[.$].*$", "", name.split(".")[-1]) + " (" + ".".join(name.split(".")[:-1]) + ")"].append(places.get(name))
+    for name in changed:
+        groups["outputs: " + re.sub(r"[\[.$].*$", "", name.split(".")[-1]) + " (" + ".".join(name.split(".")[:-1]) + ")"].append(places.get(name))
+    lines = ["where the cones' inputs and outputs sit in the layout (um, lower-left corners):"]
+    for group, points in sorted(groups.items()):
+        found = [point for point in points if point]
+        if len(found) != len(points):
+            raise Unparsed(f"{len(points) - len(found)} of {group} are not in {layout}")
+        xs = [point[0] for point in found]
+        ys = [point[1] for point in found]
+        lines.append(f"  {group}: {len(found)}, x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f}, "
+                     f"centre ({sum(xs) / len(xs):.1f}, {sum(ys) / len(ys):.1f})")
+    return "\n".join(lines) + "\n"
+
+
 def tcl(word):
     if re.search(r"[{}\\\s]", word):
         raise Unparsed(f"name {word} cannot be written as a braced word")
@@ -332,6 +378,7 @@ def main():
     parser.add_argument("--plan", required=True, help="Tcl data file that the round reads")
     parser.add_argument("--report", required=True)
     parser.add_argument("--timeout-ms", type=int, default=5000, help="solver time for each endpoint")
+    parser.add_argument("--def", dest="layout", help="routed DEF in which to place the cones' inputs and outputs")
     args = parser.parse_args()
 
     try:
@@ -382,6 +429,8 @@ def main():
         cells = set()
         cuts = set()
         for key in changed:
+            if key[0] in added and key[1] == "CLK":
+                continue
             patched.cone(patched_ends[key], cells, cuts)
     except (OSError, Unparsed) as error:
         print(f"ERROR {error}")
@@ -466,6 +515,9 @@ def main():
         report.write(f"cut points feeding the cones: {len(cuts)}\n")
         for net in sorted(cuts, key=lambda n: net_ref[n]):
             report.write(f"  {net_ref[net]}\n")
+    if args.layout:
+        with open(args.report, "a") as report:
+            report.write(where(args.layout, cuts, patched, kept_changed, set(added)))
     print(f"{len(added)} registers added, {len(kept_changed)} kept endpoints changed, "
           f"{len(new_cells)} cone cells, {len(cuts)} cut points; plan in {args.plan}")
     return 0

@@ -19,10 +19,26 @@ sdc = ["constraints/fec_rx_shift.sdc"]
 
 # Functional change on stepping C's routed database, held against the frozen base. The rounds of
 # B, C and D together may resize, swap in Vt, buffer and move cells by up to 5 um, so placement is
-# not kept. The registers that the change adds or changes are excepted below.
+# not kept. Excepted are the registers that the change adds or changes:
+# - the log's 35 flops, added (they join leaf nets of the clk_flit tree and two chain links)
+# - the flit side's response (32 flops), whose cone takes the log
+# - the fabric side's bus state (2 flops), whose decode takes 0x0124
+# - the two flops after which the log's chain segments end, whose scan input now comes from a log
+#   flop (eco/d_round_1.tcl puts each segment in the nearest link of a shortest chain)
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = [
+  "u_registers.u_flit_registers.error_logged*",
+  "u_registers.u_flit_registers.logged_uncorrectable*",
+  "u_registers.u_flit_registers.logged_crc_error*",
+  "u_registers.u_flit_registers.error_flit*",
+  "u_registers.u_flit_registers.response_data*",
+  "u_registers.u_ahb_slave.state*",
+  "u_registers.u_flit_registers.crc_errors[7]*",
+  "u_registers.u_request_sync.meta*",
+]
+reason = "stepping D's first-error log: its added flops, the flops whose cone the change changes, and the two flops whose scan input now comes from the log's chain segments"
 
 [[macro]]
 name = "fakeram7_64x256"
