@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second review of the plan and the
 requirements followed (cases R19 to R22), and a hand-off review of the signed-off
-base layout found H1 to H5. Each row names the test or run that covers it. Which of them pass is stated in the README.
+base layout found H1 to H5. The first-error log of stepping D was worked
+through against the RTL, the released testbench and the ECO scripts before it
+was made, which gave D1 to D5. Each row names the test or run that covers it.
+Which of them pass is stated in the README.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,61 @@ base layout found H1 to H5. Each row names the test or run that covers it. Which
        specification explains why.
      - every bench run (the default draw now catches 30 of 30); ``make
        formal`` (two proofs, each seen to fail on a bad input)
+   * - D1
+     - The released testbench compares ``STATUS[31:7]`` with 0 and expects
+       0x0124 to read as unmapped. Its workload sends about 20 failing
+       flits, so on stepping D the check of ``STATUS`` after the workload
+       reads 0x194 against 0x14, and a patched testbench that kept every
+       check could not pass.
+     - serious
+     - Stepping D's testbench patch changes exactly the ``STATUS[9:7]`` and
+       0x0124 expectations, which take the model's log values, and keeps
+       every other check.
+     - stepping D's bench, every run (``make bench-d``)
+   * - D2
+     - During a reload, a flit with two bad bytes in one codeword is counted
+       in both ``UNCORRECTABLE`` and ``UNCHECKED``. "Logged when counted as
+       uncorrectable" and "an unchecked flit is not logged" then disagree,
+       and the model and the RTL could each take a different one.
+     - serious
+     - A flit is logged exactly when it is counted in ``UNCORRECTABLE`` or
+       ``CRC_ERRORS``, whether or not it is also unchecked. A flit counted
+       only in ``UNCHECKED`` is not logged.
+     - stepping D's bench ``test=error_log`` (an uncorrectable flit inside a
+       reload's window) and ``test=flit_reset``
+   * - D3
+     - The change adds about 35 flops to ``clk_flit`` leaf nets. The ECO
+       limit check counted every added sink as a clock-tree change against a
+       limit of 0, and stepping C's placement step stops on any changed cell
+       on a clock net, so stepping D would fail its own checks unless the
+       released scripts were edited.
+     - serious
+     - No clock-tree cell is added, removed, resized or moved. The only sinks
+       added or removed are the change's own flops, listed as exceptions in
+       the frozen table of stepping D's sign-off configuration. The limit
+       check takes that list as an option whose default leaves B and C as
+       they run, and stepping D has a placement step of its own.
+     - ECO limit check on B, C and D, with the option for D's added sinks;
+       sign-off frozen check on stepping D
+   * - D4
+     - Software reads ``STATUS`` = 0x194, a flit reset empties the log and
+       ``FLITS``, and the next read of ``ERROR_FLIT`` returns 0 with OKAY, so
+       flit 0 is named as the failing one.
+     - serious
+     - *Todiramphus-FEC interface* (section "First-error log in stepping
+       D") gives a read sequence that yields a consistent pair (clear
+       ``FLIT_RESET_SEEN``, read ``STATUS``, then ``ERROR_FLIT``, then
+       ``RESET_STATUS``, and discard the pair if ``FLIT_RESET_SEEN`` is set)
+       and describes this case.
+     - stepping D's bench ``test=error_log`` (a flit reset between the two
+       reads)
+   * - D5
+     - After 2^32 + 5 clean flits, "the number of flits sent before the
+       logged flit" is 4,294,967,301 while ``FLITS`` reads 5. A model written
+       to that reading would never be caught, since the testbench cannot
+       reach the wrap.
+     - minor
+     - ``ERROR_FLIT`` is ``FLITS`` as it read just before the logged flit was
+       counted, so it wraps with ``FLITS`` modulo 2^32.
+     - the reference model and the RTL share this definition, which
+       *Todiramphus-FEC interface* states

@@ -134,6 +134,31 @@ asks for a replay, ``flit_out_uncorrectable`` marks a flit whose FEC failed
 statistics. The counters ``FLITS``, ``CORRECTED``, ``UNCORRECTABLE``,
 ``CRC_ERRORS`` and ``UNCHECKED`` give the same figures to software.
 
+First-error log in stepping D
+-----------------------------
+
+Stepping D is stepping C with a log of the first failing flit, at the same
+1.2 GHz flit clock and with the same pins. A flit fails when it is counted in
+``UNCORRECTABLE`` or ``CRC_ERRORS``. The log takes the first such flit after a
+flit reset or a write to ``COUNTER_CLEAR`` and keeps it until the next one, so
+software that clears the counters also re-arms the log. ``STATUS`` bit 7
+(``ERROR_LOGGED``) tells whether a flit is logged, bits 8 and 9 whether it went
+into ``UNCORRECTABLE``, ``CRC_ERRORS`` or both, and ``ERROR_FLIT`` at 0x0124
+gives its number, which is ``FLITS`` as it read just before that flit was
+counted. It counts from 0 at the clear or reset, so the sixth flit sent after
+a clear reads 5. On the base and steppings B and C the three bits read 0 and
+0x0124 is unmapped, so firmware written for stepping D finds nothing logged
+there.
+
+A flit reset between the read of ``STATUS`` and the read of ``ERROR_FLIT``
+empties the log, and the second read then returns 0 with OKAY. Firmware
+therefore clears ``RESET_STATUS.FLIT_RESET_SEEN``, reads ``STATUS`` and then
+``ERROR_FLIT``, and finally reads ``RESET_STATUS``. If ``FLIT_RESET_SEEN`` is
+set again, or either read ended with ERROR, it discards the pair and starts
+over. *Todiramphus-FEC interface*, section "First-error log in stepping D",
+gives the sequence with its reasons and the outcome of every request that can
+meet the log.
+
 Test
 ----
 

@@ -92,19 +92,28 @@ offset       name                   access  reset  fields
 ===========  =====================  ======  =====  ========================================================
 0x0100       ``STATUS``             RO      0      [0] BUSY, [1] RELOADING, [2] SET_VALID (a set is loaded),
                                                    [3] LOADED_SET, [4] ENABLED (the copy),
-                                                   [6:5] FORMAT (the copy)
-0x0104       ``COUNTER_CLEAR``      WO      --     a write of any value clears all five counters
+                                                   [6:5] FORMAT (the copy), and in stepping D
+                                                   [7] ERROR_LOGGED, [8] LOGGED_UNCORRECTABLE,
+                                                   [9] LOGGED_CRC_ERROR
+0x0104       ``COUNTER_CLEAR``      WO      --     a write of any value clears all five counters,
+                                                   and in stepping D the first-error log
 0x0110       ``FLITS``              RO      0      flits sent out
 0x0114       ``CORRECTED``          RO      0      flits sent with ``flit_out_corrected``
 0x0118       ``UNCORRECTABLE``      RO      0      flits sent with ``flit_out_uncorrectable``
 0x011C       ``CRC_ERRORS``         RO      0      checked flits whose CRC failed
 0x0120       ``UNCHECKED``          RO      0      flits sent unchecked during a reload
+0x0124       ``ERROR_FLIT``         RO      0      stepping D: ``FLITS`` as it read just before the logged
+                                                   flit was counted
 ===========  =====================  ======  =====  ========================================================
 
 Counters are 32 bits and wrap. Each counts in the cycle that the flit's last
 beat is on ``flit_out``. A clear and an increment in the same cycle leave the
 counter at 0. A read returns the value in the flit cycle that the handshake
 samples it.
+
+The base, stepping B and stepping C have no first-error log. In them
+``STATUS[9:7]`` read 0 and 0x0124 is unmapped, so a read of it returns 0 with
+OKAY and no wait state.
 
 Matrix SRAMs, write only:
 
@@ -163,3 +172,83 @@ first cycle after ``rst_flit_n`` rises               a valid beat is taken as be
 flit reset with the bus idle, any length             ``FLIT_RESET_SEEN`` is set and the copy is refreshed, so an
                                                      enabled engine is enabled again, and its set reloads
 ===================================================  ===========================================================
+
+First-error log in stepping D
+-----------------------------
+
+Stepping D records the first failing flit after a flit reset or a
+``COUNTER_CLEAR``. A flit is logged when it is counted in ``UNCORRECTABLE`` or
+in ``CRC_ERRORS``, whether or not it is also counted in ``UNCHECKED``, and in
+the same cycle, the one in which its last beat is on ``flit_out``.
+``ERROR_LOGGED`` is then set, ``LOGGED_UNCORRECTABLE`` and
+``LOGGED_CRC_ERROR`` tell which of the two counters the flit went into (both
+can be 1), and ``ERROR_FLIT`` takes the value of ``FLITS`` before this flit
+was counted. The log holds until the next ``COUNTER_CLEAR`` or flit reset, and
+later failing flits leave it as it is. A flit counted only in ``UNCHECKED`` is
+not logged.
+
+``ERROR_FLIT`` is thus the number of the logged flit among the flits sent out
+since the clear or reset, counting from 0, and it wraps with ``FLITS`` modulo
+2^32. For example, if flits 0 to 4 after a clear are clean and flit 5 is
+uncorrectable and fails its CRC, ``STATUS[9:7]`` reads 3'b111 and
+``ERROR_FLIT`` reads 5. An uncorrectable flit sent during a reload is counted
+in ``UNCORRECTABLE`` and ``UNCHECKED``, so it is logged with ``STATUS[9:7]`` at
+3'b011. After 2^32 + 5 clean flits, a flit logged next reads 5.
+
+The log is reset and read like the counters, and a read of 0x0124 waits for
+the handshake as the counter reads do.
+
+==================================================  ============================================================
+case                                                outcome
+==================================================  ============================================================
+a failing flit while a flit is logged               The log is unchanged. The counters count the flit.
+``COUNTER_CLEAR`` that the flit side takes in the   The clear wins, so the log stays empty, as the counters stay
+cycle of a failing flit's last beat                 at 0. The next failing flit is logged, numbered from that
+                                                    clear.
+read that the flit side takes in the cycle of the   It returns the value before the capture, ``STATUS[9:7]`` = 0
+logged flit's last beat                             and ``ERROR_FLIT`` = 0. A later read returns the log.
+flit reset in traffic, with a failing flit inside   The flit is dropped and never logged. After the reset the log
+                                                    is empty and ``FLITS`` is 0, also when a failing flit's last
+                                                    beat was on ``flit_out`` in the first cycle of the reset.
+                                                    The first failing flit to leave after the reset is logged.
+fabric reset in traffic                             The log is kept and goes on logging, so a failing flit that
+                                                    was already inside when the engine stopped can still be
+                                                    logged. A read in progress is abandoned with no response,
+                                                    and a ``COUNTER_CLEAR`` that the flit side had taken still
+                                                    empties the log.
+read of ``STATUS`` and then ``ERROR_FLIT`` from     Both are answered normally with the log, which the fabric
+the first cycle after ``rst_fab_n`` rises           reset does not touch. They wait while the refresh of the
+                                                    default configuration goes first.
+read of ``STATUS`` and then ``ERROR_FLIT`` from     ``STATUS`` ends with ERROR and has no effect, because the
+the first cycle after ``rst_flit_n`` rises          flit side is not ready, and ``FLIT_RESET_SEEN`` is set.
+                                                    ``ERROR_FLIT`` ends with ERROR as well while the fabric side
+                                                    still sees not-ready, and otherwise reads 0, because no flit
+                                                    taken after the reset can leave before the flit side takes
+                                                    that read.
+==================================================  ============================================================
+
+Reading the log
+~~~~~~~~~~~~~~~
+
+``STATUS`` and ``ERROR_FLIT`` are read in two transfers, and a flit reset
+between them empties the log while both reads can still end with OKAY.
+Suppose that ``STATUS`` reads 0x194 (set 0 loaded, the engine enabled, an
+uncorrectable flit logged), a flit reset follows, and ``ERROR_FLIT`` is read
+once the flit side is ready again. It returns 0, which names flit 0 as the
+failing one, although the logged flit was another. Software reads a
+consistent pair as follows:
+
+#. Write 1 to ``RESET_STATUS`` to clear ``FLIT_RESET_SEEN``.
+#. Read ``STATUS``. If it ends with OKAY and ``ERROR_LOGGED`` is 0, nothing
+   is logged and the sequence ends here.
+#. Read ``ERROR_FLIT``.
+#. Read ``RESET_STATUS``. If ``FLIT_RESET_SEEN`` is 1, or a read above ended
+   with ERROR, discard the pair and start again from step 1.
+
+This works because the flit side becomes ready after a reset only once the
+fabric side has seen the reset, and the fabric side sets ``FLIT_RESET_SEEN``
+when it does. By the time a read of the flit domain completes with OKAY after
+a flit reset, the bit is therefore already set, and a read that the reset cuts
+short ends with ERROR. A reset after step 3 only costs a good pair. No
+``COUNTER_CLEAR`` may be written between steps 2 and 3, because it empties the
+log as well.

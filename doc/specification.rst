@@ -519,3 +519,64 @@ unchanged, and timed at 833.3 ps the round's timer read at most 1.35 ps more
 setup slack than sign-off at SS (348 endpoints under 100 ps) and at most
 2.72 ps more hold slack at FF (6,020 endpoints under 20 ps), both inside the
 bands of 2 and 3 ps.
+
+Stepping D
+----------
+
+Stepping D adds a first-error log to stepping C, for software that wants to
+know which flit failed first and not only how many failed. The log takes the
+first flit after a flit reset or a counter clear that is counted in
+``UNCORRECTABLE`` or in ``CRC_ERRORS``, whether or not it was also unchecked,
+and keeps it until the next clear or flit reset. It adds three bits to ``STATUS``
+(``ERROR_LOGGED``, ``LOGGED_UNCORRECTABLE`` and ``LOGGED_CRC_ERROR``) and the
+register ``ERROR_FLIT`` at 0x0124, which holds ``FLITS`` as it read just
+before the logged flit was counted. The registers, and the outcome wherever a
+clear, a read or a reset meets a capture, are given in *Todiramphus-FEC
+interface*, section "First-error log in stepping D". The base and steppings B
+and C stay as released, with those bits at 0 and 0x0124 unmapped.
+
+The log sits in the flit side of the register block, next to the counters. It
+is clocked by ``clk_flit``, reset with the counters and cleared by the same
+command, and it takes the same count events, so a flit is logged in the cycle
+that it is counted. That is about 35 new flops in the flit domain (a valid bit,
+two bits for the counters the flit went into and 32 bits of flit number), with
+no clock gate, and a wider read multiplexer in front of the response register.
+The response already carries 32 bits, so the crossing does not change. On the
+fabric side only the decode of flit-domain reads changes, so that a read of
+0x0124 goes through the handshake like a counter read instead of being
+answered as unmapped.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Stepping D is made as a functional ECO on stepping C's routed database at
+stepping C's period of 833.3 ps, and leaves the three released revisions as
+they are. It runs in rounds like the timing rounds, each a script on the
+database of the round before:
+
+#. The patched RTL is synthesized with the base's settings.
+#. The registers that the change adds, and those whose fan-in cone it changes,
+   are found by comparing the new netlist with the frozen one.
+#. Those cones are brought into the database. New registers are scan flops
+   and join the existing chains.
+#. Cells that no longer drive anything are removed.
+#. New cells are legalized in free sites near their fan-in and fan-out, and
+   the changed nets are routed again incrementally.
+#. Hold is repaired only where the change breaks it.
+
+There is no new floorplan, placement, clock tree or full route. The limits of
+the timing rounds hold for steppings B, C and D together, counted against the
+frozen base:
+
+* at most 5% of the base's logic instances changed or added,
+* no existing cell moved by more than 5 um,
+* no clock-tree cell added, removed, resized or moved, and no sink added to or
+  removed from a clock net other than the flops of the change, which are
+  listed as exceptions in the frozen table of stepping D's sign-off
+  configuration,
+* macros, pins, pin order, power grid and outline unchanged,
+* SLVT at most 35% of the logic cells,
+* setup met at 833.3 ps at SS with 5% OCV, and hold met at SS and FF in both
+  modes.
+
+The rounds and their figures are recorded in the run records.
