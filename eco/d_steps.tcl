@@ -601,6 +601,7 @@ proc repair_broken {side guard_ps output_dir} {
     repair_design
   } elseif {$side eq "setup"} {
     set swapped [swap_to_slvt $guard_ps 4 $protected]
+    set swap_count [llength $swapped]
     puts "setup repair: [llength $swapped] cells swapped to SLVT"
     if {[llength [late_endpoints $guard_ps]]} {
       repair_timing -setup -setup_margin $guard_ps -sequence {size} -skip_size_down -skip_last_gasp \
@@ -649,7 +650,9 @@ proc repair_broken {side guard_ps output_dir} {
     global_connect
   }
   global_route -end_incremental -congestion_report_file $output_dir/congestion_$side.rpt
-  return [llength $touched]
+  # The incremental session takes the wires off every net whose pins changed, swapped cells'
+  # nets too, so the caller routes again whenever this is not 0
+  return [expr {[llength $touched] + ([info exists swap_count] ? $swap_count : 0)}]
 }
 
 # Hold on the pins that the change broke, mended one by one with buffers in front of the pin.
