@@ -437,8 +437,9 @@ def main():
         return 2
 
     # Names: new cells and nets under the prefix, added registers as named in the patched netlist
+    # Names follow sorted order, so that the plan, and the round's routing after it, repeat exactly
     net_ref = {}
-    for net in cuts:
+    for net in sorted(cuts):
         source = patched.cut_source(net)
         if source[0] == "port":
             net_ref[net] = f"{{port {tcl(source[1])}}}"
