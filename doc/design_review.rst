@@ -6,7 +6,9 @@ working concrete cases through it. A second review of the plan and the
 requirements followed (cases R19 to R22), and a hand-off review of the signed-off
 base layout found H1 to H5. The first-error log of stepping D was worked
 through against the RTL, the released testbench and the ECO scripts before it
-was made, which gave D1 to D5. Each row names the test or run that covers it.
+was made, which gave D1 to D5, and the specification's section on stepping D
+was reviewed in the same way once written, which gave D6 to D9. Each row names
+the test or run that covers it.
 Which of them pass is stated in the README.
 
 .. list-table::
@@ -276,3 +278,47 @@ Which of them pass is stated in the README.
        counted, so it wraps with ``FLITS`` modulo 2^32.
      - the reference model and the RTL share this definition, which
        *Todiramphus-FEC interface* states
+   * - D6
+     - The stepping-D section said that the limits of the timing rounds hold,
+       and those include proving each round equal to the base netlist
+       register by register. A round adds 35 registers and changes the cones
+       of 34, so that proof fails by design, and read as its own list the
+       section had no equivalence rule at all.
+     - serious
+     - Every stepping-D round is proven equal to the patched RTL, scan held
+       off, and the specification says why the base cannot be the reference.
+     - ``make equiv-eco-d`` on each round; sign-off ``equiv`` and ``rtl`` of
+       ``fec_rx_d``
+   * - D7
+     - The section's steps named hold repair alone. A round run as written
+       left the CRC error counter, outside every changed cone, at -0.01 ps
+       (new loads and leaf sinks beside it), and the cones, taken from a
+       netlist without the flow's buffering, broke the slew limit on 79 pins.
+       The guard bands that decide what the change broke were not given.
+     - minor
+     - The steps include slew and capacitance repair before detailed routing
+       and setup repair (threshold swaps first) after it, both limited to what
+       the change broke, with stepping B's guard bands of 2 ps and 3 ps.
+     - stepping-D round 1 (``runs/eco_d1.rst``); sign-off ``electrical`` and
+       ``slack`` of ``fec_rx_d``
+   * - D8
+     - "New registers join the existing chains" read plainly puts all 35 in one
+       link, a chain of 1,026 flops against 991, over the 2% balance that the
+       floorplan check holds. The bound was stated nowhere, and the new
+       chain lengths and parities were not given.
+     - minor
+     - The flops go in segments of at most 18 on the shortest chains. The
+       physical design notes give the 2% bound once and stepping D's
+       lengths (1,008 and 1,009) and parity change.
+     - floorplan and scan check and scan shift on stepping D (``make
+       checks-d``)
+   * - D9
+     - The section limited instances "changed or added", while the ECO limit
+       check counts removed cells too (426 against 608 for the same round),
+       and it named only the added flops as frozen exceptions, while the
+       table also excepts the 34 changed registers and the two flops after
+       the chain segments.
+     - minor
+     - A touched cell is a changed, added or removed one, and the section
+       lists all three classes of exception.
+     - ECO limit check on stepping D; sign-off ``frozen`` of ``fec_rx_d``

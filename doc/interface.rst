@@ -222,9 +222,11 @@ the first cycle after ``rst_fab_n`` rises           reset does not touch. They w
 read of ``STATUS`` and then ``ERROR_FLIT`` from     ``STATUS`` ends with ERROR and has no effect, because the
 the first cycle after ``rst_flit_n`` rises          flit side is not ready, and ``FLIT_RESET_SEEN`` is set.
                                                     ``ERROR_FLIT`` ends with ERROR as well while the fabric side
-                                                    still sees not-ready, and otherwise reads 0, because no flit
-                                                    taken after the reset can leave before the flit side takes
-                                                    that read.
+                                                    still sees not-ready, and otherwise reads 0 when the two
+                                                    reads are back to back, because no flit taken after the
+                                                    reset can leave before the flit side takes that read. With
+                                                    more than about ten idle fabric cycles between them, flits
+                                                    sent after the reset may already have been logged.
 ==================================================  ============================================================
 
 Reading the log

@@ -283,6 +283,12 @@ chains  clock         flops each   scan inputs           scan outputs
 1       ``clk_fab``   504          ``scan_in[15]``       ``scan_out[15]``
 ======  ============  ===========  ====================  ====================
 
+The chains of a clock may differ in length by at most 2% of the longest (the
+floorplan check holds every revision to it). Stepping D adds 35 flops to two
+``clk_flit`` chains, which then hold 1,008 (chain 0) and 1,009 (chain 1), and
+both change their parity, so its patterns take order and parity from the chain
+list that its round writes.
+
 The flops of a clock are cut into equal vertical strips, one a chain. A chain
 runs south through the western half of its strip and back north through the
 eastern half. The flop nearest ``scan_in`` is then taken to the start of the
@@ -691,3 +697,53 @@ On stepping B's database the first pass of swaps took four full adders
 under the guard band, so no cell was resized, added or moved, nothing was
 placed or routed again, and no hold endpoint was broken. The round's record is
 ``runs/eco_c1.rst``.
+
+Stepping-D functional rounds
+----------------------------
+
+Stepping D brings the first-error log into stepping C's routed database. Its
+rounds are ``eco/d_round_N.tcl`` with the steps of ``eco/d_steps.tcl``, and
+``make eco-d`` runs them into ``build/eco_d/round_N/`` from
+``build/eco_c/final``. Before the first round, ``scripts/functional_eco.py``
+compares the base netlist with the patched RTL's synthesized netlist and
+writes the plan: the added registers, the cones to build and the register
+pins that move onto them. The round reads the plan at run time and finds
+every other object by query. The cone comparison decides each endpoint whose
+structure differs with an SMT solver (``z3``), since synthesis reshapes logic
+far from the change. The names in the plan follow sorted order, so a round
+repeats exactly: two runs gave the same DEF.
+
+Round 1 builds the log's 35 flops as scan flops and the cones of 69 registers
+(379 cells), removes the 182 cells of the old cones that no longer drive
+anything, and places every new cell at the mean of its nets' pins before the
+detailed placer legalizes it with every other cell locked. The fill within
+10 um of each target is taken out first and put back at the end. Each new flop
+takes the nearest ungated ``clk_flit`` leaf with room (at most two new flops a
+leaf, and no leaf over the 32 sinks that the tree builder made) and the
+nearest scan-enable leaf with room (at most the 24 loads of the largest
+leaf). The new flops go into two chain segments of 18 and 17 flops, each in
+the nearest link of a shortest chain. Scan enable, chains and clocks are
+connected after placement, so that the nearest leaf is the nearest to where
+the flop ended up.
+
+The round routes in two passes. The new nets and every net that gained or
+lost a pin lose their wires, the incremental global route routes them, slew
+and capacitance are repaired on its estimate, and the detailed router routes
+them. The timer then extracts the routed change and repairs setup and hold
+only on endpoints that the change pushed under the guard bands. Repairs are
+judged on the extracted wires, because the global route's estimate read the
+untouched CRC loop 7.5 ps worse than extraction. When a repair changes a cell,
+the detailed router runs again, because the incremental session takes the
+wires off every net whose pins changed, a swapped cell's too.
+
+.. image:: images/fec_rx_d_change.png
+   :width: 640
+
+The picture (``make d-image``) shows the cells of the area that stepping D
+changed, with the cells that its round added highlighted. Almost all of them
+sit in the register block's column between the delay-buffer register files
+and the CRC SRAMs. The small group in the CRC SRAM channel takes the reload
+state and ``out_unchecked``, and the few cells further east lie on the way to
+the output flag registers at the east edge, which drive the log's capture
+condition. The record of the round is ``runs/eco_d1.rst``, and round 0, which
+measured the change before any edit, is ``runs/eco_d0.rst``.

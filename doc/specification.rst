@@ -556,27 +556,49 @@ database of the round before:
 
 #. The patched RTL is synthesized with the base's settings.
 #. The registers that the change adds, and those whose fan-in cone it changes,
-   are found by comparing the new netlist with the frozen one.
-#. Those cones are brought into the database. New registers are scan flops
-   and join the existing chains.
+   are found by comparing the new netlist with the frozen one. Synthesis
+   restructures logic far from the change, so a cone that differs in
+   structure counts as changed only when a solver finds an input on which it
+   computes another value (an undecided cone would count as changed).
+#. Those cones are brought into the database as the patched netlist has them.
+   New registers are scan flops.
 #. Cells that no longer drive anything are removed.
-#. New cells are legalized in free sites near their fan-in and fan-out, and
-   the changed nets are routed again incrementally.
-#. Hold is repaired only where the change breaks it.
+#. New cells are legalized in free sites near their fan-in and fan-out, with
+   every other cell locked. Each new flop joins the nearest ungated leaf net
+   of its clock that has room, at most two new flops on a leaf, so that no
+   leaf arrives later by more than a few picoseconds.
+#. The new flops join the chains of their clock in segments of at most 18,
+   each in the link nearest to its first flop on one of the shortest chains,
+   so that the chains stay within the balance that the physical design notes
+   give.
+#. Slew and capacitance are repaired on the new nets before detailed routing,
+   because the patched netlist carries none of the flow's buffering. The
+   changed nets are then routed incrementally.
+#. After routing, setup and hold are repaired only on the endpoints that the
+   change pushed under the guard bands of stepping B (2 ps setup at SS, 3 ps
+   hold at FF), setup by threshold swaps first, then sizing, then buffers, and
+   hold by buffers in front of the broken pins.
 
-There is no new floorplan, placement, clock tree or full route. The limits of
-the timing rounds hold for steppings B, C and D together, counted against the
-frozen base:
+There is no new floorplan, placement, clock tree or full route. Every round's
+netlist is proven equal to the patched RTL by the equivalence checker, with
+``scan_en`` held low and the scan outputs taken off both sides. The frozen base
+netlist cannot be the reference here, because the change adds 35 registers and
+changes the cones of 34 others. The limits of the timing rounds hold for
+steppings B, C and D together, counted against the frozen base:
 
-* at most 5% of the base's logic instances changed or added,
+* at most 5% of the base's logic instances touched, where a cell counts as
+  touched when it is changed, added or removed,
 * no existing cell moved by more than 5 um,
 * no clock-tree cell added, removed, resized or moved, and no sink added to or
-  removed from a clock net other than the flops of the change, which are
-  listed as exceptions in the frozen table of stepping D's sign-off
-  configuration,
+  removed from a clock net other than the flops of the change,
 * macros, pins, pin order, power grid and outline unchanged,
 * SLVT at most 35% of the logic cells,
 * setup met at 833.3 ps at SS with 5% OCV, and hold met at SS and FF in both
   modes.
 
-The rounds and their figures are recorded in the run records.
+The frozen table of stepping D's sign-off configuration excepts the 35 added
+flops, the 34 registers whose cone the change alters, and the flop after each
+of the log's chain segments, whose scan input now comes from a log flop. The
+round places the segments the same way every time, so those two flops are
+named in the table. The rounds and their figures are recorded in the run
+records.
