@@ -10,9 +10,11 @@ specification, and the function in the specification.
 Revisions
 ---------
 
-Three revisions of the block are delivered, with the same netlist, floorplan,
-pins and clock tree, so that one slot in the floorplan and one set of wiring
-serves all three.
+Four revisions of the block are delivered, with the same floorplan, pins and
+clock tree, so that one slot in the floorplan and one set of wiring serves all
+four. The base and steppings B and C also share one netlist. Stepping D adds
+the first-error log to stepping C's netlist, and its clock tree has the log's
+flops as 35 more sinks.
 
 =============  ============  ==========================================================
 revision       ``clk_flit``  use
@@ -22,13 +24,17 @@ stepping B     1.12 GHz      only once the PHY's faster gearbox mode is qualifie
                              the flit rate follows the PHY's clock
 stepping C     1.2 GHz       as stepping B, for a PHY gearbox mode that runs the flit
                              clock at 1.2 GHz; a speed grade of the same block
+stepping D     1.2 GHz       as stepping C, where firmware correlates FEC failures with
+                             the PHY's lane margining and reads the first-error log
 =============  ============  ==========================================================
 
 Stepping B is the base database after timing rounds (the physical design's
 section on them), signed off at 892.9 ps. Stepping C is stepping B's database
-after further timing rounds, signed off at 833.3 ps. Their ports, timing
-budgets as fractions of the period, registers and programming are those of
-the base. Each revision's views carry only its own period.
+after further timing rounds, signed off at 833.3 ps. Stepping D is stepping
+C's database after a functional round that adds the log, also at 833.3 ps.
+Their ports, timing budgets as fractions of the period, registers and
+programming are those of the base, except for the log's registers in
+stepping D. Each revision's views carry only its own period.
 
 Placement and wiring
 --------------------
@@ -177,8 +183,10 @@ flow, and ``make handoff HANDOFF_REVISION=b`` builds stepping B into
 ``build/handoff/b`` from the database that the last ECO round leaves in
 ``build/eco/final`` (``ECO_FINAL`` names another folder), and
 ``make handoff HANDOFF_REVISION=c`` builds stepping C into
-``build/handoff/c`` from ``build/eco_c/final`` (``ECO_C_FINAL``). All three
-folders hold the same files.
+``build/handoff/c`` from ``build/eco_c/final`` (``ECO_C_FINAL``), and
+``make handoff HANDOFF_REVISION=d`` builds stepping D into ``build/handoff/d``
+from ``build/eco_d/final`` (``ECO_D_FINAL``). All four folders hold the same
+files.
 
 ===========================  ===============================================================
 file                         content
@@ -215,7 +223,7 @@ arrival lies nearest the mean at both the slow and the fast corner. The
 constraints therefore hold only for the flat netlist with propagated clocks.
 In stepping B the flit clock period is 892.9 ps, and the flit port delays
 follow it (357.16 ps at the flit inputs, for example); in stepping C it is
-833.3 ps (333.32 ps at the flit inputs).
+833.3 ps (333.32 ps at the flit inputs), as in stepping D.
 
 The kit's clock gate (``ICGx*``) carries a condition on ENA and SE on its
 arcs from CLK to GCLK. OpenSTA passes no clock edge through such an arc while

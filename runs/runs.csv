@@ -35,3 +35,7 @@ eco-c0,2026-12-21,010fb8a netlist 2e5a8743,sign-off (timing) on stepping B at st
 eco-c1,2026-12-21,010fb8a netlist 2e5a8743,ECO round 1 of stepping C on stepping B,833.3,4.4,0.0,6.8,0,0,10734,4 full adders on the CRC loop and products swapped RVT to SLVT; nothing resized or added or moved; no hold repair; round timer +4.4 setup and +6.8 fast hold; equal to the base netlist; eco-check against the base PASS (0.006% touched; largest move 0; 0 clock-tree changes; SLVT 1.42%)
 signoff-c1,2026-12-21,010fb8a netlist 2e5a8743,sign-off of stepping C (whole; recorded),833.3,10.6,0.0,6.7,0,0,10734,whole run of fec_rx_c on ECO round eco-c1 with --record: SIGNOFF PASS; 29 checks pass with frozen (0 changes); ir VDD 1.90% and VSS 1.84%; power 84.9 mW at 0.8333 ns; mutants 30 of 30 and 20 of 20; hand-off check within 1.3 ps of it; 17 min on 8 jobs
 release-1.1,2026-12-21,d0cbd4c netlist 2e5a8743,make signoff from a clean checkout (three revisions),930.2 / 892.9 / 833.3,74.9 / 45.3 / 10.6,0.0,6.7,0,0,10734,18 steps passed in 62 min 47 s: the base to GDS; SIGNOFF PASS fec_rx (29) and fec_rx_b (30) and fec_rx_c (30) with their record checks; own checks and hand-off views of all three; stepping-B round 1 with 0 instances touched; stepping-C round 1 with the same 4 SLVT swaps and a DEF identical to the one signoff-c1 judged
+eco-d0,2026-12-21,bc3c96c netlist of the patched RTL,synthesis of the patched RTL and cone comparison on stepping C,833.3,,,,,,,round 0 of stepping D: patched RTL synthesized with the base settings and proven equal to it; 1965 endpoints differ in structure and the solver finds 34 of another function (response_data[31:0] and the fabric-side state[1:0]) and none undecided; 35 registers added and none removed; 379 cone cells from 290 cut points; all in the register block but the two output flag registers at the east edge (165 um away)
+eco-d1,2026-12-21,28486a2 netlist of the patched RTL,functional ECO round 1 of stepping D on stepping C,833.3,2.7,0.0,6.8,0,0,10762,35 log flops and 379 cone cells added and 182 dead cells removed; 7 slew buffers; 1 OAI22 swapped RVT to SLVT for the CRC error counter (-0.0 ps after routing); no hold repair; 692 nets routed again with 0 DRC; chains 0 and 1 at 1008 and 1009; equal to the patched RTL; eco-check against the base PASS (608 touched for B and C and D; 0.979%; largest move 0; 35 sinks added and no tree cell changed; SLVT 1.43%); two runs gave the same DEF
+signoff-d1,2026-12-21,ae89984 netlist of the patched RTL,sign-off of stepping D (whole; stopped),833.3,,,,,,,stopped after parasitics failed: 5 nets without wires because the threshold swap's incremental session took their wires and no detailed route followed; the round now routes again after a swap
+signoff-d2,2026-12-21,28486a2 netlist of the patched RTL,sign-off of stepping D (whole; recorded),833.3,10.6,0.0,6.7,0,0,10762,whole run of fec_rx_d on eco-d1 with --record: SIGNOFF PASS; 29 checks pass with frozen (71 logic and 35 clock-tree changes all excepted); ir VDD 1.90% and VSS 1.84%; power 84.9 mW at 0.8333 ns; mutants 30 of 30 and 20 of 20; coverage 99.8% and 98.6%; 17 min on 8 jobs

@@ -44,3 +44,18 @@ fec_rx_c,setup_slack_ns,0.010614
 fec_rx_c,synth_cells,47949
 fec_rx_c,timed_endpoints,64748
 fec_rx_c,wire_length_um,445139
+fec_rx_d,bench_beats_per_cycle,1
+fec_rx_d,bench_flit_latency_cycles,40
+fec_rx_d,cell_area_um2,10762.2
+fec_rx_d,core_area_um2,38817.8
+fec_rx_d,die_area_um2,40646.7
+fec_rx_d,excepted_endpoints,7474
+fec_rx_d,exceptions,12
+fec_rx_d,hold_slack_ns,0.006665
+fec_rx_d,max_delays_ns,27.0832
+fec_rx_d,period_ns,0.8333
+fec_rx_d,power_mw,84.9113
+fec_rx_d,setup_slack_ns,0.01056
+fec_rx_d,synth_cells,47700
+fec_rx_d,timed_endpoints,64888
+fec_rx_d,wire_length_um,448289

@@ -219,3 +219,40 @@ register file of bank 0, half 0, at the top of the regfile column. The frozen
 check holds the ports, logic, clock tree, pins, pin order and outline of the
 base DEF with no exception; the four threshold swaps are not among the kept
 items. The verdict lines are in runs/signoff_final_excerpt.txt.
+
+signoff-d2, stepping D
+----------------------
+
+``signoff-d2`` is the whole run of ``fec_rx_d`` on the database of stepping-D
+round 1 (``eco-d1``), from commit 28486a2, on eight jobs, in 17 minutes, with
+``--record``. Its design file names the patched RTL and bench copies under
+``build/d``, and its frozen table excepts the log's 35 flops, the 34 flops
+whose cone changed and the two flops after the log's chain segments::
+
+  SIGNOFF PASS fec_rx_d: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ===============  ==================================
+figure                      signoff-c1       signoff-d2
+==========================  ===============  ==================================
+layout                      eco-c1           eco-d1
+flit clock period (ns)      0.8333           0.8333
+setup slack, SS (ps)        +10.6            +10.6
+output setup, SS (ps)       .                +165.7 (``flit_out_crc_error``)
+hold slack, FF (ps)         +6.7             +6.7
+static drop VDD / VSS       1.90% / 1.84%    1.90% / 1.84%
+mutants caught, all         30 of 30         30 of 30
+mutants caught, control     20 of 20         20 of 20
+coverage, lines / branches  99.8% / 98.6%    99.8% / 98.6%
+power (mW)                  84.9             84.9
+synthesized cells           47,949           47,700 (the patched RTL)
+cell area (um2)             10,734           10,762
+timed endpoints             64,748           64,888
+frozen                      0 changes        71 logic and 35 clock-tree changes,
+                                             all of them excepted
+==========================  ===============  ==================================
+
+The worst setup path at SS is still the CRC state loop, ``product_first_q`` to
+``state_q[25]``, which the round did not touch. ``signoff-d1``, the first whole
+run on a stepping-D database, was stopped after its parasitics check found
+five nets without wires (``runs/eco_d1.rst``). The verdict lines are in
+runs/signoff_final_excerpt.txt.
