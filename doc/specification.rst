@@ -546,6 +546,32 @@ fabric side only the decode of flit-domain reads changes, so that a read of
 0x0124 goes through the handshake like a counter read instead of being
 answered as unmapped.
 
+Testbench of stepping D
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The released testbench stays as it is, because the released revisions are
+judged with it. Stepping D's testbench is that bench with the patch
+``eco/d_tb.patch`` applied to a copy, and it keeps every run and check. The
+bench's own count of the counters keeps the log beside them, and the only
+expectations that change are ``STATUS[9:7]``, which take the log's values
+instead of 0, and the read of 0x0124, which returns ``ERROR_FLIT`` through the
+handshake instead of an unmapped 0 (0x0128 takes its place in the list of
+unmapped addresses). Wherever the counters are checked, the log is checked
+too, so every run checks it. A ``STATUS`` read may see a flit leave during the
+read, so the value before and the value after that flit are both accepted.
+
+The run ``error_log`` adds directed cases: the first uncorrectable flit, the
+first CRC failure, a flit that fails both ways, later failing flits that
+leave the log as it is, a ``COUNTER_CLEAR`` and reads of ``FLITS``, ``STATUS``
+and ``ERROR_FLIT`` swept one flit cycle at a time across a capture, an
+uncorrectable flit inside a reload's window and clean unchecked flits that
+are not logged, the read sequence with and without a flit reset between the
+two reads, each reset alone in traffic with a failing flit inside, and reads
+of both registers in the first cycle after each reset ends. The sweeps find
+the capture cycle from a fixed phase of ``clk_fab`` to the flits, and fail
+loudly if they never meet it. The reference model keeps the log in the same
+way and gives it only when asked for stepping D.
+
 Functional ECO
 ~~~~~~~~~~~~~~
 
