@@ -246,8 +246,8 @@ functional mode (16) and the register inputs that only functional inputs
 reach in shift (130).
 
 Against the reports of the whole sign-off runs ``signoff-9`` (base),
-``signoff-b1`` (stepping B) and ``signoff-c1`` (stepping C), every session
-passed with no unconstrained endpoint:
+``signoff-b1`` (stepping B), ``signoff-c1`` (stepping C) and ``signoff-d2``
+(stepping D), every session passed with no unconstrained endpoint:
 
 ========  ======  ======  ===============  ===============  ==============  ==============
 revision  mode    corner  setup (ps)       setup at         hold (ps)       hold at
@@ -265,6 +265,10 @@ c         func    SS      10.6             10.6             25.5            25.5
 c         func    FF      246.1            246.4            6.7             6.7
 c         shift   SS      6903.2           6904.5           25.5            25.5
 c         shift   FF      7063.7           7064.0           6.7             6.7
+d         func    SS      10.6             10.6             25.5            25.5
+d         func    FF      246.5            246.3            6.7             6.7
+d         shift   SS      6906.7           6906.1           25.5            25.5
+d         shift   FF      7064.8           7064.6           6.7             6.7
 ========  ======  ======  ===============  ===============  ==============  ==============
 
 The gaps of up to 1.3 ps come from the reference pin, which sign-off picks for
@@ -274,7 +278,7 @@ functional SDC. Without ``clk_fab`` it found 504 unclocked register pins and
 it found those 10 endpoints, and with the flit period 10 ps longer it found a
 setup gap of 10.0 ps.
 
-The functional SDC of stepping B has the 892.9 ps flit period, and that of
-stepping C the 833.3 ps one. The views were built by
-``make handoff-base handoff-b handoff-c`` from the layouts that those runs
-judged.
+The functional SDC of stepping B has the 892.9 ps flit period, and those of
+steppings C and D the 833.3 ps one. The views were built by
+``make handoff-base handoff-b handoff-c handoff-d`` from the layouts that
+those runs judged.
