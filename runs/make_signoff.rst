@@ -130,3 +130,84 @@ of the one ``signoff-c1`` judged, and all 1,212 bytes that differ lie in the
 date fields of the library and cell headers. The base DEF
 could not be compared with the file of ``layout-6`` itself, which no longer
 exists on this machine; its figures equal ``signoff-9``'s to the last digit.
+
+Release 1.2
+-----------
+
+Run ``release-1.2`` is ``make signoff`` from a fresh clone of commit 35f0b89,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
+beside a CI trial from a clean clone for its first eight minutes. It rebuilt
+the four revisions from the committed files in 87 minutes 44 seconds and
+ended::
+
+  25 passed, 0 failed
+
+================  ========  ==================================================================
+step              time (s)  result
+================  ========  ==================================================================
+synth             9         47,949 cells, netlist 2e5a8743, the frozen base's
+equiv-synth       11        synthesized netlist equal to the RTL
+layout            205       base DEF (md5 e850c98d) identical to release 1.1's
+signoff-base      1,047     ``SIGNOFF PASS fec_rx: 29 passed``, record 17 of 17
+checks-base       30        four-state start-up on RTL and netlist, scan shift through all
+                            16 chains, SLVT 1.41%, floorplan and scan check, every flit pin
+                            on a register, skew and insertion at every corner and mode
+handoff-base      193       views built; SDCs within 3 ps of sign-off, no unconstrained
+                            endpoint
+eco               29        stepping-B round 1: 0 instances touched
+equiv-eco         4         stepping-B round 1 equal to the frozen base netlist
+eco-check         4         0.000% touched, largest move 0 um, 0 clock-tree changes
+signoff-b         980       ``SIGNOFF PASS fec_rx_b: 30 passed``, record 17 of 17
+checks-b          30        the same own checks on the stepping-B netlist and DEF
+handoff-b         196       views built; SDCs within 3 ps of sign-off
+eco-c             32        stepping-C round 1: the same four SLVT swaps; DEF (md5
+                            69d8114a) identical to release 1.1's
+equiv-eco-c       4         stepping-C round 1 equal to the frozen base netlist
+eco-check-c       5         0.006% touched, largest move 0 um, 0 clock-tree changes
+signoff-c         963       ``SIGNOFF PASS fec_rx_c: 30 passed``, record 17 of 17
+checks-c          33        the same own checks on the stepping-C netlist and DEF
+handoff-c         212       views built; SDCs within 3 ps of sign-off
+synth-d           21        the patched RTL in build/d, synthesized (47,700 cells, netlist
+                            identical to the one ``signoff-d2`` judged) and proven equal
+                            to it
+eco-d             87        plan: 35 registers added, 34 kept endpoints changed, 379 cone
+                            cells; stepping-D round 1 on stepping C; DEF (md5 456dab80) and
+                            netlist identical to the ones ``signoff-d2`` judged
+equiv-eco-d       15        stepping-D round 1 equal to the patched RTL
+eco-check-d       5         0.979% touched for B, C and D, largest move 0 um, 0 clock-tree
+                            changes with the 35 added flops as the only added sinks
+signoff-d         950       ``SIGNOFF PASS fec_rx_d: 30 passed``, record 17 of 17
+checks-d          31        the same own checks on the stepping-D netlist, DEF and chain
+                            list
+handoff-d         168       views built; SDCs within 3 ps of sign-off, no unconstrained
+                            endpoint
+================  ========  ==================================================================
+
+The figures equal those of the README, which come from ``signoff-9``,
+``signoff-b1``, ``signoff-c1`` and ``signoff-d2`` on the same databases:
+
+==============================  ===========  ===========  ===========  ===========
+figure                          fec_rx       fec_rx_b     fec_rx_c     fec_rx_d
+==============================  ===========  ===========  ===========  ===========
+flit clock period (ns)          0.9302       0.8929       0.8333       0.8333
+setup slack, SS (ps)            +74.9        +45.3        +10.6        +10.6
+hold slack, FF (ps)             +6.7         +6.7         +6.7         +6.7
+power (mW)                      78.9         81.0         84.9         84.9
+standard cells (um2)            10,734       10,734       10,734       10,762
+signal wire (um)                445,139      445,139      445,139      448,289
+==============================  ===========  ===========  ===========  ===========
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All four record checks compared every figure with runs/signoff.csv and
+passed, so nothing was recorded by this run. The base and stepping C come out
+as at release 1.1, and stepping D's patched netlist, DEF and round netlist as
+``signoff-d2`` judged them. Stepping D's GDS has the size of the one
+``signoff-d2`` judged, and its 1,224 differing bytes are the date fields of
+the library and cell headers, as at release 1.1.
+

@@ -39,3 +39,4 @@ eco-d0,2026-12-21,bc3c96c netlist of the patched RTL,synthesis of the patched RT
 eco-d1,2026-12-21,28486a2 netlist of the patched RTL,functional ECO round 1 of stepping D on stepping C,833.3,2.7,0.0,6.8,0,0,10762,35 log flops and 379 cone cells added and 182 dead cells removed; 7 slew buffers; 1 OAI22 swapped RVT to SLVT for the CRC error counter (-0.0 ps after routing); no hold repair; 692 nets routed again with 0 DRC; chains 0 and 1 at 1008 and 1009; equal to the patched RTL; eco-check against the base PASS (608 touched for B and C and D; 0.979%; largest move 0; 35 sinks added and no tree cell changed; SLVT 1.43%); two runs gave the same DEF
 signoff-d1,2026-12-21,ae89984 netlist of the patched RTL,sign-off of stepping D (whole; stopped),833.3,,,,,,,stopped after parasitics failed: 5 nets without wires because the threshold swap's incremental session took their wires and no detailed route followed; the round now routes again after a swap
 signoff-d2,2026-12-21,28486a2 netlist of the patched RTL,sign-off of stepping D (whole; recorded),833.3,10.6,0.0,6.7,0,0,10762,whole run of fec_rx_d on eco-d1 with --record: SIGNOFF PASS; 29 checks pass with frozen (71 logic and 35 clock-tree changes all excepted); ir VDD 1.90% and VSS 1.84%; power 84.9 mW at 0.8333 ns; mutants 30 of 30 and 20 of 20; coverage 99.8% and 98.6%; 17 min on 8 jobs
+release-1.2,2026-12-21,35f0b89 netlist 2e5a8743 and the patched netlist,make signoff from a clean checkout (four revisions),930.2 / 892.9 / 833.3 / 833.3,74.9 / 45.3 / 10.6 / 10.6,0.0,6.7,0,0,10734 / 10762,25 steps passed in 87 min 44 s: the base to GDS (DEF identical to release 1.1); SIGNOFF PASS fec_rx (29) and fec_rx_b and fec_rx_c and fec_rx_d (30) with their record checks; own checks and hand-off views of all four; stepping-C DEF identical to release 1.1; stepping-D round with 608 touched for B and C and D and a DEF identical to the one signoff-d2 judged
