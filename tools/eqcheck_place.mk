@@ -1,7 +1,7 @@
 # eqcheck of the placed netlist (scan swapped and stitched, placement repairs in) against the
 # RTL, with scan held off, as tools/synth.mk does for the synthesized netlist
 
-EQ_PLACE_DIR = $(shell realpath -m $(BUILD)/pnr/eq)
+EQ_PLACE_DIR ?= $(shell realpath -m $(BUILD)/pnr/eq)
 EQ_PLACE_NETLIST ?= $(BUILD)/pnr/3_place.v
 
 .PHONY: equiv-place

@@ -3,13 +3,15 @@
 LAYPNR        ?= /usr/local/bin/laypnr
 OPENROAD      ?= openroad
 PNR_THREADS   ?= 8
-PNR_DIR       := $(abspath $(BUILD))/pnr
+PNR_DIR       ?= $(abspath $(BUILD))/pnr
 PNR_WORK      := $(PNR_DIR)/flow
 PNR_RESULTS   := $(PNR_WORK)/results/asap7/fec_rx/base
 PNR_NETLIST   ?= $(abspath $(BUILD))/synth/fec_rx.v
 PNR_SDC       ?= $(abspath constraints/fec_rx_func.sdc)
-PNR_CONFIG    := $(abspath flow/config.mk)
-PLACED_DEF    := $(PNR_DIR)/3_place.def
+PNR_CONFIG    ?= $(abspath flow/config.mk)
+PLACED_DEF    = $(PNR_DIR)/3_place.def
+# Picture of the routed block
+LAYOUT_IMAGE  ?= doc/images/fec_rx_layout.png
 
 # The platform's list is replaced on the command line, as it overwrites the config's. DFFHQx4 has no
 # scan twin, so flops stay DFFHQN until the swap.
@@ -31,7 +33,7 @@ PNR_VERILOG = ODB_FILE=$(PNR_RESULTS)/$(1).odb VERILOG_FILE=$(PNR_DIR)/$(1).v \
   $(LAYPNR) -exit -threads $(PNR_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl > $(PNR_DIR)/$(1).v.log
 
 .PHONY: pnr-inputs outline floorplan place ci-place pnr-placed pnr-checks pnr-reports pnr-images check-floorplan \
-  cts route finish layout clock-report route-report layout-image clean-pnr
+  cts grt route finish layout clock-report route-report layout-image clean-pnr
 
 pnr-inputs:
 	@test -f $(PNR_NETLIST) || { echo "No netlist at $(PNR_NETLIST): run synthesis first"; exit 1; }
@@ -113,6 +115,14 @@ cts:
 	$(call PNR_DEF,4_cts,4_cts)
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts
 
+# Global route alone, for judging a layout before detailed routing
+grt:
+	@test -f $(PNR_RESULTS)/4_cts.odb || { echo "No clock tree: run make cts first"; exit 1; }
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* $(PNR_RESULTS)/route.guide
+	$(PNR_FLOW) grt
+	$(call PNR_DEF,5_1_grt,5_1_grt)
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=5_1_grt
+
 route:
 	@test -f $(PNR_RESULTS)/4_cts.odb || { echo "No clock tree: run make cts first"; exit 1; }
 	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* $(PNR_RESULTS)/route.guide
@@ -153,18 +163,19 @@ clock-report:
 
 # Signal wiring of the finished design by layer, against the top layer and the reserved M7 bands
 route-report:
-	python3 scripts/route_check.py $(PNR_DIR)/6_final.def > $(PNR_DIR)/route_summary.txt; status=$$?; \
+	python3 scripts/route_check.py --config $(PNR_CONFIG) $(PNR_DIR)/6_final.def > $(PNR_DIR)/route_summary.txt; status=$$?; \
 	  cat $(PNR_DIR)/route_summary.txt; exit $$status
 
-# The routed block's picture goes to 64 colours, which keeps it small enough for the documents.
+# The routed block's picture goes to 64 colours, which keeps it small enough for the documents,
+# and carries no time stamp, so that a rebuild gives the same file.
 layout-image:
-	mkdir -p doc/images
+	mkdir -p $(dir $(LAYOUT_IMAGE))
 	QT_QPA_PLATFORM=offscreen $(PNR_ORFS) OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
 	  RUN_SCRIPT=$(abspath flow/layout_image.tcl) RUN_LOG_NAME_STEM=layout_image \
 	  LAYOUT_DEF=$(PNR_DIR)/6_final.def IMAGE_FILE=$(PNR_DIR)/fec_rx_layout.png \
 	  > $(PNR_DIR)/layout_image.log 2>&1 || { tail -20 $(PNR_DIR)/layout_image.log; exit 1; }
-	convert $(PNR_DIR)/fec_rx_layout.png -colors 64 PNG8:doc/images/fec_rx_layout.png
-	ls -l doc/images/fec_rx_layout.png
+	convert $(PNR_DIR)/fec_rx_layout.png -colors 64 -define png:exclude-chunks=date,time PNG8:$(LAYOUT_IMAGE)
+	ls -l $(LAYOUT_IMAGE)
 
 clean-pnr:
 	rm -rf $(PNR_WORK) $(PNR_DIR)/*.def $(PNR_DIR)/*.log
