@@ -100,10 +100,12 @@ checks-c:
 	python3 scripts/clock_check.py $(C_LAST_DIR)/clock_report_6_final.txt
 
 FINAL_CHAINS ?= $(BUILD)/pnr/scan_chains.txt
+FINAL_FLOORPLAN_DEF ?= $(BUILD)/pnr/2_floorplan.def
+FINAL_CONFIG ?= flow/config.mk
 
 final-floorplan:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(BUILD)/pnr/2_floorplan.def \
-	  --config flow/config.mk --chains $(FINAL_CHAINS) --platform $(FLOW_HOME)/platforms/asap7
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FINAL_FLOORPLAN_DEF) \
+	  --config $(FINAL_CONFIG) --chains $(FINAL_CHAINS) --platform $(FLOW_HOME)/platforms/asap7
 
 # Register behind every flit pin and the wire between them
 port-wires:

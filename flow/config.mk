@@ -30,6 +30,25 @@ export DIE_AREA         = 0 0 285.12 142.56
 export CORE_AREA        = 2.16 2.16 282.96 140.4
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 
+# Plan settings, read by the outline, floorplan, macro and pin scripts and by the floorplan and
+# route checks. These are the base's values; a derivative's configuration includes this file and
+# sets its own after it.
+export FEC_OUTLINE_UTILIZATION ?= 0.46
+export FEC_OUTLINE_MAX_DIE_UM2 ?=
+export FEC_MACRO_CHANNEL       ?= 20.0
+export FEC_AHB_ROOM            ?= 20.0
+export FEC_WEST_PIN_PITCH      ?= 0.288
+export FEC_EAST_PIN_PITCH      ?= 0.96
+export FEC_WEST_REGION_DEPTH   ?= 5.4
+export FEC_EAST_REGION_DEPTH   ?= 5.4
+export FEC_BAND_PITCH          ?= 19.2
+export FEC_BAND_WIDTH          ?= 6.4
+export FEC_BAND_OFFSET         ?= 6.4
+export FEC_SCAN_ORDER          ?= strip
+export FEC_SCAN_WINDOW         ?= 200
+FEC_UTILIZATION_TARGET         ?= 46.0
+FEC_WESTERN_THIRD              ?= 1
+
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2

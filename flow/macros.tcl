@@ -9,6 +9,12 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
+# A setting of the level's flow configuration, or the base's value where it has none
+proc plan_setting {name base} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $base
+}
+
 # Macros by master, in name order
 proc macros_of {master} {
   set found {}
@@ -45,7 +51,7 @@ proc put {name x y orient} {
 }
 
 # Syndrome SRAMs: two facing pairs in the western third, against the north and south edges
-set channel 20.0
+set channel [plan_setting FEC_MACRO_CHANNEL 20.0]
 lassign [macro_size fakeram7_64x256] syn_w syn_h
 set syn [macros_of fakeram7_64x256]
 if {[llength $syn] != 4} { utl::error FLW 811 "Expected 4 fakeram7_64x256, found [llength $syn]" }
@@ -82,12 +88,16 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_half]] {
 # The column stands against the north edge, with only its keep-out above it, so that the channel
 # comes up to the sequencer. The sequencer is placed on both sides of the column at about y 74 to
 # 93 um, and its nets filled M6 over the regfile there while the channel lower down stayed half
-# empty.
+# empty. Where the core is barely taller than the column, the gap above it and the channel are
+# settings (FEC_REGFILE_TOP_GAP, FEC_REGFILE_CHANNEL), so that the spare height goes to the channel.
 set db_x [on_site [expr {$syn_east_x + $syn_w + $macro_gap}]]
 set db_pitch [on_track [expr {$db_h + 0.96}]]
-set channel_pitch [on_track [expr {$db_h + 3.96}]]
+set channel_pitch [on_track [expr {$db_h + [plan_setting FEC_REGFILE_CHANNEL 3.96]}]]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set db_top [on_track [expr {$core_y1 - $halo_y - $db_h}]]
+set db_top [on_track [expr {$core_y1 - [plan_setting FEC_REGFILE_TOP_GAP $halo_y] - $db_h}]]
+if {$db_top + $db_h > $core_y1 + 1e-6 || $db_top - 2 * $db_pitch - $channel_pitch < $core_y0 - 1e-6} {
+  utl::error FLW 815 "The regfile column does not fit in the core height"
+}
 set db_y [list $db_top]
 foreach step [list $db_pitch $channel_pitch $db_pitch] {
   lappend db_y [expr {[lindex $db_y end] - $step}]
@@ -98,7 +108,7 @@ foreach name $db y $db_y {
 
 # CRC SRAMs: a facing pair against the north edge at the west end of the CRC array, with room
 # for the AHB port and configuration between them and the regfile column
-set ahb_room 20.0
+set ahb_room [plan_setting FEC_AHB_ROOM 20.0]
 lassign [macro_size fakeram_256x64] crc_w crc_h
 set crc [macros_of fakeram_256x64]
 if {[llength $crc] != 2} { utl::error FLW 813 "Expected 2 fakeram_256x64, found [llength $crc]" }

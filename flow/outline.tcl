@@ -1,5 +1,7 @@
-# fec_rx outline from the synthesized netlist: 46% utilization of cells after the scan swap and
-# macros over the core, a 2:1 die, and a 2.16 um margin (site, row and M4 track grids all meet there)
+# fec_rx outline from the synthesized netlist: a utilization of cells after the scan swap and
+# macros over the core (FEC_OUTLINE_UTILIZATION, the base's 46% where unset), a 2:1 die, and a
+# 2.16 um margin (site, row and M4 track grids all meet there). With FEC_OUTLINE_MAX_DIE_UM2 set,
+# the outline is the largest such die of at most that area instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_synth.odb 1_synth.sdc
@@ -8,6 +10,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set target 0.46
+if {[info exists ::env(FEC_OUTLINE_UTILIZATION)] && $::env(FEC_OUTLINE_UTILIZATION) ne ""} {
+  set target $::env(FEC_OUTLINE_UTILIZATION)
+}
+set max_die ""
+if {[info exists ::env(FEC_OUTLINE_MAX_DIE_UM2)] && $::env(FEC_OUTLINE_MAX_DIE_UM2) ne ""} {
+  set max_die $::env(FEC_OUTLINE_MAX_DIE_UM2)
+}
 set margin 2.16
 set step 2.16
 
@@ -42,10 +51,15 @@ for {set k 40} {$k < 120} {incr k} {
   set height [expr {$k * $step}]
   set width [expr {2 * $height + 2 * $margin}]
   set utilization [expr {$total / ($width * $height)}]
-  if {$best eq "" || abs($utilization - $target) < abs([lindex $best 2] - $target)} {
+  if {$max_die ne ""} {
+    if {($width + 2 * $margin) * ($height + 2 * $margin) <= $max_die} {
+      set best [list $width $height $utilization]
+    }
+  } elseif {$best eq "" || abs($utilization - $target) < abs([lindex $best 2] - $target)} {
     set best [list $width $height $utilization]
   }
 }
+if {$best eq ""} { utl::error FLW 831 "No 2:1 outline of at most $max_die um2" }
 lassign $best core_w core_h utilization
 
 set report [open $::env(REPORT_DIR)/outline.txt w]
@@ -54,7 +68,8 @@ foreach line [list \
   [format "Scan swap (%5d flops)   %9.1f um2" $flops $scan_area] \
   [format "Macros                    %9.1f um2" $macro_area] \
   [format "Total                     %9.1f um2" $total] \
-  [format "Core at 46%%               %9.1f um2" $wanted] \
+  [expr {$max_die eq "" ? [format "Core at %.0f%%               %9.1f um2" [expr {100 * $target}] $wanted] \
+    : [format "Die at most               %9.1f um2" $max_die]}] \
   [format "Core                      %.3f x %.3f um, %.1f um2, %.2f%%" $core_w $core_h \
     [expr {$core_w * $core_h}] [expr {100 * $utilization}]] \
   [format "DIE_AREA  = 0 0 %.3f %.3f" [expr {$core_w + 2 * $margin}] [expr {$core_h + 2 * $margin}]] \

@@ -21,6 +21,12 @@ proc boxes_of {master} {
   return $boxes
 }
 
+# A setting of the level's flow configuration, or the base's value where it has none
+proc plan_setting {name base} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $base
+}
+
 proc bus {name width} {
   set names {}
   for {set bit 0} {$bit < $width} {incr bit} { lappend names "$name\[$bit\]" }
@@ -87,7 +93,7 @@ foreach box $syndrome {
   if {$y0 > $middle_y} { set west_hi [expr {min($west_hi, $y0 - 2.0)}] }
 }
 set west [concat [bus flit_in_data 128] flit_in_valid rst_flit_n clk_flit]
-set west_pitch 0.288
+set west_pitch [plan_setting FEC_WEST_PIN_PITCH 0.288]
 set row [place_row west M4 $west_pitch [centred $west_lo $west_hi [llength $west] $west_pitch] $west]
 puts [format "Pins west: %d on M4 at %.3f um, %.3f to %.3f um" [llength $west] $west_pitch {*}$row]
 
@@ -95,7 +101,7 @@ puts [format "Pins west: %d on M4 at %.3f um, %.3f to %.3f um" [llength $west] $
 # The wide pitch spreads the output register along the edge instead of bunching it in one corner.
 set east [concat [bus flit_out_data 128] flit_out_valid flit_out_first flit_out_last \
   flit_out_corrected flit_out_uncorrectable flit_out_crc_error]
-set east_pitch 0.96
+set east_pitch [plan_setting FEC_EAST_PIN_PITCH 0.96]
 set row [place_row east M4 $east_pitch \
   [centred [microns [$core yMin]] [microns [$core yMax]] [llength $east] $east_pitch] $east]
 puts [format "Pins east: %d on M4 at %.3f um, %.3f to %.3f um" [llength $east] $east_pitch {*}$row]
@@ -228,7 +234,8 @@ proc port_region {name edge names depth {span {}}} {
   return [llength $registers]
 }
 
-set region_depth 5.4
+# A finer pin pitch makes each lane's region shorter, so its depth grows to keep the rows it needs.
+set region_depth [plan_setting FEC_WEST_REGION_DEPTH 5.4]
 set count 0
 for {set lane 0} {$lane < 16} {incr lane} {
   set bits [lrange [bus flit_in_data 128] [expr {8 * $lane}] [expr {8 * $lane + 7}]]
@@ -237,6 +244,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
 incr count [port_region flit_in_valid west flit_in_valid $region_depth {flit_in_valid rst_flit_n clk_flit}]
 puts [format "Port registers: %d flit input registers in 17 regions %.1f um deep" $count $region_depth]
 
+set region_depth [plan_setting FEC_EAST_REGION_DEPTH 5.4]
 set count 0
 for {set lane 0} {$lane < 16} {incr lane} {
   set bits [lrange [bus flit_out_data 128] [expr {8 * $lane}] [expr {8 * $lane + 7}]]

@@ -131,6 +131,73 @@ proc nearest_to {chain port skip} {
   return $best
 }
 
+# Gating-group order (FEC_SCAN_ORDER = gating)
+# A link between flops behind different clock gates diverges high in the clock tree, so the
+# timer's derate leaves it short of hold and repair pads it; in the base, 84% of such links got a
+# hold buffer and links inside one gate's group almost none. Along the strip order, each window of
+# flops is therefore chained group by group, the group nearest the last flop first, and each group
+# nearest-neighbour. The chain ends stay where the port placement put them.
+proc clock_group {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc distance_between {a b} {
+  lassign [centre_of $a] ax ay
+  lassign [centre_of $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc gating_order {chain window} {
+  set previous [lindex $chain 0]
+  set order [list $previous]
+  set middle [lrange $chain 1 end-1]
+  for {set start 0} {$start < [llength $middle]} {incr start $window} {
+    set groups [dict create]
+    foreach inst [lrange $middle $start [expr {$start + $window - 1}]] {
+      dict lappend groups [clock_group $inst] $inst
+    }
+    while {[dict size $groups] > 0} {
+      set best ""
+      set best_key {}
+      dict for {group members} $groups {
+        set nearest -1
+        foreach inst $members {
+          set distance [distance_between $previous $inst]
+          if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+        }
+        set key [list [expr {$group eq [clock_group $previous] ? 0 : 1}] $nearest]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+          set best $group
+          set best_key $key
+        }
+      }
+      set rest [dict get $groups $best]
+      dict unset groups $best
+      while {[llength $rest] > 0} {
+        set pick 0
+        set nearest -1
+        for {set i 0} {$i < [llength $rest]} {incr i} {
+          set distance [distance_between $previous [lindex $rest $i]]
+          if {$nearest < 0 || $distance < $nearest} {
+            set nearest $distance
+            set pick $i
+          }
+        }
+        set previous [lindex $rest $pick]
+        lappend order $previous
+        set rest [lreplace $rest $pick $pick]
+      }
+    }
+  }
+  lappend order [lindex $chain end]
+  return $order
+}
+
+set scan_order [expr {[info exists ::env(FEC_SCAN_ORDER)] ? $::env(FEC_SCAN_ORDER) : "strip"}]
+set scan_window [expr {[info exists ::env(FEC_SCAN_WINDOW)] ? $::env(FEC_SCAN_WINDOW) : 200}]
+if {$scan_order ni {strip gating}} { utl::error FLW 835 "Unknown scan order $scan_order" }
+
 set chains {}
 set index 0
 dict for {clock count} $chain_plan {
@@ -153,6 +220,9 @@ dict for {clock count} $chain_plan {
     set i [nearest_to $chain "scan_out\[$index\]" $skip]
     if {$i < 0} { utl::error FLW 834 "Chain $index has no flop that may end it" }
     set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+    if {$scan_order eq "gating"} {
+      set chain [gating_order $chain $scan_window]
+    }
     lappend chains [list $clock $chain]
     incr index
   }

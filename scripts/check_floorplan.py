@@ -7,13 +7,23 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-TARGET_UTILIZATION = 46.0
+# The plan's figures are settings of the level's flow configuration; these are the base's values,
+# taken where the configuration leaves a setting out
+PLAN_DEFAULTS = {
+    "FEC_UTILIZATION_TARGET": "46.0",   # starting utilization, percent
+    "FEC_MACRO_CHANNEL": "20.0",        # channel of each facing SRAM pair, um
+    "FEC_WESTERN_THIRD": "1",           # syndrome SRAMs inside the western third of the core
+    "FEC_WEST_PIN_PITCH": "0.288",      # flit input row, um on M4
+    "FEC_EAST_PIN_PITCH": "0.96",       # flit output row, um on M4
+    "FEC_BAND_PITCH": "19.2",           # reserved M7 bands, um
+    "FEC_BAND_WIDTH": "6.4",
+    "FEC_BAND_OFFSET": "6.4",
+}
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.005
-CHANNEL_UM = 20.0
 CHANNEL_TOLERANCE_UM = 0.5
-BAND_PITCH_UM = 19.2
-BAND_WIDTH_UM = 6.4
+# The top owns at least a third of the M7 tracks
+BAND_SHARE_MIN = 1.0 / 3.0
 CHAIN_PLAN = {"clk_flit": 15, "clk_fab": 1}
 CHAIN_SPREAD = 0.02
 # A scan pair over a CRC SRAM reaches its chain under the SRAM and its keep-out, 46.2 um below the
@@ -33,11 +43,13 @@ def bus(name, width):
 
 
 # Pin plan: rows of pins in order (south to north on the west and east edges, west to east on the
-# north edge), each at one pitch on one layer, inside a window given by the floorplan
+# north edge), each at one pitch on one layer, inside a window given by the floorplan. A pitch
+# named by a setting comes from the configuration; CRC_STRIP is half of one of the 13 scan strips
+# between the CRC SRAMs' west edge and the core's east edge, on the 0.096 um grid.
 PIN_ROWS = [
-    ("flit input", "west", "M4", 0.288, "between the syndrome SRAM pairs",
+    ("flit input", "west", "M4", "FEC_WEST_PIN_PITCH", "between the syndrome SRAM pairs",
      bus("flit_in_data", 128) + ["flit_in_valid", "rst_flit_n", "clk_flit"]),
-    ("flit output", "east", "M4", 0.96, "along the core",
+    ("flit output", "east", "M4", "FEC_EAST_PIN_PITCH", "along the core",
      bus("flit_out_data", 128) + ["flit_out_valid", "flit_out_first", "flit_out_last", "flit_out_corrected",
                                   "flit_out_uncorrectable", "flit_out_crc_error"]),
     ("AHB", "north", "M5", 0.192, "between the regfile column and the CRC SRAMs",
@@ -47,7 +59,7 @@ PIN_ROWS = [
      ["scan_in[0]", "scan_out[0]", "scan_in[15]", "scan_out[15]"]),
     ("scan, regfile column", "north", "M5", 2.4, "over the regfile column",
      ["scan_in[1]", "scan_en", "scan_out[1]"]),
-    ("scan, CRC array", "north", "M5", 6.288, "from the CRC SRAMs to the core edge",
+    ("scan, CRC array", "north", "M5", "CRC_STRIP", "from the CRC SRAMs to the core edge",
      [name for k in range(2, 15) for name in (f"scan_in[{k}]", f"scan_out[{k}]")]),
 ]
 SYNDROME_SRAM = "fakeram7_64x256"
@@ -70,12 +82,27 @@ class Results:
 
 # Readers
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    """Assignments of a make configuration, in order: an include is read where it stands, '?='
+    sets only what is unset, and the plan's settings fall back to the base's values."""
+    top = settings is None
+    settings = {} if top else settings
+    folder = Path(path).parent
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
+        # An include names a file beside this one, whatever make expression leads up to its name
+        included = re.match(r"\s*-?include\s+.*?([\w.-]+)\s*$", line)
+        if included:
+            read_config(folder / included.group(1), settings)
+            continue
+        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*(\??=|:=)\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            name, operator, value = match.groups()
+            if operator == "?=" and name in settings:
+                continue
+            settings[name] = value
+    if top:
+        for name, value in PLAN_DEFAULTS.items():
+            settings.setdefault(name, value)
     return settings
 
 
@@ -269,7 +296,7 @@ def core_box(settings, units):
     return tuple(round(value * units) for value in values)
 
 
-def check_utilization(results, floorplan, masters, core, units):
+def check_utilization(results, floorplan, masters, core, units, settings):
     cells = 0.0
     macros = 0.0
     for component in floorplan["components"].values():
@@ -283,9 +310,10 @@ def check_utilization(results, floorplan, masters, core, units):
             cells += area
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     utilization = 100.0 * (cells + macros) / core_area
-    results.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    target = float(settings["FEC_UTILIZATION_TARGET"])
+    results.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.2f}% (cells {cells:.0f} + macros {macros:.0f} um2 over core {core_area:.0f} um2) "
-                  f"against {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+                  f"against {target}% +- {UTILIZATION_TOLERANCE}")
 
 
 def placed_macros(design, masters, units):
@@ -356,10 +384,11 @@ def check_macros(results, design, masters, core, units, settings):
     return by_master
 
 
-def check_arrangement(results, by_master, core, units):
+def check_arrangement(results, by_master, core, units, settings):
     width = core[2] - core[0]
     tolerance = round(CHANNEL_TOLERANCE_UM * units)
-    channel = round(CHANNEL_UM * units)
+    channel = round(float(settings["FEC_MACRO_CHANNEL"]) * units)
+    western_third = settings["FEC_WESTERN_THIRD"] == "1"
 
     def facing_pair(label, pair):
         (west_name, west), (east_name, east) = sorted(pair, key=lambda item: item[1]["box"][0])
@@ -374,9 +403,10 @@ def check_arrangement(results, by_master, core, units):
         north = [item for item in syndrome if item[1]["box"][3] == core[3]]
         south = [item for item in syndrome if item[1]["box"][1] == core[1]]
         flush_west = all(min(item[1]["box"][0] for item in group) == core[0] for group in (north, south) if group)
-        third = all(item[1]["box"][2] <= core[0] + width / 3 for item in syndrome)
+        third = all(item[1]["box"][2] <= core[0] + width / 3 for item in syndrome) or not western_third
         results.check("syndrome SRAM place", len(north) == 2 and len(south) == 2 and flush_west and third,
-                      "two pairs flush with the north and south edges and the west edge, in the western third")
+                      "two pairs flush with the north and south edges and the west edge"
+                      + (", in the western third" if western_third else " (the western-third rule is not set)"))
         if len(north) == 2:
             facing_pair("north syndrome SRAM", north)
         if len(south) == 2:
@@ -425,7 +455,7 @@ def check_pins(results, design, units, settings):
                   f"signal pins on {sorted(layers)}, allowed {sorted(allowed)}")
 
 
-def check_pin_plan(results, design, by_master, core, units):
+def check_pin_plan(results, design, by_master, core, units, settings):
     x0, y0, x1, y1 = design["die"]
     boxes = {master: [item[1]["box"] for item in items] for master, items in by_master.items()}
     syndrome = boxes.get(SYNDROME_SRAM, [])
@@ -450,7 +480,13 @@ def check_pin_plan(results, design, by_master, core, units):
                    for start, count, step in design["tracks"].get((layer, axis), []))
 
     planned = []
+    crc_west = min(box[0] for box in crc) / units
+    strip = int((core[2] / units - crc_west) / 13 / 0.096 + 1e-9) * 0.096
     for label, edge, layer, pitch, window_name, names in PIN_ROWS:
+        if pitch == "CRC_STRIP":
+            pitch = round(strip / 2, 6)
+        elif isinstance(pitch, str):
+            pitch = float(settings[pitch])
         planned += names
         problems = []
         along = []
@@ -507,20 +543,31 @@ def check_layers(results, design, settings, layer_order):
                   f"supply pins on {sorted(supply_pins)}, supply wires on {sorted(supply_layers)}")
 
 
-def check_bands(results, design, units):
+def check_bands(results, design, units, settings):
     x0, y0, x1, y1 = design["die"]
     bands = sorted(box for layer, box in design["blockages"] if layer == "M7")
-    pitch = round(BAND_PITCH_UM * units)
-    width = round(BAND_WIDTH_UM * units)
+    pitch = round(float(settings["FEC_BAND_PITCH"]) * units)
+    width = round(float(settings["FEC_BAND_WIDTH"]) * units)
+    offset = round(float(settings["FEC_BAND_OFFSET"]) * units)
     full_height = all(box[1] <= y0 and box[3] >= y1 for box in bands)
     widths = {box[2] - box[0] for box in bands}
     steps = {b[0] - a[0] for a, b in zip(bands, bands[1:])}
-    covers = bands and bands[0][0] - x0 < pitch and x1 - bands[-1][2] < pitch
-    reserved = sum(box[2] - box[0] for box in bands) / (x1 - x0)
-    ok = bool(bands) and full_height and widths == {width} and steps == {pitch} and covers
-    results.check("M7 bands", ok and abs(reserved - width / pitch) <= width / (x1 - x0),
+    first = bool(bands) and bands[0][0] - x0 == offset
+    covers = bands and x1 - bands[-1][0] <= pitch
+    ok = bool(bands) and full_height and widths == {width} and steps == {pitch} and first and covers
+    results.check("M7 bands", ok,
                   f"{len(bands)} bands of {sorted(w / units for w in widths)} um every "
-                  f"{sorted(s / units for s in steps)} um over the whole die, {100 * reserved:.1f}% of its width")
+                  f"{sorted(s / units for s in steps)} um from {(bands[0][0] - x0) / units if bands else 0} um "
+                  f"over the whole die height; plan {width / units} um every {pitch / units} um from {offset / units} um")
+
+    # Share of the M7 tracks under the bands, counted on the layout's own M7 track grid
+    tracks = [start + k * step for start, count, step in design["tracks"].get(("M7", "X"), [])
+              for k in range(count)]
+    reserved = [x for x in tracks if any(b0 <= x < b1 for b0, _, b1, _ in bands)]
+    share = len(reserved) / len(tracks) if tracks else 0.0
+    results.check("M7 band share", bool(tracks) and share >= BAND_SHARE_MIN,
+                  f"{len(reserved)} of {len(tracks)} M7 tracks reserved ({100 * share:.2f}%), "
+                  f"at least a third ({int(-(-len(tracks) // 3))}) wanted")
 
     in_band = [(net, layer, box) for net, layer, box in design["special_wires"]
                if layer == "M7" and any(overlaps(box, band) for band in bands)]
@@ -751,13 +798,13 @@ def main():
     results = Results()
 
     check_outline(results, design, settings, units)
-    check_utilization(results, floorplan, masters, core, units)
+    check_utilization(results, floorplan, masters, core, units, settings)
     by_master = check_macros(results, design, masters, core, units, settings)
-    check_arrangement(results, by_master, core, units)
+    check_arrangement(results, by_master, core, units, settings)
     check_pins(results, design, units, settings)
-    check_pin_plan(results, design, by_master, core, units)
+    check_pin_plan(results, design, by_master, core, units, settings)
     check_layers(results, design, settings, layer_order)
-    check_bands(results, design, units)
+    check_bands(results, design, units, settings)
     check_chains(results, design, masters, arguments.chains)
 
     print(f"{results.passed} passed, {results.failed} failed")

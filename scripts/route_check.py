@@ -4,6 +4,7 @@ import argparse
 import re
 import sys
 from collections import Counter
+from pathlib import Path
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
@@ -20,20 +21,38 @@ def sections(text):
                 r"LAYER (\w+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
             if layer == "M7":
                 bands.append((int(x0), int(x1)))
+    tracks = []
+    for start, count, step in re.findall(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER M7 ;", text, re.M):
+        tracks += [int(start) + k * int(step) for k in range(int(count))]
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     if not nets:
         sys.exit("FAIL no NETS section")
-    return units, bands, nets.group(1)
+    return units, bands, tracks, nets.group(1)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--top-layer", default="M7")
-    parser.add_argument("--bands", type=int, default=15, help="reserved M7 bands the DEF must hold")
+    parser.add_argument("--bands", type=int, default=None,
+                        help="reserved M7 bands the DEF must hold (default: from --config, else the base's 15)")
+    parser.add_argument("--config", help="the level's flow configuration, whose band pitch and offset give the count")
+    parser.add_argument("--min-share", type=float, default=1.0 / 3.0,
+                        help="share of the M7 tracks that the bands must reserve")
     args = parser.parse_args()
 
-    units, bands, nets = sections(open(args.def_file).read())
+    text = open(args.def_file).read()
+    units, bands, tracks, nets = sections(text)
+    if args.bands is None and args.config:
+        sys.path.insert(0, str(Path(__file__).parent))
+        from check_floorplan import read_config
+        settings = read_config(args.config)
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        width = (int(die.group(3)) - int(die.group(1))) / units
+        pitch, offset = float(settings["FEC_BAND_PITCH"]), float(settings["FEC_BAND_OFFSET"])
+        args.bands = int((width - offset) / pitch - 1e-9) + 1
+    elif args.bands is None:
+        args.bands = 15
     top = LAYERS.index(args.top_layer)
     length = Counter()
     vias = Counter()
@@ -84,6 +103,14 @@ def main():
     faults = 0
     if len(bands) != args.bands:
         print(f"FAIL {len(bands)} reserved M7 bands, expected {args.bands}")
+        faults += 1
+    reserved = sum(1 for x in tracks if any(b0 <= x < b1 for b0, b1 in bands))
+    share = reserved / len(tracks) if tracks else 0.0
+    if tracks and share >= args.min_share:
+        print(f"PASS {reserved} of {len(tracks)} M7 tracks in the bands ({100 * share:.2f}%)")
+    else:
+        print(f"FAIL {reserved} of {len(tracks)} M7 tracks in the bands ({100 * share:.2f}%), "
+              f"at least {100 * args.min_share:.2f}% wanted")
         faults += 1
     if above_top:
         print(f"FAIL {len(set(above_top))} signal nets above {args.top_layer}, such as {sorted(set(above_top))[:3]}")
