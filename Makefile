@@ -13,7 +13,8 @@ SIGNOFF_CONFIG := signoff/fec_rx.toml
 all: check
 
 # Steps of the continuous-integration run, in order.
-CI_STEPS := model-check unit formal signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early bench-d
+CI_STEPS := model-check unit formal signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early bench-d \
+  ci-place-compact equiv-place-compact signoff-early-compact
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -28,11 +29,12 @@ signoff-function:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# From the sources to GDS for the four revisions: the base layout, its whole sign-off run, the
-# project's own checks and hand-off views, then the stepping-B rounds on that database with the
-# same, then the stepping-C rounds on stepping B's database with the same, then the patched RTL's
-# synthesis and the stepping-D rounds on stepping C's database with the same. Every step runs
-# even when one before it fails, and the run ends with a count.
+# From the sources to GDS for the four revisions and the compact derivative: the base layout, its
+# whole sign-off run, the project's own checks and hand-off views, then the stepping-B rounds on
+# that database with the same, then the stepping-C rounds on stepping B's database with the same,
+# then the patched RTL's synthesis and the stepping-D rounds on stepping C's database with the
+# same, then the base's netlist laid out again in the compact outline with the same. Every step
+# runs even when one before it fails, and the run ends with a count.
 SIGNOFF_B_CONFIG := signoff/fec_rx_b.toml
 SIGNOFF_C_CONFIG := signoff/fec_rx_c.toml
 SIGNOFF_D_CONFIG := signoff/fec_rx_d.toml
@@ -51,7 +53,8 @@ D_LAST_DIR   = $(BUILD)/eco_d/round_$(lastword $(shell ls eco/d_round_*.tcl 2>/d
 SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base \
   eco equiv-eco eco-check signoff-b checks-b handoff-b \
   eco-c equiv-eco-c eco-check-c signoff-c checks-c handoff-c \
-  synth-d eco-d equiv-eco-d eco-check-d signoff-d checks-d handoff-d
+  synth-d eco-d equiv-eco-d eco-check-d signoff-d checks-d handoff-d \
+  layout-compact equiv-place-compact signoff-compact checks-compact handoff-compact
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
