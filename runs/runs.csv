@@ -40,3 +40,15 @@ eco-d1,2026-12-21,28486a2 netlist of the patched RTL,functional ECO round 1 of s
 signoff-d1,2026-12-21,ae89984 netlist of the patched RTL,sign-off of stepping D (whole; stopped),833.3,,,,,,,stopped after parasitics failed: 5 nets without wires because the threshold swap's incremental session took their wires and no detailed route followed; the round now routes again after a swap
 signoff-d2,2026-12-21,28486a2 netlist of the patched RTL,sign-off of stepping D (whole; recorded),833.3,10.6,0.0,6.7,0,0,10762,whole run of fec_rx_d on eco-d1 with --record: SIGNOFF PASS; 29 checks pass with frozen (71 logic and 35 clock-tree changes all excepted); ir VDD 1.90% and VSS 1.84%; power 84.9 mW at 0.8333 ns; mutants 30 of 30 and 20 of 20; coverage 99.8% and 98.6%; 17 min on 8 jobs
 release-1.2,2026-12-21,35f0b89 netlist 2e5a8743 and the patched netlist,make signoff from a clean checkout (four revisions),930.2 / 892.9 / 833.3 / 833.3,74.9 / 45.3 / 10.6 / 10.6,0.0,6.7,0,0,10734 / 10762,25 steps passed in 87 min 44 s: the base to GDS (DEF identical to release 1.1); SIGNOFF PASS fec_rx (29) and fec_rx_b and fec_rx_c and fec_rx_d (30) with their record checks; own checks and hand-off views of all four; stepping-C DEF identical to release 1.1; stepping-D round with 608 touched for B and C and D and a DEF identical to the one signoff-d2 judged
+layout-compact-0,2026-12-21,configuration before dc878bc netlist 2e5a8743,detailed placement (stopped),892.9,,,,,,,compact outline at the base's settings: DPL-0036 101 sites short: the flit input lane regions at the 0.144 um pitch held too few whole rows at 5.4 um deep; made 10.8 um deep
+layout-compact-1,2026-12-21,configuration before dc878bc netlist 2e5a8743,global route (trial),892.9,18.3,0.0,10.0,3,,10967,trial at the base's flow settings: 9422 hold buffers (8935 on scan links between clock gates; 445 flit inputs); 7966 resized; cell area +15.2% over the scan netlist; overflow 1 edge after repairs at the north-east syndrome SRAM's foot
+layout-compact-2,2026-12-21,configuration before dc878bc netlist 2e5a8743,global route,892.9,24.9,0.0,10.6,20,,10395,chains by clock-gating group: 2079 hold buffers (1306 on scan links); overflow 20 edges (17 after repairs) on M6 at the regfile column's west face
+layout-compact-3a,2026-12-21,configuration before dc878bc netlist 2e5a8743,detailed placement (stopped),892.9,,,,,,,regfile channel 6.99 um: DPL-0033: tap cells of the channel's rows under the column's pin-edge keep-out
+layout-compact-3b,2026-12-21,configuration before dc878bc netlist 2e5a8743,detailed placement (stopped),892.9,,,,,,,hard blockage over the channel: DPL-0033 with more taps under a blockage
+layout-compact-3,2026-12-21,configuration before dc878bc netlist 2e5a8743,global route,892.9,26.2,0.0,10.8,5,,10421,rows kept 3.6 um from macro north and south faces: no row in the channel; overflow 5 one-track edges (2 M6 at the column face and 3 M3 at the syndrome SRAM foot); 2196 hold buffers
+layout-compact-4,2026-12-21,configuration of dc878bc netlist 2e5a8743,final (GDS),892.9,26.2,0.0,9.7,5,0,10320,layout-compact-3 routed and finished by make layout-compact on 8 threads: 0 router violations; DEF md5 adef7e75; skew 31.1 ps slow; started with 5 one-track edges over at global route
+layout-compact-m5,2026-12-21,configuration before dc878bc netlist 2e5a8743,global route (experiment),892.9,35.8,0.0,10.7,2,,,soft keep-outs 5 um deep over the syndrome channel mouths: 2 edges; the floorplan check counted taps under them; not taken
+layout-compact-m10,2026-12-21,configuration before dc878bc netlist 2e5a8743,global route (experiment),892.9,35.0,0.0,10.1,6,,,soft keep-outs 10 um deep over the syndrome channel mouths: 6 edges; not taken
+signoff-compact-ir1,2026-12-21,configuration before dc878bc netlist 2e5a8743,sign-off (power and ir),892.9,,,,,,,--only power ir on layout-compact-4 with the base's grid: VDD 2.02% (14.2 mV) at the bottom regfile and VSS 1.90% at the top one; 80.8 mW; grid kept
+signoff-compact0,2026-12-21,configuration before dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole),892.9,30.7,0.0,9.9,5,0,10320,whole run on layout-compact-4 before its first record: 28 checks pass; record fails as runs/signoff.csv had no row yet
+signoff-compact1,2026-12-21,dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole; recorded),892.9,30.7,0.0,9.9,5,0,10320,whole run of fec_rx_compact on layout-compact-4 with --record: SIGNOFF PASS; 28 checks pass; IR VDD 2.02% and VSS 1.90%; 80.8 mW; mutants 30 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches

@@ -44,6 +44,21 @@ fec_rx_c,setup_slack_ns,0.010614
 fec_rx_c,synth_cells,47949
 fec_rx_c,timed_endpoints,64748
 fec_rx_c,wire_length_um,445139
+fec_rx_compact,bench_beats_per_cycle,1
+fec_rx_compact,bench_flit_latency_cycles,40
+fec_rx_compact,cell_area_um2,10319.7
+fec_rx_compact,core_area_um2,29785.2
+fec_rx_compact,die_area_um2,31390.2
+fec_rx_compact,excepted_endpoints,7334
+fec_rx_compact,exceptions,12
+fec_rx_compact,hold_slack_ns,0.00986
+fec_rx_compact,max_delays_ns,27.2323
+fec_rx_compact,period_ns,0.8929
+fec_rx_compact,power_mw,80.837
+fec_rx_compact,setup_slack_ns,0.030737
+fec_rx_compact,synth_cells,47949
+fec_rx_compact,timed_endpoints,64748
+fec_rx_compact,wire_length_um,456945
 fec_rx_d,bench_beats_per_cycle,1
 fec_rx_d,bench_flit_latency_cycles,40
 fec_rx_d,cell_area_um2,10762.2

@@ -256,3 +256,38 @@ The worst setup path at SS is still the CRC state loop, ``product_first_q`` to
 run on a stepping-D database, was stopped after its parasitics check found
 five nets without wires (``runs/eco_d1.rst``). The verdict lines are in
 runs/signoff_final_excerpt.txt.
+
+signoff-compact1, the compact derivative
+----------------------------------------
+
+``signoff-compact1`` is the whole run of ``fec_rx_compact`` on the derivative's
+routed database (``layout-compact-4``, ``runs/layout_compact_4.rst``), from
+commit dc878bc, on eight jobs, in 15 minutes, with ``--record``. The level
+reads the base's synthesized netlist and design file, the functional
+constraints at 892.9 ps with the power workload run at that period, and the
+shift constraints. It freezes nothing::
+
+  SIGNOFF PASS fec_rx_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ===============  ==================================
+figure                      signoff-b1       signoff-compact1
+==========================  ===============  ==================================
+layout                      eco-1 (base)     layout-compact-4
+die area (um2)              40,646.7         31,390.2
+flit clock period (ns)      0.8929           0.8929
+setup slack, SS (ps)        +45.3            +30.7
+hold slack, FF (ps)         +6.7             +9.9
+static drop VDD / VSS       1.80% / 1.74%    2.02% / 1.90%
+mutants caught, all         30 of 30         30 of 30
+mutants caught, control     20 of 20         20 of 20
+coverage, lines / branches  99.8% / 98.6%    99.8% / 98.6%
+power (mW)                  81.0             80.8
+cell area (um2)             10,734           10,320
+wire (um)                   445,139          456,945
+==========================  ===============  ==================================
+
+The worst setup path at SS is the error locator's second stage,
+``loc1_log_s1[0]`` to ``loc2_position[6]``, and the worst hold path a scan
+input in the CRC matrix array. ``signoff-compact0``, the same run before the
+level had a recorded row, passed every other check. The verdict lines are in
+runs/signoff_final_excerpt.txt.
