@@ -14,7 +14,9 @@ Four revisions of the block are delivered, with the same floorplan, pins and
 clock tree, so that one slot in the floorplan and one set of wiring serves all
 four. The base and steppings B and C also share one netlist. Stepping D adds
 the first-error log to stepping C's netlist, and its clock tree has the log's
-flops as 35 more sinks.
+flops as 35 more sinks. The compact derivative is delivered beside them for the
+next I/O die. It has its own outline, pins, M7 bands and supply pins, which are
+given in section "Compact derivative".
 
 =============  ============  ==========================================================
 revision       ``clk_flit``  use
@@ -26,6 +28,8 @@ stepping C     1.2 GHz       as stepping B, for a PHY gearbox mode that runs the
                              clock at 1.2 GHz; a speed grade of the same block
 stepping D     1.2 GHz       as stepping C, where firmware correlates FEC failures with
                              the PHY's lane margining and reads the first-error log
+compact        1.12 GHz      in the next I/O die's smaller engine slice, on the same
+                             condition as stepping B
 =============  ============  ==========================================================
 
 Stepping B is the base database after timing rounds (the physical design's
@@ -174,6 +178,72 @@ clocks run at 100 MHz in shift. The SRAMs are disabled while ``scan_en`` is
 high. Chain lengths and the order of each chain are written by the flow with
 the netlist.
 
+Compact derivative
+------------------
+
+The compact derivative (level ``fec_rx_compact``) is the base block laid out
+again in a smaller die for the next I/O die's engine slice, with the same
+function, netlist, ports, registers and programming, and the same timing
+budgets as fractions of the period. Like stepping B it is signed off at
+892.9 ps (1.12 GHz), in the sign-off run ``signoff-compact1``. The rest of this
+note holds for it as written, apart from the outline, pins, M7 bands and
+supply pins given here.
+
+The die is 250.56 x 125.28 um, a 2:1 rectangle with the long side east-west,
+and the core is 246.24 x 120.96 um, 2.16 um inside the die on every side.
+
+The pins keep the base's edges, layers, shapes and order, and bit 0 of each
+flit bus is again at the south end of its edge. The flit rows have finer
+pitches than in the base. The input row must fit between the keep-outs of the
+two syndrome SRAM pairs on the west edge, a window of 23.36 um, and uses every
+third M4 track. The output row is tightened until it stays within the core
+height. On the north edge the AHB row and the first two scan rows keep their
+places from the base, and the scan row over the CRC array is closed up to
+4.944 um. As for the base, the table gives the centre of each pin, measured
+from the lower-left corner of the die.
+
+======  =====  ========  ==========================================  ============  ============
+edge    layer  pitch     pins in order                               first (um)    last (um)
+======  =====  ========  ==========================================  ============  ============
+west    M4     0.144 um  ``flit_in_data[0]`` to ``[127]``,           y 53.292      y 72.012
+                         ``flit_in_valid``, ``rst_flit_n``,
+                         ``clk_flit``
+east    M4     0.864 um  ``flit_out_data[0]`` to ``[127]``,          y 5.196       y 120.108
+                         ``flit_out_valid``, ``flit_out_first``,
+                         ``flit_out_last``, ``flit_out_corrected``,
+                         ``flit_out_uncorrectable``,
+                         ``flit_out_crc_error``
+north   M5     0.192 um  ``clk_fab`` to ``ahb_hrdata[31]``, in the   x 100.524     x 117.996
+                         base's order
+north   M5     4.800 um  ``scan_in[0]``, ``scan_out[0]``,            x 38.220      x 52.620
+                         ``scan_in[15]``, ``scan_out[15]``
+north   M5     2.400 um  ``scan_in[1]``, ``scan_en``,                x 92.652      x 97.452
+                         ``scan_out[1]``
+north   M5     4.944 um  ``scan_in[2]``, ``scan_out[2]``,            x 121.740     x 245.340
+                         ``scan_in[3]`` and on to ``scan_out[14]``
+======  =====  ========  ==========================================  ============  ============
+
+For example, ``flit_out_data[64]`` is pin 64 of the east row, at
+y = 5.196 + 64 x 0.864 = 60.492 um, and ``flit_in_data[64]`` is at
+y = 53.292 + 64 x 0.144 = 62.508 um. In the final DEF of ``layout-compact-4``
+the shape of ``flit_out_data[64]`` is centred at (250.518, 60.492) um, half its
+0.084 um depth in from the east edge, and the other 389 signal pins lie at the
+places of the table as well. The south edge has no pins.
+
+Signal routing stays on M2 to M7, and M8 and M9 carry only power. The M7 bands
+keep the base's period but are one track wider. There are 13 vertical bands of
+6.464 um (101 tracks), one every 19.2 um from 6.4 um off the west die edge,
+each over the full die height. The first runs from x = 6.4 to 12.864 um and
+the last from x = 236.8 to 243.264 um. Together they reserve 1,313 of the die's
+3,915 M7 tracks for the PHY lane buses, where bands as wide as the base's would
+give 1,300, less than a third. The abstract carries the bands as openings in
+its M7 obstruction, as for the base.
+
+The supply pins are M9 straps 1.6 um wide that run over the core height, from
+y = 2.151 to 123.129 um. The VSS straps are centred at x = 8.0 + 19.2k um and
+the VDD straps at x = 11.2 + 19.2k um, for k = 0 to 12. That gives 13 straps
+of each, the last pair at x = 238.4 um (VSS) and 241.6 um (VDD).
+
 Hand-off views
 --------------
 
@@ -185,15 +255,19 @@ flow, and ``make handoff HANDOFF_REVISION=b`` builds stepping B into
 ``make handoff HANDOFF_REVISION=c`` builds stepping C into
 ``build/handoff/c`` from ``build/eco_c/final`` (``ECO_C_FINAL``), and
 ``make handoff HANDOFF_REVISION=d`` builds stepping D into ``build/handoff/d``
-from ``build/eco_d/final`` (``ECO_D_FINAL``). All four folders hold the same
-files.
+from ``build/eco_d/final`` (``ECO_D_FINAL``).
+``make handoff HANDOFF_REVISION=compact`` builds the compact derivative into
+``build/handoff/compact`` from its routed database in ``build/compact``, and
+``make handoff-compact`` does the same and then runs the check below. All five
+folders hold the same set of files, under the same names.
 
 ===========================  ===============================================================
 file                         content
 ===========================  ===============================================================
 ``fec_rx.gds``               layout
 ``fec_rx.lef``               abstract, every used layer blocked whole except M7, which is
-                             open over the 15 reserved bands
+                             open over the reserved bands (15, or 13 in the compact
+                             derivative)
 ``fec_rx.v``                 final netlist, with the filler, decap and tap instances
 ``fec_rx.spef``              parasitics, for every corner
 ``fec_rx_slow.lib``          timing model at SS, and likewise ``_typical`` (TT) and
@@ -221,9 +295,10 @@ the written file expresses as a reference pin. Every input and output delay
 names the clock pin of one register (``-reference_pin``), the one whose
 arrival lies nearest the mean at both the slow and the fast corner. The
 constraints therefore hold only for the flat netlist with propagated clocks.
-In stepping B the flit clock period is 892.9 ps, and the flit port delays
-follow it (357.16 ps at the flit inputs, for example); in stepping C it is
-833.3 ps (333.32 ps at the flit inputs), as in stepping D.
+In stepping B and the compact derivative the flit clock period is 892.9 ps,
+and the flit port delays follow it (357.16 ps at the flit inputs, for
+example); in stepping C it is 833.3 ps (333.32 ps at the flit inputs), as in
+stepping D.
 
 The kit's clock gate (``ICGx*``) carries a condition on ENA and SE on its
 arcs from CLK to GCLK. OpenSTA passes no clock edge through such an arc while
@@ -282,3 +357,21 @@ The functional SDC of stepping B has the 892.9 ps flit period, and those of
 steppings C and D the 833.3 ps one. The views were built by
 ``make handoff-base handoff-b handoff-c handoff-d`` from the layouts that
 those runs judged.
+
+The compact derivative's views are checked in the same way and with the same
+tolerance, against the report of its whole sign-off run ``signoff-compact1``.
+``make handoff-compact`` built them from ``layout-compact-4``, and every
+session passed with no unconstrained endpoint:
+
+========  ======  ======  ===============  ===============  ==============  ==============
+revision  mode    corner  setup (ps)       setup at         hold (ps)       hold at
+                                           sign-off (ps)                    sign-off (ps)
+========  ======  ======  ===============  ===============  ==============  ==============
+compact   func    SS      30.7             30.7             26.4            26.4
+compact   func    FF      281.3            281.5            9.9             9.9
+compact   shift   SS      6906.2           6906.3           26.4            26.4
+compact   shift   FF      7062.3           7062.4           9.9             9.9
+========  ======  ======  ===============  ===============  ==============  ==============
+
+As for the base, 16 endpoints in the functional mode and 130 in shift are
+reached only by ports under a full false path and are not counted.

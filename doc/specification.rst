@@ -628,3 +628,119 @@ of the log's chain segments, whose scan input now comes from a log flop. The
 round places the segments the same way every time, so those two flops are
 named in the table. The rounds and their figures are recorded in the run
 records.
+
+Compact derivative
+------------------
+
+The next I/O die gives each of its eight engines a smaller slice, so the
+block has a derivative with a smaller outline, the level ``fec_rx_compact``.
+It is the frozen RTL and the base's synthesized netlist, laid out again from
+the floorplan on in a 2:1 die of about three quarters of the base's area and
+signed off at the clock of stepping B as a separate level. It is a new
+implementation of the same function and not an ECO, and the base and
+steppings B, C and D stay as released.
+
+Targets
+~~~~~~~
+
+These are the specification's limits for the derivative:
+
+=====================  ===============================================================================
+item                   target
+=====================  ===============================================================================
+function, RTL, bench   the RTL as frozen and the released testbench, unchanged. The netlist is the
+                       base's synthesized netlist, proven equal to the RTL
+flit clock             1.12 GHz (0.8929 ns) at SS with 5% OCV, hold met at SS and FF
+fabric clock           400 MHz, asynchronous to the flit clock
+scan                   shift at 100 MHz, with full scan and clock gating as in the base
+modes                  func and shift, as in the base
+uncertainty            as in the base: setup 3% of the period, hold 8 ps
+port budgets           as in the base: flit inputs 40% and flit outputs 45% of the flit period, AHB
+                       50% of the fabric period
+outline                2:1 die with the long side east-west, at most 31,400 um2. Core 246.24 x
+                       120.96 um, die 250.56 x 125.28 um (31,390 um2), 60.3% starting utilization
+pins                   flit in on the west edge, flit out on the east, AHB and scan on the north, at
+                       fixed places with each bus in bit order
+layers                 signals on M1 to M7, at least a third of the M7 tracks reserved (1,305 of the
+                       3,915 on this die), M8 and M9 for power
+SLVT                   at most 35% of the cells
+static IR drop         3% per rail, with 4.0 mW per syndrome SRAM, 1.5 mW per regfile and 0.3 mW
+                       per CRC SRAM
+DRC, LVS               no class of error beyond a stock block's
+throughput, latency    one beat per cycle, and at most 46 cycles from a flit's first beat in to its
+                       last beat and verdict out, in the sustained workload
+=====================  ===============================================================================
+
+Outline
+~~~~~~~
+
+The outline follows the base's rules. The core edge lies 2.16 um inside the
+die on every side, the core height is a multiple of 2.16 um, and the core width
+is twice the height plus 4.32 um, which makes the die 2:1. The largest such die
+within 31,400 um2 has a core height of 56 steps (120.96 um). Its core is
+246.24 x 120.96 um and its die 250.56 x 125.28 um, or 31,390 um2, which is
+22.8% less than the base's 285.12 x 142.56 um (40,646.7 um2). One step more
+(123.12 um) would give a core of 250.56 x 123.12 um and a die of
+254.88 x 127.44 um, which at 32,482 um2 is over the limit.
+
+The outline script, run on the base netlist with the derivative's
+configuration, counts the core's contents as follows:
+
+=====================================  ===========
+item                                   area (um2)
+=====================================  ===========
+standard cells of the netlist              8,284.8
+scan swap, 15,374 flops                    1,120.8
+macros                                     8,565.2
+total                                     17,970.8
+core, 246.24 x 120.96 um                  29,785.2
+utilization                                 60.33%
+=====================================  ===========
+
+The count in the base's outline table, 17,955.5 um2, gives 60.3% on the same
+core, so the two agree to the precision of the target.
+
+Same as the base
+~~~~~~~~~~~~~~~~
+
+The derivative keeps the RTL, the netlist, the testbench, the constraint files,
+the modes and the port names of the base. It has the same ten macros in the
+same orientations, the same data flow and the same macro order from west to
+east, and its power grid starts from the base's pitches. Scan keeps its 16
+chains (15 on ``clk_flit`` and one on ``clk_fab``), and the clock trees have
+the base's structure.
+
+What differs
+~~~~~~~~~~~~
+
+Apart from the outline, the smaller core changes the pins, the M7 bands and the
+place of two macro groups.
+
+The 131 pins of the flit input row must fit between the keep-outs of the
+syndrome pairs, a window of 23.36 um. At the base's pitch of 0.288 um they
+would need 37.44 um. The widest pitch on M4 alone that fits is 0.144 um (every
+third 0.048 um track), at which the row takes 18.72 um. On the east edge the
+134 flit output pins at the base's 0.96 um would need 127.68 um, more than the
+120.96 um core height, so their pitch is 0.864 um on M4 and the row spans
+114.91 um.
+
+The M7 bands keep the base's period of 19.2 um and start 6.4 um from the west
+die edge, which gives 13 bands on this die. Bands of 100 tracks, as in the
+base, would reserve 1,300 of the 3,915 tracks (33.2%), which is under a third.
+Each band is therefore 101 tracks wide (6.464 um at the 0.064 um pitch), and
+the 13 bands reserve 1,313 tracks (33.5%).
+
+The syndrome pairs with their channel end at about 88.7 um, beyond the western
+third of the core at 84.24 um, so the base's rule that they stay in that third
+does not apply here. The regfile column, with its bank gaps and crossing
+channel, takes 117.86 um of the 120.96 um core height at the base's spacing.
+It stands flush with the north edge, and the spare height widens the channel
+between its halves from 3.97 to 6.99 um, so no rows are left below it.
+
+The derivative is signed off at 0.8929 ns, where the base was signed off at
+0.9302 ns. Because it is not an ECO, its sign-off configuration has no frozen
+table and no instance budget.
+
+The floorplan sizes, pins, bands, power grid and closure of the derivative are
+derived in *Physical design*, section "Compact derivative". Its outline, pins
+and supply pins are given in *Integration notes*, section "Compact derivative".
