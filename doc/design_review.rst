@@ -7,8 +7,10 @@ requirements followed (cases R19 to R22), and a hand-off review of the signed-of
 base layout found H1 to H5. The first-error log of stepping D was worked
 through against the RTL, the released testbench and the ECO scripts before it
 was made, which gave D1 to D5, and the specification's section on stepping D
-was reviewed in the same way once written, which gave D6 to D9. Each row names
-the test or run that covers it.
+was reviewed in the same way once written, which gave D6 to D9. The plan of the
+compact derivative was reviewed against the released scripts and run records
+before work on it began, which gave CP1 to CP5, and CP6 is the flit input row
+that the plan itself left open. Each row names the test or run that covers it.
 Which of them pass is stated in the README.
 
 .. list-table::
@@ -322,3 +324,70 @@ Which of them pass is stated in the README.
      - A touched cell is a changed, added or removed one, and the section
        lists all three classes of exception.
      - ECO limit check on stepping D; sign-off ``frozen`` of ``fec_rx_d``
+   * - CP1
+     - The base's scripts held base values as fixed numbers. The pin script's
+       0.288 and 0.96 um pitches stop the compact floorplan, the floorplan
+       check's 46% target, fixed row pitches and western-third rule fail at
+       60.3%, the route check expects 15 bands, the outline script returns the
+       base outline, and the layout picture overwrites the released one.
+     - serious
+     - Each is a setting of the level's configuration with the base's value
+       as its default, the picture has an output path and no time stamp, and
+       the change landed on its own with a rebuild of the four revisions.
+     - rebuild of base, B, C and D at the settings commit: DEFs and netlists
+       equal to the release, picture equal in every pixel; the compact's
+       floorplan check (``make checks-compact``); release 1.3
+   * - CP2
+     - The east row of 134 flit output pins at 0.96 um spans 127.68 um, more
+       than the 120.96 um core height. The plan had checked only the west row.
+     - serious
+     - 0.864 um on M4 (114.91 um), the widest pitch on the track grid that
+       fits, with each output lane's register region shrunk to match.
+       Both rows are tabled in the physical design notes.
+     - floorplan check row ``pin row flit output`` and port wires on the
+       compact (``make checks-compact``); ``signoff-compact1``
+   * - CP3
+     - Thirteen bands of 100 M7 tracks reserve 1,300 of the compact die's
+       3,915 (33.2%), under a third, and the floorplan check's tolerance of
+       one band width would have passed them.
+     - serious
+     - Bands of 101 tracks at the same pitch (1,313 tracks, 33.5%). The
+       floorplan and route checks count the tracks under the bands on the
+       layout's own grid and require at least a third.
+     - floorplan and route checks on the compact (``make checks-compact``);
+       both seen failing on the 100-track pattern at the compact die
+       (``runs/layout_compact_4.rst``)
+   * - CP4
+     - At 60.3% the free rows fill to about 51% at legal placement, where the
+       base's runs overflowed at a target density of 0.60, and the plan named
+       no means for less repair growth. Shorter wires could make hold
+       padding grow.
+     - serious
+     - A trial at the compact outline with the base's settings came first.
+       It found 95% of the hold buffers on scan links between clock gates,
+       so the chains are ordered by gating group. The density, repair
+       settings and hold margin stayed at the base's values, and the budgets
+       are in the physical design notes. Five gcell edges stayed one track
+       over at global route, which the router cleared.
+     - ``layout-compact-1`` to ``layout-compact-4`` and their run records;
+       the run table
+   * - CP5
+     - The early drop analysis charges each regfile 1.5 mW against the about
+       7.6 mW that sign-off charges, and one base layout failed at 3.63% for
+       that reason, so it cannot decide the regfile grid.
+     - minor
+     - The grid was judged by sign-off's power and drop checks on the first
+       routed compact database. It passed with the base's pitches (2.02% and
+       1.90%), so it was not changed.
+     - ``signoff-compact-ir1`` (``--only power,ir``); ``signoff-compact1``
+   * - CP6
+     - The 131 flit input pins at the base's 0.288 um need 37.44 um, against
+       23.36 um between the syndrome pairs' keep-outs. At 0.144 um with the
+       base's 5.4 um deep lane regions, detailed placement stopped 101 sites
+       short.
+     - serious
+     - 0.144 um on M4, every third track, one layer as in the base, with
+       the input lane regions 10.8 um deep. Two layers or moving the pairs
+       were set aside (the physical design notes give why).
+     - ``layout-compact-0``; floorplan check row ``pin row flit input`` and
+       port wires on the compact

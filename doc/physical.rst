@@ -747,3 +747,378 @@ state and ``out_unchecked``, and the few cells further east lie on the way to
 the output flag registers at the east edge, which drive the log's capture
 condition. The record of the round is ``runs/eco_d1.rst``, and round 0, which
 measured the change before any edit, is ``runs/eco_d0.rst``.
+
+Compact derivative
+------------------
+
+``fec_rx_compact`` is the base's synthesized netlist laid out again in a
+smaller 2:1 die and signed off at the stepping-B clock (892.9 ps), with the
+targets of the specification, section "Compact derivative". It runs the base's
+scripts with the settings of ``flow/compact.mk``, and ``make layout-compact``
+builds it in ``build/compact/``. Unless another run is named, figures come
+from ``layout-compact-4``, the routed layout, and from the whole sign-off run
+``signoff-compact1`` on it, which ended in SIGNOFF PASS.
+
+.. figure:: images/fec_rx_compact_layout.png
+
+   The routed block of ``layout-compact-4``, from ``make layout-compact``:
+   macros in green, signal wiring up to M7, supply left out.
+
+Floorplan
+~~~~~~~~~
+
+The outline keeps the base's rules. The largest 2:1 die within the
+specification's 31,400 um2 has a core height of 56 steps of 2.16 um
+(120.96 um) and a core width of 2 x 120.96 + 4.32 = 246.24 um, so with the
+2.16 um margin the die is 250.56 x 125.28 um (31,390 um2), 22.8% less than the
+base. At the floorplan the scan-swapped cells (9,417 um2) and the macros
+(8,565 um2) take 60.4% of the 29,785 um2 core, where the base started at
+46.3%. The floorplan check holds this within one point of 60.3%, the figure
+that the base's count of 17,955.5 um2 gives on this core.
+
+The data flow and the macro order from west to east are the base's. The
+syndrome SRAM pairs stand against the west edge, one flush with the north edge
+and one with the south, and the flit input row enters between them, where the
+input register feeds the lane products in both syndrome channels. East of the
+pairs stand the regfile column, the AHB room with the port logic and the
+configuration registers, and the CRC SRAM pair against the north edge. The CRC
+array takes the rest of the core, and the output registers stand at the east
+edge in front of the flit output row. The orientations are the base's.
+
+==========================  ======  ==========  ==========
+macro                       orient  x (um)      y (um)
+==========================  ======  ==========  ==========
+syndrome SRAM 0             MY      2.160       76.320
+syndrome SRAM 1             R0      55.458      76.320
+syndrome SRAM 2             MY      2.160       2.160
+syndrome SRAM 3             R0      55.458      2.160
+regfile, bank 0, half 0     MY      90.882      95.088
+regfile, bank 1, half 0     MY      90.882      66.144
+regfile, bank 0, half 1     MY      90.882      31.152
+regfile, bank 1, half 1     MY      90.882      2.208
+CRC SRAM (high half)        MY      119.286     81.120
+CRC SRAM (low half)         R0      156.006     81.120
+==========================  ======  ==========  ==========
+
+The positions are lower-left corners. The channels keep their base widths of
+20 um within each SRAM pair and 20 um of AHB room from the column to the CRC
+SRAMs, which includes the 2 um pin-edge keep-out beside the column, now over
+the full core height. The syndrome pairs leave 27.36 um between them
+(y 48.96 to 76.32 um) for the flit input band, against 44.64 um in the base.
+They end at x 88.71 um, beyond the western third of the core
+(2.16 + 246.24 / 3 = 84.24 um), so the base's rule that they stay in that
+third is switched off here (``FEC_WESTERN_THIRD = 0``).
+
+Pins
+~~~~
+
+The AHB row and the two western scan rows keep their base places. The scan
+row over the CRC array closes up to 4.944 um, half the 9.888 um strip that
+each of its 13 chains gets on this core. The integration notes, section
+"Compact derivative", give the place of each pin. The two flit rows were
+planned again:
+
+===========  ==========  ====  =====  ========  =========  =========  ===================
+row          layout      pins  layer  pitch     span       window     pin centres (um)
+===========  ==========  ====  =====  ========  =========  =========  ===================
+flit input   base        131   M4     0.288 um  37.44 um   40.64 um   y 52.572 to 90.012
+flit input   derivative  131   M4     0.144 um  18.72 um   23.36 um   y 53.292 to 72.012
+flit output  base        134   M4     0.96 um   127.68 um  138.24 um  y 7.452 to 135.132
+flit output  derivative  134   M4     0.864 um  114.91 um  120.96 um  y 5.196 to 120.108
+===========  ==========  ====  =====  ========  =========  =========  ===================
+
+The input row's window is the gap between the syndrome pairs' keep-outs
+(y 50.96 to 74.32 um), and the output row's is the core height. At the base's
+pitch the input row would need 37.44 um of its 23.36 um window, and we had
+three ways out. Two horizontal layers (M4 and M6 at 0.288 um, interleaved)
+would double the pin layers that the PHY must reach and put via stacks into
+the input register region. The pairs cannot move apart, because two 46.8 um
+SRAMs on the 120.96 um edge leave at most 27.36 um between them, and a pair
+off the west edge would break the data flow. A finer pitch keeps one layer and
+the base's wiring at half the pitch, so we took it. The row uses every third
+0.048 um M4 track (0.144 um), the widest pitch that fits, since four tracks
+need 24.96 um.
+
+At 0.96 um the output row would need 127.68 um, more than the core height. The
+widest M4 pitch that fits is 0.864 um (18 tracks), and one track more no
+longer fits. The row spans 114.91 um and is centred on the core.
+
+The port-register regions (17 on each edge) shrink with the pitch. An output
+lane is 6.34 um tall (7.0 um in the base) and keeps the depth of 5.4 um. An
+input lane is 1.30 um tall (2.3 um in the base), at most four rows, which at
+5.4 um deep could not take the lane's eight scan flops. The detailed placer
+stopped 101 sites short (DPL-0036) in ``layout-compact-0``. The input regions
+are therefore 10.8 um deep (``FEC_WEST_REGION_DEPTH``), which gives each lane
+about the area it had in the base.
+
+Regfile column
+~~~~~~~~~~~~~~
+
+The four regfiles (28.0 um each), the two bank gaps of 0.944 um and the base's
+crossing channel of 3.968 um take 117.86 um of the 120.96 um core height. The
+base's column stands a keep-out below the north edge with rows below it, for
+which there is no room here. The column therefore stands flush with the north
+edge, on the nearest M4 track, and the spare height goes to the channel
+between the halves, which grows from 3.97 to 6.99 um (y 59.152 to 66.144 um,
+``FEC_REGFILE_CHANNEL``). The bottom regfile ends 0.05 um above the core edge.
+
+Over a regfile only M6 is free, so a west-east wire crosses the column on M6
+or in the channel, where M2 and M4 are free as well. A channel wider than two
+keep-outs gets rows, whose tap cells fell under the pin-edge keep-out and
+stopped detailed placement (DPL-0033) in ``layout-compact-3a``, and with a
+hard blockage over the channel in ``layout-compact-3b``. Rows are therefore cut
+3.6 um from each macro's north and south faces (``MACRO_ROWS_HALO_Y``, 2 um in
+the base), so that the 6.99 um channel holds no row. This costs 296 um2 of
+rows and leaves 19,248 um2 (28,533 um2 in the base).
+
+Crossings of the column's centre line on the global route of
+``layout-compact-3``, against the DEF's tracks before the router's 25% reserve
+and the supply straps:
+
+============  ================  ================  ================
+y (um)        M2 used / tracks  M4 used / tracks  M6 used / tracks
+============  ================  ================  ================
+0 to 30       0 / 720           0 / 579           37 / 434
+30 to 40      1 / 259           1 / 209           46 / 156
+40 to 60      9 / 519           8 / 416           133 / 313
+60 to 70      76 / 259          63 / 209          79 / 156
+70 to 80      0 / 259           0 / 208           90 / 156
+80 to 123     6 / 1,118         3 / 898           263 / 674
+============  ================  ================  ================
+
+The flit data from the input band meets the column at y 53 to 72 um, so the
+channel and the M6 beside it carry most crossings. With the 3.97 um channel
+(``layout-compact-2``) they overflowed 17 M6 edges at the column.
+
+Reserved M7 bands
+~~~~~~~~~~~~~~~~~
+
+The die has 3,915 M7 tracks (250.56 um at 0.064 um), and a third of them is
+1,305. The base's pattern, 100 tracks (6.4 um) every 19.2 um from 6.4 um off
+the west die edge, fits 13 bands here and reserves 1,300 tracks (33.2%). Both
+the floorplan check and the route check were seen to fail on it, and a
+fourteenth band would start at x 256 um, beyond the die. The bands are
+therefore one track wider, 101 tracks (6.464 um, ``FEC_BAND_WIDTH``) at the
+same pitch and offset. The 13 bands run from x 6.4 to 243.264 um and reserve
+1,313 tracks (33.5%), where the base's die holds 15 bands and 1,500 of 4,455
+tracks (33.7%). The M7 supply pair, two 0.544 um straps 2.656 um apart at
+x 17.328 and 20.528 um (repeated every 19.2 um), stands in the middle of the
+free 12.736 um of each pitch, and no supply shape enters a band.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the base's layers, widths and pitches, including the regfile
+grid of M5 pairs at 2.16 um (see Power grid above). The early drop analysis
+could not decide whether this is enough. It ranks places, but it charges each
+regfile the specification's 1.5 mW where sign-off charges about 7.6 mW at
+892.9 ps, and the regfile column is where the base once failed IR at 3.63%
+(``signoff-2`` on ``layout-3``). The grid was therefore judged by sign-off's
+power and IR checks on the first routed database,
+``signoff run signoff/fec_rx_compact.toml --only power,ir`` on
+``layout-compact-4`` (run ``signoff-compact-ir1``). At 80.8 mW the static
+drop, with ideal supplies at the M9 pins, is:
+
+======  =========  ======  =====  ========================================
+rail    drop (mV)  drop    limit  worst place
+======  =========  ======  =====  ========================================
+VDD     14.2       2.02%   3%     regfile bank 1, half 1, bottom of column
+VSS     13.3       1.90%   3%     regfile bank 0, half 0, top of column
+======  =========  ======  =====  ========================================
+
+Both rails pass, so the grid was not changed and there is no before-and-after
+pair. The figures are estimates, since the SRAM powers are only the
+specification's and what their Liberty states.
+
+Clock tree
+~~~~~~~~~~
+
+The trees keep the base's builder settings, macro clock taps that aim 50 ps
+ahead of the registers' mean arrival, and port registers near the mean.
+Insertion and skew come from the flow's report on extracted wires, which both
+modes share. The port-register figure is sign-off's largest distance of a flit
+port register from the mean arrival (limit 44.6 ps).
+
+========  ======  =======================  ============  ==========  ============
+clock     corner  insertion min / mean /   skew (ps)     port regs,  port regs,
+                  max (ps)                               func (ps)   shift (ps)
+========  ======  =======================  ============  ==========  ============
+clk_flit  SS      365.1 / 383.7 / 396.2    31.1          15.8        15.9
+clk_flit  TT      not measured             not measured  11.3        9.6
+clk_flit  FF      209.1 / 219.5 / 231.1    22.0          11.9        9.8
+clk_fab   SS      188.0 / 189.4 / 190.3    2.3           1.2         not recorded
+clk_fab   TT      not measured             not measured  1.3         not recorded
+clk_fab   FF      103.9 / 105.4 / 106.3    2.5           1.5         not recorded
+========  ======  =======================  ============  ==========  ============
+
+The macro clocks lead the registers' mean arrival by:
+
+===========================  ============  ===========
+macros                       SS (ps)       FF (ps)
+===========================  ============  ===========
+syndrome SRAM 0 / 1          70.3 / 45.4   30.9 / 15.8
+syndrome SRAM 2 / 3          46.1 / 49.1   21.9 / 24.6
+regfile bank 0 / 1, half 0   83.6 / 108.7  27.7 / 55.3
+regfile bank 0 / 1, half 1   80.3 / 56.9   47.1 / 24.6
+CRC SRAM, high / low half    18.7 / 56.1   2.6 / 26.4
+===========================  ============  ===========
+
+All macros are early at both corners, but the high CRC SRAM is a weak spot
+that remains open. Its tap came out only 2.6 ps ahead at FF, where its inputs
+want about 50 ps of hold, so hold repair put 319 buffers on them. A wider
+search for the tap (160 um instead of 100 um) picked the same tree net.
+
+Scan
+~~~~
+
+The derivative keeps the base's 16 chains, 15 on ``clk_flit`` with 991 or 992
+flops and one on ``clk_fab`` with 504. Each chain takes the flops of its strip
+as in the base, but orders them by clock-gating group
+(``FEC_SCAN_ORDER = gating``). The strip order is cut into windows of 200
+flops, and each window is chained one gating group at a time, nearest flop
+first, going on to the group with the flop nearest the chain's last flop. The
+first and last flop stay where the scan ports put them.
+
+The reason is the trial's hold buffers (``layout-compact-1``). Of its 9,422,
+8,935 padded chain links, and 8,014 of those sat on the 9,523 links between
+flops behind different clock gates. Such a link diverges near the root, so the
+5% derate applies to most of both clock paths, with the skew between the gates
+on top, while the 4,401 links within one leaf got none. Replayed on the
+trial's placement, windows of 200 cut the links between groups to 1,348 for
+38.0 mm of chain wire (1,826 links with 100, 49.3 mm of wire with 400).
+
+All 32 scan ports lie within 52.1 um of the flop at their chain end (mean
+11.6 um, limit 60 um), and ``scan_en`` keeps its tree with leaves of 24 flops.
+
+Closure
+~~~~~~~
+
+At 60.3% the free rows fill to about 51% at legal placement (35% in the base),
+and the base's placements overflowed at target densities of 0.60 and up. A
+trial therefore came first (``layout-compact-0`` and ``layout-compact-1``),
+which took the compact plan through global route with the base's flow
+settings. Its second attempt legalized and met timing (first row of the table
+below), and its cell area grew 15.2% against the base's 13.8%. We kept the
+target density of 0.55, the base's repair settings and its 10 ps hold margin,
+because a margin change acts on all classes alike and the chain links had a
+separate cause.
+The budgets set from the trial are:
+
+* cell area at global route at most 12% over the scan netlist (the trial's
+  15.2% less its chain-link buffers)
+* no gcell edge over capacity at the end of global route, so that detailed
+  routing starts with none
+* setup at SS of +10 ps or more at 892.9 ps at global route
+
+The runs that followed, at global route:
+
+=====================  ======================  ========  =========  ===========  ========  ========
+run                    change                  hold      cell area  overflow     setup SS  hold FF
+                                               buffers   growth     (edges)      (ps)      (ps)
+=====================  ======================  ========  =========  ===========  ========  ========
+``layout-compact-1``   base settings (trial)   9,422     +15.2%     3, then 1    +18.3     +10.0
+``layout-compact-2``   chains by gating group  2,079     +9.2%      20, then 17  +24.9     +10.6
+``layout-compact-3``   channel 6.99 um         2,196     +9.5%      5, then 5    +26.2     +10.8
+=====================  ======================  ========  =========  ===========  ========  ========
+
+Overflow is counted after global route and after the repairs on it.
+``layout-compact-4`` is ``layout-compact-3`` taken on to the end, with the same
+figures. The chain order moved overflow onto M6 at the column, and the wider
+channel took most of it off again. The five edges left are each one track
+over, two on M6 at the column's west face at y 66.7 um and three on M3 at the
+foot of syndrome SRAM 1 (x 53.6 to 55.9 um, y 75.8 um), where the trial had
+its last edge.
+
+The overflow budget was not met. Detailed routing of ``layout-compact-4`` was
+started with these five one-track edges still over, against the rule that it
+starts only with none. The channel change took the count from 20 to 5, and
+two experiments with soft keep-outs over the mouths of the syndrome channels,
+5 and 10 um deep (``layout-compact-m5`` and ``-m10``), left 2 and 6 edges,
+so none of them removed it. The floorplan check also counted their tap cells
+as cells in a keep-out, so neither was taken. The router finished with no
+violation, and sign-off's DRC found none beyond the 40,777 markers in the
+14 rules that stock blocks break too. The cell-area and setup budgets were
+met.
+
+The hold buffers of ``layout-compact-4`` by what they pad
+(``scripts/hold_buffers.py``), against ``layout-6`` as rebuilt:
+
+=====================  ==========  ======  ======================================================
+class                  derivative  base    cause
+=====================  ==========  ======  ======================================================
+chain links            1,367       8,244   chain order, links between gating groups
+flit input ports       501         567     the specification's 0 ps minimum input budget, input
+                                           registers near the mean arrival
+macro inputs, other    324         40      in the derivative 321 at the CRC SRAMs (319 at the
+                                           high half), from the late tap
+register inputs        4           9       functional paths
+=====================  ==========  ======  ======================================================
+
+.. figure:: images/fec_rx_compact_density.png
+   :width: 600
+
+   Placement density at global placement (share of the free area in each
+   bin), from ``layout-compact-4``.
+
+Comparison with the base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base figures are from ``layout-6`` (as rebuilt) unless the cell names
+``signoff-9`` (930.2 ps), ``eco-0`` or ``signoff-b1`` (892.9 ps, same
+database). The first round is ``layout-compact-1``, which stopped after global
+route, and the last is ``layout-compact-4`` unless the cell names a run.
+
+=============================  =======================  =======================  ==========================
+figure                         base                     first round              last round
+=============================  =======================  =======================  ==========================
+die area (um2)                 40,647                   31,390                   31,390
+core area (um2)                38,818                   29,785                   29,785
+utilization, floorplan         46.3%                    60.4%                    60.4%
+cells and macros, final        49.7% (signoff-9)        not routed               63.4% (signoff-compact1)
+standard cells, scan netlist   9,548 um2                9,518 um2                9,518 um2
+standard cells, global route   10,865 um2               10,967 um2               10,421 um2
+standard cells, final          10,734 um2 (signoff-9)   not routed               10,320 um2 (signoff-compact1)
+hold buffers                   8,860                    9,422                    2,196
+resized cells                  16,114                   7,966                    8,199
+overflow after global route    1 edge                   3 edges                  5 edges
+overflow after the repairs     none                     1 edge                   5 edges
+router violations              0                        not routed               0
+signal wire M2 (um)            61,887                   not routed               52,719
+signal wire M3 (um)            96,149                   not routed               108,297
+signal wire M4 (um)            110,801                  not routed               97,647
+signal wire M5 (um)            76,206                   not routed               92,791
+signal wire M6 (um)            70,919                   not routed               72,161
+signal wire M7 (um)            29,176                   not routed               33,330
+signal wire, all (um)          445,139                  not routed               456,945
+setup at SS, 892.9 ps          +45.3 ps (signoff-b1)    +18.3 ps (global route)  +30.7 ps (signoff-compact1)
+hold at FF                     +6.7 ps (eco-0)          +10.0 ps (global route)  +9.9 ps (signoff-compact1)
+hold at SS                     +25.5 ps (eco-0)         not recorded             +26.4 ps (signoff-compact1)
+clk_flit skew, SS / FF         33.4 / 28.8 ps           not routed               31.1 / 22.0 ps
+power at 892.9 ps              81.0 mW (signoff-b1)     not routed               80.8 mW (signoff-compact1)
+IR drop, VDD / VSS             1.80% / 1.74%            not routed               2.02% / 1.90%
+                               (signoff-b1)                                      (signoff-compact-ir1)
+SLVT share                     1.41%                    not measured             1.36%, 758 cells
+=============================  =======================  =======================  ==========================
+
+The resized cells are those of the setup repair after the clock tree. The
+final utilization counts the standard cells and macros over the core without
+the well taps (63.7% with them on the derivative). Worst slack by path class
+in the functional mode at 892.9 ps, from ``eco-0`` for the base and
+``signoff-compact1`` for the derivative, in ps:
+
+==================  ========  ==========  ========  ==========  ============  ==========
+class               setup SS  setup SS    hold FF   hold FF     hold SS       hold SS
+                    base      derivative  base      derivative  base          derivative
+==================  ========  ==========  ========  ==========  ============  ==========
+CRC state loop      +45.3     +69.6       +11.6     +16.0       not measured  +55.5
+CRC products        +61.4     +74.7       +14.8     +17.4       not measured  +59.4
+SRAM reads          +242.7    +228.3      +157.6    +145.7      not measured  +101.5
+syndrome to patch   +93.0     +30.7       +11.5     +12.1       not measured  +45.1
+flit ports          +53.5     +84.4       +17.9     +31.0       not measured  +90.9
+other               +72.2     +64.1       +6.7      +9.9        not measured  +26.4
+==================  ========  ==========  ========  ==========  ============  ==========
+
+The SRAM read figures rest on typical-only SRAM views and are estimates. The
+syndrome-to-patch path lost 62 ps against the base and is now the worst setup
+path (``loc1_log_s1[0]`` to ``loc2_position[6]``), while the CRC loop and
+products gained 24 and 13 ps.

@@ -35,7 +35,12 @@ total   456,945      506,497 vias
 ======  ===========  =====
 
 The route check finds 13 bands holding 1,313 of the 3,915 M7 tracks, no signal
-wire or via in a band and none above M7.
+wire or via in a band and none above M7. Both band checks were seen to fail on
+the base's pattern at this die: on a copy of this DEF with each band cut to
+6.4 um (100 tracks), with a copy of the configuration to match, the
+floorplan check reported ``FAIL M7 band share: 1300 of 3915 M7 tracks
+reserved (33.21%), at least a third (1305) wanted`` and the route check
+``FAIL 1300 of 3915 M7 tracks in the bands (33.21%), at least 33.33% wanted``.
 
 Power grid
 ----------
