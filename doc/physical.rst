@@ -1036,8 +1036,9 @@ two experiments with soft keep-outs over the mouths of the syndrome channels,
 5 and 10 um deep (``layout-compact-m5`` and ``-m10``), left 2 and 6 edges,
 so none of them removed it. The floorplan check also counted their tap cells
 as cells in a keep-out, so neither was taken. The router finished with no
-violation, and sign-off's DRC found none beyond the 40,777 markers in the
-14 rules that stock blocks break too. The cell-area and setup budgets were
+violation, and sign-off's DRC, which runs the deck on 68 of the die's 338
+windows, found none beyond the 40,777 markers in the 14 rules that stock
+blocks break too. The cell-area and setup budgets were
 met.
 
 The hold buffers of ``layout-compact-4`` by what they pad
@@ -1103,19 +1104,20 @@ SLVT share                     1.41%                    not measured            
 The resized cells are those of the setup repair after the clock tree. The
 final utilization counts the standard cells and macros over the core without
 the well taps (63.7% with them on the derivative). Worst slack by path class
-in the functional mode at 892.9 ps, from ``eco-0`` for the base and
-``signoff-compact1`` for the derivative, in ps:
+in the functional mode at 892.9 ps, from ``eco-0`` for the base (hold at SS
+from ``b-slack``, sign-off's slack check alone on the stepping-B database as
+rebuilt) and ``signoff-compact1`` for the derivative, in ps:
 
 ==================  ========  ==========  ========  ==========  ============  ==========
 class               setup SS  setup SS    hold FF   hold FF     hold SS       hold SS
                     base      derivative  base      derivative  base          derivative
 ==================  ========  ==========  ========  ==========  ============  ==========
-CRC state loop      +45.3     +69.6       +11.6     +16.0       not measured  +55.5
-CRC products        +61.4     +74.7       +14.8     +17.4       not measured  +59.4
-SRAM reads          +242.7    +228.3      +157.6    +145.7      not measured  +101.5
-syndrome to patch   +93.0     +30.7       +11.5     +12.1       not measured  +45.1
-flit ports          +53.5     +84.4       +17.9     +31.0       not measured  +90.9
-other               +72.2     +64.1       +6.7      +9.9        not measured  +26.4
+CRC state loop      +45.3     +69.6       +11.6     +16.0       +40.2         +55.5
+CRC products        +61.4     +74.7       +14.8     +17.4       +44.3         +59.4
+SRAM reads          +242.7    +228.3      +157.6    +145.7      +112.3        +101.5
+syndrome to patch   +93.0     +30.7       +11.5     +12.1       +48.9         +45.1
+flit ports          +53.5     +84.4       +17.9     +31.0       +59.4         +90.9
+other               +72.2     +64.1       +6.7      +9.9        +25.5         +26.4
 ==================  ========  ==========  ========  ==========  ============  ==========
 
 The SRAM read figures rest on typical-only SRAM views and are estimates. The

@@ -52,3 +52,4 @@ layout-compact-m10,2026-12-21,configuration before dc878bc netlist 2e5a8743,glob
 signoff-compact-ir1,2026-12-21,configuration before dc878bc netlist 2e5a8743,sign-off (power and ir),892.9,,,,,,,--only power ir on layout-compact-4 with the base's grid: VDD 2.02% (14.2 mV) at the bottom regfile and VSS 1.90% at the top one; 80.8 mW; grid kept
 signoff-compact0,2026-12-21,configuration before dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole),892.9,30.7,0.0,9.9,5,0,10320,whole run on layout-compact-4 before its first record: 28 checks pass; record fails as runs/signoff.csv had no row yet
 signoff-compact1,2026-12-21,dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole; recorded),892.9,30.7,0.0,9.9,5,0,10320,whole run of fec_rx_compact on layout-compact-4 with --record: SIGNOFF PASS; 28 checks pass; IR VDD 2.02% and VSS 1.90%; 80.8 mW; mutants 30 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches
+b-slack,2026-12-21,634cf29 netlist 2e5a8743,sign-off (slack) of stepping B,892.9,45.3,0.0,6.7,,,,--only slack on the stepping-B database rebuilt in this session (DEF equal to release 1.2) for hold at SS by class: worst +25.5 ps (CRC error counter)
