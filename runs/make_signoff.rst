@@ -211,3 +211,63 @@ as at release 1.1, and stepping D's patched netlist, DEF and round netlist as
 ``signoff-d2`` judged, and its 1,224 differing bytes are the date fields of
 the library and cell headers, as at release 1.1.
 
+
+Release 1.3
+-----------
+
+Run ``release-1.3`` is ``make signoff`` from a fresh clone of commit 8824639,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
+beside a CI trial from a clean clone for its first twelve minutes. It rebuilt
+the four revisions and the compact derivative from the committed files in 117
+minutes 15 seconds and ended::
+
+  30 passed, 0 failed
+
+The 25 steps of the four revisions passed as at release 1.2 (the base in 210 s
+of layout and 1,035 s of sign-off, the steppings' sign-off runs in 1,071,
+966 and 1,121 s), and every DEF came out identical to release 1.2's: the base
+e850c98d, stepping B 1f4a1dce, stepping C 69d8114a, stepping D 456dab80. The
+layout pictures in the clone were left unchanged, the base's included. The
+five steps of the derivative:
+
+==========================  ========  ==============================================================
+step                        time (s)  result
+==========================  ========  ==============================================================
+layout-compact              229       the base's netlist to GDS in the compact outline; DEF (md5
+                                      adef7e75) and netlist identical to the ones
+                                      ``signoff-compact1`` judged
+equiv-place-compact         11        placed scan netlist equal to the RTL
+signoff-compact             955       ``SIGNOFF PASS fec_rx_compact: 29 passed``, record 17 of 17
+checks-compact              56        four-state start-up and scan shift through all 16 chains on
+                                      its netlist, SLVT 1.36%, floorplan and scan check 37 of 37
+                                      against its own plan, every flit pin on a register, route
+                                      check, skew and insertion at every corner and mode, final
+                                      netlist equal to the RTL
+handoff-compact             214       views built; SDCs within 3 ps of sign-off, no unconstrained
+                                      endpoint
+==========================  ========  ==============================================================
+
+==============================  ========  ========  ========  ========  ==============
+figure                          fec_rx    fec_rx_b  fec_rx_c  fec_rx_d  fec_rx_compact
+==============================  ========  ========  ========  ========  ==============
+flit clock period (ns)          0.9302    0.8929    0.8333    0.8333    0.8929
+setup slack, SS (ps)            +74.9     +45.3     +10.6     +10.6     +30.7
+hold slack, FF (ps)             +6.7      +6.7      +6.7      +6.7      +9.9
+power (mW)                      78.9      81.0      84.9      84.9      80.8
+static drop, VDD                1.74%     1.80%     1.90%     1.90%     2.02%
+standard cells (um2)            10,734    10,734    10,734    10,762    10,320
+signal wire (um)                445,139   445,139   445,139   448,289   456,945
+==============================  ========  ========  ========  ========  ==============
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All five record checks compared every figure with runs/signoff.csv and passed,
+so nothing was recorded by this run. The derivative's GDS has the size of the
+one ``signoff-compact1`` judged, and its 1,176 differing bytes are the date
+fields of its headers.

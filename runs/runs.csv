@@ -53,3 +53,4 @@ signoff-compact-ir1,2026-12-21,configuration before dc878bc netlist 2e5a8743,sig
 signoff-compact0,2026-12-21,configuration before dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole),892.9,30.7,0.0,9.9,5,0,10320,whole run on layout-compact-4 before its first record: 28 checks pass; record fails as runs/signoff.csv had no row yet
 signoff-compact1,2026-12-21,dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole; recorded),892.9,30.7,0.0,9.9,5,0,10320,whole run of fec_rx_compact on layout-compact-4 with --record: SIGNOFF PASS; 28 checks pass; IR VDD 2.02% and VSS 1.90%; 80.8 mW; mutants 30 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches
 b-slack,2026-12-21,634cf29 netlist 2e5a8743,sign-off (slack) of stepping B,892.9,45.3,0.0,6.7,,,,--only slack on the stepping-B database rebuilt in this session (DEF equal to release 1.2) for hold at SS by class: worst +25.5 ps (CRC error counter)
+release-1.3,2026-12-21,8824639 netlist 2e5a8743 and the patched netlist,make signoff from a clean checkout (four revisions and the compact derivative),930.2 / 892.9 / 833.3 / 833.3 / 892.9,74.9 / 45.3 / 10.6 / 10.6 / 30.7,0.0,6.7 / 9.9,0,0,10734 / 10762 / 10320,30 steps passed in 117 min 15 s: the four revisions with DEFs identical to release 1.2's; the compact derivative's DEF and netlist identical to layout-compact-4's; SIGNOFF PASS for all five with their record checks
