@@ -4,7 +4,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 # The plan's figures are settings of the level's flow configuration; these are the base's values,
@@ -142,6 +142,7 @@ def read_def(path):
     design = {
         "components": {}, "pins": {}, "blockages": [], "placement_blockages": [],
         "rows": [], "nets": {}, "special_wires": [], "special_vias": [], "vias": {}, "tracks": {},
+        "regions": [], "special_nets": {},
     }
     text = Path(path).read_text()
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -195,6 +196,13 @@ def read_def(path):
             "special": "+ SPECIAL" in entry,
         }
 
+    for entry in section("REGIONS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        for box in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry.split("+")[0]):
+            design["regions"].append((name.group(1), tuple(int(value) for value in box)))
+
     for entry in section("BLOCKAGES").split(";"):
         rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         if not rect:
@@ -211,6 +219,7 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)", entry)
         if not name:
             continue
+        design["special_nets"][name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         for part in re.split(r"\b(?:ROUTED|NEW)\b", entry)[1:]:
             words = part.split()
             layer, width = words[0], int(words[1])
@@ -236,7 +245,9 @@ def read_def(path):
             continue
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         routed = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
-        design["nets"][name.group(1)] = {"connections": connections, "layers": routed}
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        design["nets"][name.group(1)] = {"connections": connections, "layers": routed,
+                                         "use": use.group(1) if use else "SIGNAL"}
     return design
 
 
@@ -764,6 +775,308 @@ def check_chains(results, design, masters, chain_file):
                   f"{chain_file} lists the same {len(recorded)} chains in the same order")
 
 
+# Spare cells
+
+SPARE_NAME = re.compile(r"spare_(\d+)_(tie_low|tie_high|([a-z]+\d*)(?:_\d+)?)")
+SPARE_AREA_LIMIT = 0.01
+LEF_BLOCKS = ("LAYER", "VIA", "VIARULE", "NONDEFAULTRULE", "SITE", "MACRO")
+FILL_MASTER = re.compile(r"(TAPCELL|FILLER|DECAP)")
+FLOP_MASTER = re.compile(r"(ASYNC_|S?DF|DHL|DLL|ICG)")
+
+
+def read_routing_rules(path):
+    """Default wire width of each routing layer and the shapes of each fixed via, in um."""
+    widths = {}
+    vias = defaultdict(list)
+    block = kind = layer = None
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if block is None and words[0] in ("UNITS", "PROPERTYDEFINITIONS"):
+            kind, block = words[0], words[0]
+        elif block is None and len(words) > 1 and words[0] in LEF_BLOCKS:
+            kind, block, layer = words[0], words[1], None
+        elif block is not None and words == ["END", block]:
+            block = None
+        elif kind == "LAYER" and words[0] == "WIDTH" and block not in widths:
+            widths[block] = float(words[1])
+        elif kind == "VIA" and words[0] == "LAYER":
+            layer = words[1]
+        elif kind == "VIA" and words[0] == "RECT" and layer:
+            vias[block].append((layer, tuple(float(value) for value in words[1:5])))
+    return widths, vias
+
+
+def wire_shapes(path, names, layer, width, lef_vias):
+    """Boxes on one layer of the named nets' wires, patches and vias, in DEF units, with the nets
+    that were not found and the route steps that could not be read."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    half = round(width * units / 2)
+    via_boxes = {}
+    for name, rects in lef_vias.items():
+        via_boxes[name] = [tuple(round(value * units) for value in rect)
+                           for rect_layer, rect in rects if rect_layer == layer]
+
+    # A via made from a rule carries no shapes in the DEF. Its position stands in for them.
+    vias = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.M | re.S)
+    for entry in (vias.group(1) if vias else "").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        rects = re.findall(rf"RECT\s+{layer}\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        via_boxes[name.group(1)] = [tuple(int(value) for value in rect) for rect in rects]
+        if not rects and re.search(rf"\+\s+LAYERS\s+.*\b{layer}\b", entry):
+            via_boxes[name.group(1)] = [(-1, -1, 1, 1)]
+
+    shapes = defaultdict(list)
+    unread = []
+    found = set()
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    for entry in (nets.group(1) if nets else "").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name or name.group(1) not in names:
+            continue
+        net = name.group(1)
+        found.add(net)
+        for step in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", entry)[1:]:
+            step = step.split("+")[0]
+            step_layer = step.split()[0]
+            patch = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", step)
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", step.split("RECT")[0]):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            if not points:
+                unread.append(f"{net} {step.strip()[:40]}")
+                continue
+            if step_layer == layer:
+                for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                    shapes[net].append((min(xa, xb) - half, min(ya, yb) - half,
+                                        max(xa, xb) + half, max(ya, yb) + half))
+                if patch:
+                    dx0, dy0, dx1, dy1 = (int(value) for value in patch.groups())
+                    shapes[net].append((points[0][0] + dx0, points[0][1] + dy0, points[0][0] + dx1, points[0][1] + dy1))
+            words = re.sub(r"RECT\s*\([^)]*\)|\([^)]*\)|MASK\s+\d+|STYLE\s+\d+|TAPER(RULE\s+\S+)?", " ",
+                           step).split()[1:]
+            for word in words:
+                if word not in via_boxes:
+                    unread.append(f"{net} via {word}")
+                    continue
+                x, y = points[-1]
+                for x0, y0, x1, y1 in via_boxes[word]:
+                    shapes[net].append((x + x0, y + y0, x + x1, y + y1))
+    if not nets:
+        unread.append("no NETS section")
+    return shapes, sorted(set(names) - found), unread
+
+
+def short_master(name):
+    return name.split("_ASAP7")[0]
+
+
+def find_spares(design):
+    clusters = defaultdict(dict)
+    strays = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match:
+            clusters[int(match.group(1))][match.group(2)] = name
+        else:
+            strays.append(name)
+    return clusters, strays
+
+
+def spare_usage(design, masters, clusters):
+    """Pins of every spare gate with their nets, the gates in use, and the faults of the tie-offs."""
+    pin_net = {}
+    for net_name, net in design["nets"].items():
+        for instance, pin in net["connections"]:
+            pin_net[(instance, pin)] = net_name
+    supply = {name for name, net in design["nets"].items() if net["use"] in ("POWER", "GROUND")}
+    for net_name, connections in design["special_nets"].items():
+        supply.add(net_name)
+        for instance, pin in connections:
+            if instance not in ("*", "PIN"):
+                pin_net[(instance, pin)] = net_name
+    tie_nets = {f"spare_{index}_{level}" for index in clusters for level in ("low", "high")}
+
+    gates = []
+    faults = []
+    for index, cells in sorted(clusters.items()):
+        own = {f"spare_{index}_low", f"spare_{index}_high"}
+        for level in ("low", "high"):
+            tie = cells.get(f"tie_{level}")
+            net = design["nets"].get(f"spare_{index}_{level}")
+            drivers = []
+            for instance, pin in net["connections"] if net else []:
+                component = design["components"].get(instance)
+                master = masters.get(component["master"]) if component else None
+                if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                    drivers.append(instance)
+            if tie is None or drivers != [tie]:
+                faults.append(f"spare_{index}_{level} driven by {drivers or 'nothing'}")
+
+        for suffix, name in sorted(cells.items()):
+            if suffix.startswith("tie_"):
+                continue
+            master = masters.get(design["components"][name]["master"])
+            if master is None:
+                faults.append(f"{name} of unknown master {design['components'][name]['master']}")
+                continue
+            inputs = []
+            outputs = []
+            for pin, info in master["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                if info["direction"] == "INPUT":
+                    inputs.append((pin, pin_net.get((name, pin))))
+                elif info["direction"] == "OUTPUT":
+                    outputs.append((pin, pin_net.get((name, pin))))
+            used = False
+            for pin, net in inputs:
+                if net is None:
+                    faults.append(f"{name} {pin} open")
+                elif net in supply or (net in tie_nets and net not in own):
+                    faults.append(f"{name} {pin} on {net}")
+                elif net not in own:
+                    used = True
+            if used:
+                for pin, net in outputs:
+                    loads = [item for item in design["nets"].get(net, {}).get("connections", []) if item[0] != name]
+                    if not loads:
+                        faults.append(f"{name} in use with {pin} driving nothing")
+            gates.append({"name": name, "kind": SPARE_NAME.fullmatch(name).group(3), "used": used,
+                          "nets": [net for _, net in inputs + outputs if net]})
+    return gates, faults
+
+
+def check_spare_kit(results, design, clusters, strays):
+    faults = [f"{name} is no cluster cell" for name in strays]
+    kits = {}
+    for index, cells in sorted(clusters.items()):
+        kits[index] = Counter(design["components"][name]["master"] for suffix, name in cells.items()
+                              if not suffix.startswith("tie_"))
+        for level, prefix in (("low", "TIELO"), ("high", "TIEHI")):
+            tie = cells.get(f"tie_{level}")
+            if tie is None or not design["components"][tie]["master"].startswith(prefix):
+                faults.append(f"spare_{index} has no tie-{level} cell")
+    shapes = Counter(tuple(sorted(kit.items())) for kit in kits.values())
+    reference = Counter(dict(shapes.most_common(1)[0][0])) if shapes else Counter()
+    for index, kit in kits.items():
+        if kit != reference:
+            differences = [f"{short_master(master)} {kit[master]} of {reference[master]}"
+                           for master in sorted(set(kit) | set(reference)) if kit[master] != reference[master]]
+            faults.append(f"spare_{index}: {', '.join(differences)}")
+    totals = sum(kits.values(), Counter())
+    ties = sum(1 for cells in clusters.values() for suffix in cells if suffix.startswith("tie_"))
+    results.check("spares counted", bool(clusters) and bool(reference) and not faults,
+                  f"{len(clusters)} clusters of {sum(reference.values())} gates and two tie cells, "
+                  f"{sum(totals.values())} gates ("
+                  + ", ".join(f"{count} {short_master(master)}" for master, count in sorted(totals.items()))
+                  + f") and {ties} tie cells" + (f"; {len(faults)} faults: {faults[:6]}" if faults else ""))
+
+
+def check_spare_area(results, design, masters, spares):
+    cells = 0.0
+    spare_area = 0.0
+    unknown = set()
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            unknown.add(component["master"])
+            continue
+        if master["class"] == "BLOCK" or FILL_MASTER.match(component["master"]):
+            continue
+        area = master["size"][0] * master["size"][1]
+        cells += area
+        if name in spares:
+            spare_area += area
+    share = spare_area / cells if cells else 1.0
+    results.check("spare area", spare_area > 0 and not unknown and share < SPARE_AREA_LIMIT,
+                  f"{spare_area:.1f} um2 of {cells:.0f} um2 of standard cells without fill ({100 * share:.3f}%), "
+                  f"limit {100 * SPARE_AREA_LIMIT:.0f}%"
+                  + (f"; unknown masters {sorted(unknown)[:4]}" if unknown else ""))
+
+
+def check_spare_keepouts(results, design, masters, units, spares):
+    macros = placed_macros(design, masters, units)
+    keepouts = [(f"macro {name}", macro["box"]) for name, macro in macros.items()]
+    keepouts += [(f"blockage of {owner}", box) for owner, box in design["placement_blockages"]]
+    keepouts += [(f"region {name}", box) for name, box in design["regions"]]
+    faults = []
+    for name in sorted(spares):
+        component = design["components"][name]
+        master = masters.get(component["master"])
+        if master is None or component["origin"] is None:
+            faults.append(f"{name} unplaced or of unknown master")
+            continue
+        box = orient_box(master, component["origin"], component["orient"], units)
+        faults += [f"{name} in {owner}" for owner, keepout in keepouts if overlaps(box, keepout)]
+    ok = spares and macros and design["placement_blockages"] and design["regions"] and not faults
+    results.check("spares clear of keep-outs", bool(ok),
+                  f"{len(spares)} spare and tie cells against {len(macros)} macros, "
+                  f"{len(design['placement_blockages'])} placement blockages and {len(design['regions'])} region boxes"
+                  + (f"; {len(faults)} faults: {faults[:6]}" if faults else ""))
+
+
+def check_spare_bands(results, design, def_file, nets, widths, lef_vias):
+    bands = [box for layer, box in design["blockages"] if layer == "M7"]
+    if "M7" not in widths:
+        results.check("spare wiring outside the bands", False, "no M7 width in the technology LEF")
+        return
+    shapes, missing, unread = wire_shapes(def_file, set(nets), "M7", widths["M7"], lef_vias)
+    hits = sorted({net for net, boxes in shapes.items() for box in boxes
+                   if any(overlaps(box, band) for band in bands)})
+    count = sum(len(boxes) for boxes in shapes.values())
+    ok = bands and nets and not missing and not unread and not hits
+    results.check("spare wiring outside the bands", bool(ok),
+                  f"{len(nets)} spare nets with {count} M7 shapes against {len(bands)} reserved M7 bands"
+                  + (f"; in a band: {hits[:4]}" if hits else "")
+                  + (f"; not in NETS {missing[:4]}" if missing else "")
+                  + (f"; unread {unread[:4]}" if unread else ""))
+
+
+def check_spare_ties(results, gates, faults, clusters):
+    used = Counter(gate["kind"] for gate in gates if gate["used"])
+    results.check("spare inputs tied", bool(gates) and not faults,
+                  f"{len(gates)} spare gates in {len(clusters)} clusters with {2 * len(clusters)} tie nets, "
+                  f"{sum(used.values())} in use"
+                  + (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(used.items()))})" if used else "")
+                  + (f"; {len(faults)} faults: {faults[:6]}" if faults else ""))
+
+
+def check_spare_chains(results, design, chain_file, spares):
+    if not Path(chain_file).is_file():
+        results.check("no spare on a chain", False, f"{chain_file} is missing")
+        return
+    recorded = [line.strip() for line in Path(chain_file).read_text().splitlines() if line.startswith("  ")]
+    on_chain = [name for name in recorded if name.startswith("spare_")]
+    flops = [name for name in spares if FLOP_MASTER.match(design["components"][name]["master"])]
+    results.check("no spare on a chain", bool(recorded) and not on_chain and not flops,
+                  f"{len(recorded)} flops in the chain record, {len(on_chain)} of them spares; {len(flops)} spare flops"
+                  + (f": {(on_chain + flops)[:4]}" if on_chain or flops else ""))
+
+
+def check_spares(results, design, masters, units, def_file, chain_file, tech_lef):
+    clusters, strays = find_spares(design)
+    spares = {name for name in design["components"] if name.startswith("spare_")}
+    check_spare_kit(results, design, clusters, strays)
+    check_spare_area(results, design, masters, spares)
+    check_spare_keepouts(results, design, masters, units, spares)
+
+    gates, faults = spare_usage(design, masters, clusters)
+    nets = {f"spare_{index}_{level}" for index in clusters for level in ("low", "high")}
+    nets |= {net for gate in gates if gate["used"] for net in gate["nets"]}
+    widths, lef_vias = read_routing_rules(tech_lef)
+    check_spare_bands(results, design, def_file, nets, widths, lef_vias)
+    check_spare_ties(results, gates, faults, clusters)
+    check_spare_chains(results, design, chain_file, spares)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -806,6 +1119,9 @@ def main():
     check_layers(results, design, settings, layer_order)
     check_bands(results, design, units, settings)
     check_chains(results, design, masters, arguments.chains)
+    if settings.get("FEC_SPARES") == "1":
+        check_spares(results, design, masters, units, arguments.def_file, arguments.chains,
+                     platform / "lef" / "asap7_tech_1x_201209.lef")
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 and results.passed > 0 else 1
