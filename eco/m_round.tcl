@@ -338,6 +338,7 @@ puts "held as special wiring: $held nets, $shapes shapes"
 set record [open $output_dir/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} { error "the change touches clock net $name" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   puts $record $name
@@ -345,12 +346,13 @@ foreach name [lsort [dict keys $changed]] {
 close $record
 puts "changed nets: [dict size $changed]"
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+# Top layer of the changed nets (ECO_TOP_LAYER)
+set top_layer $::env(ECO_TOP_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer 0.25
 global_route -verbose
 detailed_route -output_drc $output_dir/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -top_routing_layer $top_layer -verbose 1
 
 write_def $output_dir/scratch.def
 puts "round took [expr {[clock seconds] - $start_time}] s"

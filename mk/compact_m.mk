@@ -2,7 +2,9 @@
 # layout by reconnecting spares, in a folder of its own. The plan is eco/m_plan.tcl, the round
 # eco/m_round.tcl.
 
-COMPACT_M_DIR      = $(abspath $(BUILD))/compact_m
+COMPACT_M_DIR     ?= $(abspath $(BUILD))/compact_m
+COMPACT_M_PLAN    ?= eco/m_plan.tcl
+COMPACT_M_TOP_LAYER ?= M7
 COMPACT_M_RESULTS  = $(COMPACT_M_DIR)/flow/results/asap7/fec_rx/base
 COMPACT_M_ROUND    = $(COMPACT_M_DIR)/round
 COMPACT_M_VARS     = PNR_DIR=$(COMPACT_M_DIR) PNR_CONFIG=$(COMPACT_S_CONFIG) \
@@ -10,7 +12,7 @@ COMPACT_M_VARS     = PNR_DIR=$(COMPACT_M_DIR) PNR_CONFIG=$(COMPACT_S_CONFIG) \
 COMPACT_M_START    = $(COMPACT_S_DIR)/6_final.def
 SIGNOFF_COMPACT_M_CONFIG := signoff/fec_rx_compact_m.toml
 
-.PHONY: eco-compact-m eco-compact-m-steps equiv-compact-m signoff-compact-m checks-compact-m \
+.PHONY: eco-compact-m eco-compact-m-steps signoff-early-compact-m equiv-compact-m signoff-compact-m checks-compact-m \
   mask-list-compact-m handoff-compact-m
 
 eco-compact-m:
@@ -29,7 +31,7 @@ eco-compact-m-steps:
 	python3 scripts/counter_cones.py $(BUILD)/synth/fec_rx.v $(BUILD)/synth_m/fec_rx.v $(COMPACT_M_CONES) \
 	  > $(COMPACT_M_ROUND)/cones.txt
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath eco/m_round.tcl) RUN_LOG_NAME_STEM=m_round \
-	  ECO_INPUT_DEF=$(COMPACT_M_START) ECO_PLAN=$(abspath eco/m_plan.tcl) ECO_OUTPUT=$(COMPACT_M_ROUND) \
+	  ECO_INPUT_DEF=$(COMPACT_M_START) ECO_PLAN=$(abspath $(COMPACT_M_PLAN)) ECO_TOP_LAYER=$(COMPACT_M_TOP_LAYER) ECO_OUTPUT=$(COMPACT_M_ROUND) \
 	  > $(COMPACT_M_ROUND)/round.log 2>&1; status=$$?; \
 	  grep -E "^(detect|move|spares used|held as|changed nets|round took)" $(COMPACT_M_ROUND)/round.log; \
 	  test $$status -eq 0 && test -f $(COMPACT_M_ROUND)/scratch.def \
@@ -54,6 +56,17 @@ eco-compact-m-steps:
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/6_final.gds
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
 	$(MAKE) --no-print-directory route-report
+
+# CI has no layout of this level, so the early run reads its synthesized netlist
+signoff-early-compact-m: m-sources
+	signoff run $(SIGNOFF_COMPACT_M_CONFIG) --early $(BUILD)/synth_m/fec_rx.v --out $(BUILD)/signoff/early_compact_m
+
+# Layers that differ from fec_rx_compact_s's GDS: only metal and vias up to M7 may
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+mask-list-compact-m:
+	$(MASK_PYTHON) scripts/mask_list.py $(COMPACT_S_DIR)/6_final.gds $(COMPACT_M_DIR)/6_final.gds \
+	  --out $(COMPACT_M_DIR)/mask_list.txt
 
 equiv-compact-m:
 	$(MAKE) --no-print-directory equiv-netlist SYNTH_DESIGN=design_m.json SYNTH_DIR=$(BUILD)/synth_m \

@@ -18,6 +18,10 @@ CLASSES = [
 ]
 ORDER = ["CRC state loop", "CRC products", "SRAM reads", "syndrome to patch", "flit ports", "other"]
 
+# The metal-only change's class, taken out of "other" on request
+COUNTER_CLASS = ("error counters", None,
+                 re.compile(r"^u_registers\.u_flit_registers\.(corrected|uncorrectable|crc_errors|unchecked)\["))
+
 
 class Unparsed(Exception):
     pass
@@ -57,7 +61,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", help="sta.tsv of each mode and corner (OUT/timing/MODE/CORNER/sta.tsv)")
     parser.add_argument("--below", type=float, default=0.050, help="count endpoints under this slack, in ns")
+    parser.add_argument("--counters", action="store_true", help="count the four error counters as a class of their own")
     args = parser.parse_args()
+    if args.counters:
+        CLASSES.append(COUNTER_CLASS)
+        ORDER.insert(-1, COUNTER_CLASS[0])
 
     for path in args.tables:
         try:
