@@ -14,7 +14,8 @@ all: check
 
 # Steps of the continuous-integration run, in order.
 CI_STEPS := model-check unit formal signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early bench-d \
-  ci-place-compact equiv-place-compact signoff-early-compact
+  ci-place-compact equiv-place-compact signoff-early-compact \
+  ci-place-compact-s signoff-early-compact-s synth-m bench-m signoff-early-compact-m
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -33,8 +34,11 @@ signoff-early:
 # whole sign-off run, the project's own checks and hand-off views, then the stepping-B rounds on
 # that database with the same, then the stepping-C rounds on stepping B's database with the same,
 # then the patched RTL's synthesis and the stepping-D rounds on stepping C's database with the
-# same, then the base's netlist laid out again in the compact outline with the same. Every step
-# runs even when one before it fails, and the run ends with a count.
+# same, then the base's netlist laid out again in the compact outline with the same, then the
+# compact derivative laid out again with spare cells (fec_rx_compact_s) with the same, then the
+# saturating counters as a metal-only round on that layout (fec_rx_compact_m) with its
+# equivalence, mask list and the same. Every step runs even when one before it fails, and the run
+# ends with a count.
 SIGNOFF_B_CONFIG := signoff/fec_rx_b.toml
 SIGNOFF_C_CONFIG := signoff/fec_rx_c.toml
 SIGNOFF_D_CONFIG := signoff/fec_rx_d.toml
@@ -54,7 +58,9 @@ SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base 
   eco equiv-eco eco-check signoff-b checks-b handoff-b \
   eco-c equiv-eco-c eco-check-c signoff-c checks-c handoff-c \
   synth-d eco-d equiv-eco-d eco-check-d signoff-d checks-d handoff-d \
-  layout-compact equiv-place-compact signoff-compact checks-compact handoff-compact
+  layout-compact equiv-place-compact signoff-compact checks-compact handoff-compact \
+  layout-compact-s equiv-place-compact-s signoff-compact-s checks-compact-s handoff-compact-s \
+  synth-m eco-compact-m equiv-compact-m mask-list-compact-m signoff-compact-m checks-compact-m handoff-compact-m
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
