@@ -98,10 +98,14 @@ offset       name                   access  reset  fields
 0x0104       ``COUNTER_CLEAR``      WO      --     a write of any value clears all five counters,
                                                    and in stepping D the first-error log
 0x0110       ``FLITS``              RO      0      flits sent out
-0x0114       ``CORRECTED``          RO      0      flits sent with ``flit_out_corrected``
-0x0118       ``UNCORRECTABLE``      RO      0      flits sent with ``flit_out_uncorrectable``
-0x011C       ``CRC_ERRORS``         RO      0      checked flits whose CRC failed
-0x0120       ``UNCHECKED``          RO      0      flits sent unchecked during a reload
+0x0114       ``CORRECTED``          RO      0      flits sent with ``flit_out_corrected``, saturating in
+                                                   ``fec_rx_compact_m`` only
+0x0118       ``UNCORRECTABLE``      RO      0      flits sent with ``flit_out_uncorrectable``, saturating
+                                                   in ``fec_rx_compact_m`` only
+0x011C       ``CRC_ERRORS``         RO      0      checked flits whose CRC failed, saturating in
+                                                   ``fec_rx_compact_m`` only
+0x0120       ``UNCHECKED``          RO      0      flits sent unchecked during a reload, saturating in
+                                                   ``fec_rx_compact_m`` only
 0x0124       ``ERROR_FLIT``         RO      0      stepping D: ``FLITS`` as it read just before the logged
                                                    flit was counted
 ===========  =====================  ======  =====  ========================================================
@@ -110,6 +114,12 @@ Counters are 32 bits and wrap. Each counts in the cycle that the flit's last
 beat is on ``flit_out``. A clear and an increment in the same cycle leave the
 counter at 0. A read returns the value in the flit cycle that the handshake
 samples it.
+
+In ``fec_rx_compact_m`` the four error counters (``CORRECTED``,
+``UNCORRECTABLE``, ``CRC_ERRORS`` and ``UNCHECKED``) saturate instead. A
+counter that reads 0xFFFF_FFFF stays there until a ``COUNTER_CLEAR`` or a flit
+reset, while the other counters go on counting. ``FLITS`` wraps in every
+level.
 
 The base, stepping B and stepping C have no first-error log. In them
 ``STATUS[9:7]`` read 0 and 0x0124 is unmapped, so a read of it returns 0 with
@@ -172,6 +182,19 @@ first cycle after ``rst_flit_n`` rises               a valid beat is taken as be
 flit reset with the bus idle, any length             ``FLIT_RESET_SEEN`` is set and the copy is refreshed, so an
                                                      enabled engine is enabled again, and its set reloads
 ===================================================  ===========================================================
+
+An error counter of ``fec_rx_compact_m`` at 0xFFFF_FFFF behaves as follows:
+
+=====================  ===============================================================
+case                   outcome
+=====================  ===============================================================
+increment              the counter stays at 0xFFFF_FFFF, and the other counters count
+                       as usual
+read                   returns 0xFFFF_FFFF with OKAY
+``COUNTER_CLEAR``      the counter reads 0 afterwards, also with an increment in the
+                       same cycle, and counts up from there
+flit reset             the counter reads 0 after the reset, as every counter does
+=====================  ===============================================================
 
 First-error log in stepping D
 -----------------------------

@@ -744,3 +744,53 @@ table and no instance budget.
 The floorplan sizes, pins, bands, power grid and closure of the derivative are
 derived in *Physical design*, section "Compact derivative". Its outline, pins
 and supply pins are given in *Integration notes*, section "Compact derivative".
+
+Spare cells and the saturating counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the next tapeout, and without spare cells a fix found
+after its masks are made would need a full mask set. Two more levels follow it,
+and every released level stays as it is.
+
+``fec_rx_compact_s`` is the mask set. Its function, RTL, netlist and testbench
+are those of the compact derivative, and it is laid out again with the
+compact's floorplan, scripts and limits. Clusters of spare gates (inverters, a
+buffer, two- and four-input NAND and NOR gates, AOI22, XOR2 and AO22) are
+placed over the free rows after global placement, denser beside the register
+blocks and the control logic than over the CRC array. Their inputs are tied
+off, their outputs are left open, and they are on no scan chain. The spares
+include no flop, because a spare flop would need a new clock-tree sink and a
+scan connection. A fix that needs new state therefore takes a full mask set.
+
+``fec_rx_compact_m`` is a metal-only change of ``fec_rx_compact_s``, in which
+the four error counters (``CORRECTED``, ``UNCORRECTABLE``, ``CRC_ERRORS`` and
+``UNCHECKED``) saturate at 0xFFFF_FFFF instead of wrapping. At 70 M flits/s an
+all-error stream wraps a 32-bit counter in about a minute, and the wrapped
+counter then reads lower than the true count. A saturated counter reads
+0xFFFF_FFFF, which software can take as "at least this many". ``FLITS`` keeps
+wrapping. A clear and a flit reset still win over an increment, also at
+saturation, so the counter reads 0 afterwards and counts up from there. Each
+error counter saturates on its own, and the others go on counting. The
+register outcomes are given in *Todiramphus-FEC interface*, section "Where
+requests meet".
+
+The change is an RTL patch (``eco/m_rtl.patch``) applied to a copy, as for
+stepping D, and the patched RTL is synthesized only to give the reference
+netlist for equivalence. The layout reaches it by reconnecting spare cells
+with every instance kept in its place, and the final netlist is proven equal
+to the patched RTL. The testbench cannot show the change, because saturation
+takes 2^32 failing flits (about 7e10 cycles) and the bench may not reach inside
+the design. Its patch (``eco/m_tb.patch``) makes the bench's own count of the
+error counters saturate in the same way and changes nothing else. The
+behaviour is proved instead on the patched register block, starting from any
+value of the counters (``make formal-saturate``):
+
+* an error counter at 0xFFFF_FFFF with its increment, and no clear or reset,
+  stays at 0xFFFF_FFFF,
+* a clear or a flit reset at 0xFFFF_FFFF gives 0,
+* ``FLITS`` goes from 0xFFFF_FFFF to 0 on an increment,
+* below 0xFFFF_FFFF an error counter adds 1 on its increment and holds
+  otherwise, and its next value depends only on its own value, its own
+  increment, the clear and the reset.
+
+Run on the released register block, the same proof fails.
