@@ -59,6 +59,36 @@ fec_rx_compact,setup_slack_ns,0.030737
 fec_rx_compact,synth_cells,47949
 fec_rx_compact,timed_endpoints,64748
 fec_rx_compact,wire_length_um,456945
+fec_rx_compact_m,bench_beats_per_cycle,1
+fec_rx_compact_m,bench_flit_latency_cycles,40
+fec_rx_compact_m,cell_area_um2,10534.5
+fec_rx_compact_m,core_area_um2,29785.2
+fec_rx_compact_m,die_area_um2,31390.2
+fec_rx_compact_m,excepted_endpoints,7334
+fec_rx_compact_m,exceptions,12
+fec_rx_compact_m,hold_slack_ns,0.010188
+fec_rx_compact_m,max_delays_ns,27.2323
+fec_rx_compact_m,period_ns,0.8929
+fec_rx_compact_m,power_mw,81.1123
+fec_rx_compact_m,setup_slack_ns,0.055858
+fec_rx_compact_m,synth_cells,48091
+fec_rx_compact_m,timed_endpoints,64748
+fec_rx_compact_m,wire_length_um,463625
+fec_rx_compact_s,bench_beats_per_cycle,1
+fec_rx_compact_s,bench_flit_latency_cycles,40
+fec_rx_compact_s,cell_area_um2,10534.5
+fec_rx_compact_s,core_area_um2,29785.2
+fec_rx_compact_s,die_area_um2,31390.2
+fec_rx_compact_s,excepted_endpoints,7334
+fec_rx_compact_s,exceptions,12
+fec_rx_compact_s,hold_slack_ns,0.010188
+fec_rx_compact_s,max_delays_ns,27.2323
+fec_rx_compact_s,period_ns,0.8929
+fec_rx_compact_s,power_mw,81.11
+fec_rx_compact_s,setup_slack_ns,0.055858
+fec_rx_compact_s,synth_cells,47949
+fec_rx_compact_s,timed_endpoints,64748
+fec_rx_compact_s,wire_length_um,462209
 fec_rx_d,bench_beats_per_cycle,1
 fec_rx_d,bench_flit_latency_cycles,40
 fec_rx_d,cell_area_um2,10762.2
