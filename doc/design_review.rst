@@ -10,7 +10,10 @@ was made, which gave D1 to D5, and the specification's section on stepping D
 was reviewed in the same way once written, which gave D6 to D9. The plan of the
 compact derivative was reviewed against the released scripts and run records
 before work on it began, which gave CP1 to CP5, and CP6 is the flit input row
-that the plan itself left open. Each row names the test or run that covers it.
+that the plan itself left open. The plan of the spare cells and the
+metal-only change was worked through against the compact derivative's netlist
+and layout before work on it began, which gave M1 to M5. Each row names the
+test or run that covers it.
 Which of them pass is stated in the README.
 
 .. list-table::
@@ -391,3 +394,82 @@ Which of them pass is stated in the README.
        were set aside (the physical design notes give why).
      - ``layout-compact-0``; floorplan check row ``pin row flit input`` and
        port wires on the compact
+   * - M1
+     - The counters have no enable net to gate. Each bit is
+       ``en . next + hold . q``, with one toggle-enable net and one hold net
+       per counter (CORRECTED bit 0: ``AO32`` with ``en`` from the ``AND3``
+       ``_053776_``, 34 loads, and ``hold`` from the ``AND3`` ``_053778_``, 32
+       loads). Gating only ``en`` at 0xFFFF_FFFF leaves ``hold`` at 0, so the
+       counter reads 0. Gating the flag's register changes the port, and
+       ORing all-ones onto ``hold`` makes a saturated counter survive a clear.
+       UNCHECKED's hold net also qualifies the CRC_ERRORS increment, so
+       saturating one changes the other.
+     - serious
+     - The event input of both the toggle-enable and the hold gate of each
+       counter moves onto a spare that qualifies it with "not all ones",
+       after the clear and reset terms. The CRC_ERRORS toggle enable is split
+       from UNCHECKED's hold: its qualifier moves to a spare NOR4 of the
+       clear, the reset and the unchecked flag. The moves come from the
+       patched netlist's cones against the base's.
+     - equivalence of ``fec_rx_compact_m``'s final netlist with the patched
+       RTL (``make equiv-compact-m``; sign-off ``equiv`` of
+       ``signoff-compact-m1``); two broken plans, toggle enable only and no
+       split, which equivalence did not prove; the proof's ``own_next``
+       property for each counter (``make formal``)
+   * - M2
+     - One four-input gate per cluster leaves 10 to 20 within 20 um of the
+       register block against about 40 needed for a parallel detect.
+       ``NOR4xp25`` reaches 302 ps rise transition at 5 fF (limit 320 ps). A
+       tap on the incrementer's ripple chain adds about 150 ps to the class's
+       slowest path (+64 ps in the compact).
+     - serious
+     - ``NAND4xp75`` and ``NOR4xp75``, one of each per cluster, with clusters
+       on a 5 um lattice beside the counters (17 clusters there, 80 in all).
+       The detect is parallel, the low sixteen bits are taken behind their
+       QN inverters so that the ripple chain's first stage carries no extra
+       load, and the change was mapped onto the mask set as a trial before it
+       was taken as final.
+     - the trial in ``runs/layout_compact_s_1.rst`` (worst counter path
+       +1.6, -48.7 and +51.9 ps in three assignments); sign-off ``slack`` of
+       ``signoff-compact-m1``
+   * - M3
+     - A bench test by deposit cannot run. The bench may not reach inside the
+       design, every run must pass on both netlists (where the counter bits
+       are ``DFFHQN`` cells with only QN), and reaching saturation takes
+       2^32 failing flits, about 7e10 cycles, against 40 s for all runs.
+     - serious
+     - Formal properties on the patched flit side (saturation, clear and
+       flit reset at saturation, the FLITS wrap, each counter on its own
+       inputs). The model gets the behaviour, the netlist rests on
+       equivalence, and a mutant survivor in the saturation logic stays
+       listed with its proof.
+     - ``make formal`` (``formal-saturate``, seen failing on the released
+       block and on four broken copies); equivalence; the mutant draw of
+       ``signoff-compact-m1``
+   * - M4
+     - A spare flop fails the floorplan check's all-flops-scan rule, a scan
+       flop off the chains fails the chain rule, and using either needs a new
+       clock-tree sink, which the frozen clock tree forbids.
+     - minor
+     - No flop in the kit. A fix that needs new state takes a full mask
+       set, and the physical design notes say so.
+     - floorplan and scan check on ``fec_rx_compact_s`` (``all flops scan``,
+       ``no spare on a chain``, ``spares counted``)
+   * - M5
+     - Timing does not move only through tie nets. The router moves
+       neighbouring wires and clock trunks in an ECO, FIXED and
+       ``dont_touch`` change nothing, and the compact database already has
+       five one-track overflow edges, FF hold of the class at +9.9 ps and
+       31.1 ps skew. The same holds for the metal-only change, whose GDS
+       comparison could then show every layer changed.
+     - serious
+     - The spares are created after global placement and routed with every
+       other cell, so the mask set is a layout of its own with its own
+       sign-off. In the metal-only change every unchanged net is held as
+       special wiring in a scratch session read from the DEF, only the
+       changed nets are routed, and their wiring is spliced into the start
+       DEF, whose cells, pins and outline are checked equal. Hold and skew
+       come from sign-off.
+     - ``signoff-compact-s1``; ``signoff-compact-m1`` (``frozen`` with
+       ``base_layers``, clock tree, pins and outline kept); the mask list in
+       ``runs/compact_m_1.rst``

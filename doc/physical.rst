@@ -1124,3 +1124,151 @@ The SRAM read figures rest on typical-only SRAM views and are estimates. The
 syndrome-to-patch path lost 62 ps against the base and is now the worst setup
 path (``loc1_log_s1[0]`` to ``loc2_position[6]``), while the CRC loop and
 products gained 24 and 13 ps.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+``fec_rx_compact_s`` is the compact derivative laid out again with spare
+gates, so that a late fix can be made in metal and vias alone.
+``fec_rx_compact_m`` is such a fix: the four error counters saturate at
+0xFFFF_FFFF (specification, section "Compact derivative"), made on
+``fec_rx_compact_s``'s routed layout by reconnecting spares. Both are signed
+off with the compact's limits at 892.9 ps. Figures come from the routed
+layout ``layout-compact-s-1``, the round ``compact-m-1`` and the whole
+sign-off runs ``signoff-compact-s1`` and ``signoff-compact-m1``, all of
+which are in the run table.
+
+.. figure:: images/fec_rx_compact_s_layout.png
+
+   The routed block of ``layout-compact-s-1``, from ``make layout-compact-s``:
+   macros in green, signal wiring up to M7, supply left out.
+
+Spare kit
+~~~~~~~~~
+
+The kit follows the block's own logic mix, which is mostly two-input gates,
+AND-OR and XOR trees and inverters. Each cluster holds twelve gates and two
+tie cells, all LVT:
+
+==================  =====  ===============================================
+cell                count  use
+==================  =====  ===============================================
+``INVx1``           2      polarity, a missing inverted input
+``BUFx2``           1      a repeater for a long new net
+``NAND2xp5``        2      general logic
+``NOR2xp33``        2      general logic
+``NAND4xp75``       1      wide AND terms, such as an all-ones detect
+``NOR4xp75``        1      wide OR terms
+``AOI22xp5``        1      gating a term with its inverse in one stage
+``XOR2xp5``         1      parity and compare
+``AO22x1``          1      a multiplexer or a qualified enable
+``TIEHIx1``         1      drives the NAND inputs
+``TIELOx1``         1      drives every other input
+==================  =====  ===============================================
+
+The four-input gates are the xp75 drive because the xp25 ones reach the
+320 ps slew limit at about 25 um of wire (302 ps rising at 5 fF), which is
+less than the distance between clusters. NAND inputs sit on the tie-high net
+and the others on the tie-low net, so a gate that is only partly used keeps
+its function with the rest of its pins left where they are (a NAND4 on two
+pins is a NAND2, a NOR4 on three is a NOR3). Spare inputs never go to the
+rails directly, since a metal-only fix must be able to move them.
+
+The kit has no flop. A clocked spare flop would be a sink of the clock tree
+and a flop off the scan chains, and an unclocked one could only be used by
+changing the tree, which a metal-only change keeps as it is. A fix that needs
+new state therefore takes a full mask set.
+
+Spare grid
+~~~~~~~~~~
+
+The spares are added by ``flow/spares.tcl``, which the flow runs after the
+chains are stitched on the final global placement
+(``flow/scan_stitch_spares.tcl``). It tries every point of a 5 um lattice
+over the core and keeps a point
+
+* on every fourth row and column of the lattice (a 20 um grid) everywhere,
+* on every second (a 10 um grid) where 80 or more control registers lie within
+  10 um (the register block, sequencer, CRC reload, output flags and resets),
+* anywhere on the 5 um lattice where two or more bits of the flit-side
+  counters lie within 5 um,
+
+if two rows hold the cluster there clear of every macro, macro keep-out and
+port-register region. The cells are put side by side in those two rows and
+marked ``dont_touch``, and legalization, the clock tree, repair, routing and
+fill then treat them as any other cell. The counters are the densest because a
+counter fix needs a detect of 32 bits in two levels of four-input gates, about
+forty of them beside the counters, and one four-input gate of each kind per
+cluster gives that only at the 5 um pitch.
+
+=================================  ===========
+figure (``layout-compact-s-1``)    value
+=================================  ===========
+clusters on the 20 um grid         46
+clusters beside control registers  17
+clusters beside the counters       17
+spare gates                        960
+tie cells                          160
+spare area, ties included          99.1 um2
+share of the standard-cell area    0.94%
+=================================  ===========
+
+The share is counted against the 10,534 um2 of standard cells without fill,
+taps or macros, and the floorplan check holds it under 1%. Clusters do not
+count against the floorplan's starting utilization, which stays the
+compact's 60.3%, since they are added after the floorplan.
+
+The floorplan and scan check (``make checks-compact-s``) adds six rows for a
+level with spares: every cluster holds the whole kit, the spare area is under
+1%, no spare or tie cell stands in a macro, keep-out or port-register region,
+no spare net has an M7 shape inside a reserved band, every unused spare input
+is on its own cluster's tie net, driven by that cluster's tie cell, and no
+spare is on a chain. Each row was seen to fail on an edited copy of the DEF.
+
+Mask set against the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``layout-compact-s-1`` runs the compact's settings unchanged apart from the
+spare stage. Global routing ended with four gcell edges one track over (the
+compact: five), and the router cleared them with no violation.
+
+Figures of the layouts come from ``layout-compact-4`` and
+``layout-compact-s-1``, and the rest from ``signoff-compact1`` and
+``signoff-compact-s1``:
+
+=============================  ==========================  ==========================
+figure                         compact                     with spares
+=============================  ==========================  ==========================
+cell area                      10,320 um2                  10,534 um2
+final utilization              63.7%                       64.5%
+global route overflow          5 edges, one track each     4 edges, one track each
+hold buffers                   2,196                       2,450
+setup at SS, 892.9 ps          +30.7 ps                    +55.9 ps
+hold at FF / SS                +9.9 / +26.4 ps             +10.2 / +32.6 ps
+``clk_flit`` skew at SS        31.2 ps                     19.1 ps
+IR drop, VDD / VSS             2.02% / 1.90%               2.02% / 1.90%
+power                          80.8 mW                     81.1 mW
+router violations              0                           0
+=============================  ==========================  ==========================
+
+By path class in the functional mode, from the two sign-off runs, in ps:
+
+==================  ========  ========  ========  ========  ========  ========
+class               setup SS  setup SS  hold FF   hold FF   hold SS   hold SS
+                    compact   spares    compact   spares    compact   spares
+==================  ========  ========  ========  ========  ========  ========
+CRC state loop      +69.6     +55.9     +16.0     +10.2     +55.5     +41.4
+CRC products        +74.7     +66.4     +17.4     +17.7     +59.4     +53.7
+SRAM reads          +228.3    +246.4    +145.7    +143.8    +101.5    +94.5
+syndrome to patch   +30.7     +86.1     +12.1     +15.8     +45.1     +45.3
+flit ports          +84.4     +100.8    +31.0     +31.6     +90.9     +94.1
+error counters      +64.1     +64.1     +19.6     +20.3     +51.6     +51.1
+other               +74.6     +97.0     +9.9      +11.3     +26.4     +32.6
+==================  ========  ========  ========  ========  ========  ========
+
+The spares take 99 um2 of the free rows and did not hurt the placement: the
+syndrome-to-patch path, the compact's worst, came out 55 ps better, and the
+CRC state loop, now the worst, is 14 ps down but above the compact's worst.
+Of the 214 um2 of extra cell area, 99 um2 are the spares and the rest is
+repair, most of it 254 more hold buffers on chain links. SRAM read figures rest on typical-only SRAM views and
+are estimates.
