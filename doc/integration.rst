@@ -16,7 +16,10 @@ four. The base and steppings B and C also share one netlist. Stepping D adds
 the first-error log to stepping C's netlist, and its clock tree has the log's
 flops as 35 more sinks. The compact derivative is delivered beside them for the
 next I/O die. It has its own outline, pins, M7 bands and supply pins, which are
-given in section "Compact derivative".
+given in section "Compact derivative". Its mask set with spare cells
+(``fec_rx_compact_s``) and the metal-only change on that mask set
+(``fec_rx_compact_m``) have the compact's outline, pins, bands and supply
+pins, and are described in section "Spare cells and the metal-only change".
 
 =============  ============  ==========================================================
 revision       ``clk_flit``  use
@@ -30,6 +33,10 @@ stepping D     1.2 GHz       as stepping C, where firmware correlates FEC failur
                              the PHY's lane margining and reads the first-error log
 compact        1.12 GHz      in the next I/O die's smaller engine slice, on the same
                              condition as stepping B
+compact_s      1.12 GHz      as the compact derivative, the mask set with spare cells,
+                             so that a late fix can be made in metal alone
+compact_m      1.12 GHz      as the compact derivative, where software needs error
+                             counts that never wrap (the four error counters saturate)
 =============  ============  ==========================================================
 
 Stepping B is the base database after timing rounds (the physical design's
@@ -244,6 +251,54 @@ y = 2.151 to 123.129 um. The VSS straps are centred at x = 8.0 + 19.2k um and
 the VDD straps at x = 11.2 + 19.2k um, for k = 0 to 12. That gives 13 straps
 of each, the last pair at x = 238.4 um (VSS) and 241.6 um (VDD).
 
+Spare cells and the metal-only change
+-------------------------------------
+
+``fec_rx_compact_s`` is the compact derivative laid out again with spare
+gates, signed off at 892.9 ps in ``signoff-compact-s1``. To the integrator it
+is the compact derivative: the same function, registers, outline, pins, M7
+bands, supply pins and timing budgets. It holds 80 spare clusters of twelve
+gates (two ``INVx1``, ``BUFx2``, two ``NAND2xp5``, two ``NOR2xp33``,
+``NAND4xp75``, ``NOR4xp75``, ``AOI22xp5``, ``XOR2xp5`` and ``AO22x1``) with a
+tie-high and a tie-low cell each, 99.1 um2 in all (0.94% of the cell area).
+The clusters stand on a 20 um grid over the free rows, on a 10 um grid beside
+the register block, sequencer and output flags, and on a 5 um grid beside the
+flit-side counters. There is no spare flop, so a fix that needs new state takes
+a full mask set.
+
+``fec_rx_compact_m`` makes the four error counters saturate (*Todiramphus-FEC
+interface*, section "Register map") by reconnecting 52 of the spares in metal and
+vias. Every cell, fill and tie included, keeps its master and place, and the
+pins, outline and clock tree are those of ``fec_rx_compact_s``, which the
+sign-off run ``signoff-compact-m1`` holds with its frozen table. A comparison
+of the two GDS files, layer by layer (``make mask-list-compact-m``), gives the
+masks that the change needs:
+
+==========  ================  ======================================
+layer       GDS layer         differs from ``fec_rx_compact_s``
+==========  ================  ======================================
+M1, V0      19/0, 18/0        no
+V1          21/0              yes
+M2          20/0              yes
+V2          25/0              yes
+M3          30/0              yes
+V3          35/0              yes
+M4          40/0              yes
+V4          45/0              yes
+M5          50/0              yes
+V5          55/0              yes
+M6          60/0              yes
+V6          65/0              yes
+M7          70/0              yes
+V7 to M9    75/0 to 90/0      no
+others      base layers       no
+==========  ================  ======================================
+
+The change therefore takes the twelve metal and via masks from V1 to M7 and
+none of the base layers, M1, or the supply layers V7 to M9. The 232 nets that
+the change touches were routed again whole, and some of them, the four event
+nets from the output flags to the register block among them, run on M5 to M7.
+
 Hand-off views
 --------------
 
@@ -375,3 +430,23 @@ compact   shift   FF      7062.3           7062.4           9.9             9.9
 
 As for the base, 16 endpoints in the functional mode and 130 in shift are
 reached only by ports under a full false path and are not counted.
+
+``make handoff-compact-s`` and ``make handoff-compact-m`` build the views of
+``fec_rx_compact_s`` and ``fec_rx_compact_m`` into ``build/handoff/compact_s``
+and ``build/handoff/compact_m``, with the same files as the other revisions,
+and check them against ``signoff-compact-s1`` and ``signoff-compact-m1``
+with the same tolerance. Every session passed with no unconstrained endpoint:
+
+==========  ======  ======  ===============  ===============  ==============  ==============
+revision    mode    corner  setup (ps)       setup at         hold (ps)       hold at
+                                             sign-off (ps)                    sign-off (ps)
+==========  ======  ======  ===============  ===============  ==============  ==============
+compact_s   func    SS      55.9             55.9             32.6            32.6
+compact_s   func    FF      274.0            273.9            10.2            10.2
+compact_s   shift   SS      6894.4           6893.1           32.6            32.6
+compact_s   shift   FF      7058.0           7058.0           10.2            10.2
+compact_m   func    SS      55.9             55.9             32.6            32.6
+compact_m   func    FF      274.0            273.7            10.2            10.2
+compact_m   shift   SS      6894.4           6892.5           32.6            32.6
+compact_m   shift   FF      7058.0           7057.8           10.2            10.2
+==========  ======  ======  ===============  ===============  ==============  ==============
