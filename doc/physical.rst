@@ -1272,3 +1272,92 @@ CRC state loop, now the worst, is 14 ps down but above the compact's worst.
 Of the 214 um2 of extra cell area, 99 um2 are the spares and the rest is
 repair, most of it 254 more hold buffers on chain links. SRAM read figures rest on typical-only SRAM views and
 are estimates.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``make eco-compact-m`` makes ``fec_rx_compact_m`` from ``fec_rx_compact_s``'s
+routed DEF in one scripted round (``eco/m_round.tcl``) with the plan of
+``eco/m_plan.tcl``. The plan names the toggle-enable and hold gates of each
+counter and the pins that move, and it was drawn up from the cones of the
+patched netlist against the base's (``scripts/counter_cones.py``, whose output
+the round keeps as ``cones.txt``). Per counter:
+
+* a parallel all-ones detect: the sixteen lowest bits that have a QN inverter
+  go through four ``NAND4`` on the true outputs and a ``NOR4``, the other
+  sixteen through four ``NOR4`` on QN and a ``NAND4``, and an inverter brings
+  the first half to the polarity of the second;
+* the event input of the toggle-enable and the hold gate moves onto a spare
+  that qualifies it with "not all ones" (``AO22`` and ``AOI22`` of the event
+  and the two halves), after the clear and reset terms, which stay in the
+  gates as they were;
+* for CRC_ERRORS, the toggle enable's qualifier moves from UNCHECKED's hold to
+  a spare ``NOR4`` of the clear, the reset and the unchecked flag, and the hold
+  takes a ``NAND2`` of the qualified CRC flag and the inverted unchecked flag.
+
+The low bits are taken behind their inverters because a flop's QN starts the
+incrementer's ripple chain, and a spare's wire on it lands on the counter's
+slowest path. The round matches the first-level gates of all four counters to
+free spares together, closest pair first, and the rest in plan order. It
+checks each named gate's master before it moves anything.
+
+The round works in a scratch session read from the DEF. The router moves
+neighbouring wires in an ECO whatever their wire type or ``dont_touch``, so the
+round holds every net that the change does not touch as special wiring, shape
+for shape (58,193 nets, 1,026,532 shapes). The 232 changed nets lose their
+wiring and are routed again, and ``scripts/splice_def.py`` puts their entries
+into the start DEF, whose other nets keep their text. The patched DEF is then
+read into a new database, and the round fails unless its die, components and
+pins are the start's, byte for byte.
+
+===============================  =========================================
+figure (``compact-m-1``)         value
+===============================  =========================================
+spares used                      52: 21 ``NOR4``, 20 ``NAND4``, 5 inverters,
+                                 3 ``AO22``, 2 ``AOI22``, 1 ``NAND2``
+spares left                      908, at least 59 of every kind
+pins of existing gates moved     9
+spare pins connected             190 inputs, 52 outputs
+nets routed again                232: 52 new, 43 tie nets, 137 others
+farthest spare from its place    30.3 um (an ``AO22``)
+router violations                0 after three passes
+round time                       6 s, and about a minute to GDS
+===============================  =========================================
+
+The whole sign-off run ``signoff-compact-m1`` passed with ``[frozen]``
+holding ``base_layers``, the clock tree, pins, pin order, outline and ports to
+``fec_rx_compact_s``. The changed paths all end at the four error counters.
+Their class moved as follows, from the two sign-off runs, in ps:
+
+==================  ==================  ==================
+figure              fec_rx_compact_s    fec_rx_compact_m
+==================  ==================  ==================
+setup at SS         +64.1               +57.3
+hold at FF          +20.3               +21.3
+hold at SS          +51.1               +55.0
+setup at FF         +430.4              +421.7
+==================  ==================  ==================
+
+The class's worst setup path is the CRC_ERRORS incrementer from bit 1, whose
+QN (bit 1 has no QN inverter) now also feeds a first-level ``NOR4``. The
+round's own timer puts the worst path through a used spare at +67.9 ps setup
+at SS (``out_unchecked`` through the unchecked flag's inverter and ``AOI22``
+into CRC_ERRORS's hold), and at +102.5 ps hold at FF. The block's worst paths
+are those of ``fec_rx_compact_s`` (+55.9 ps setup, +10.2 ps hold at FF).
+
+A layer-by-layer comparison of the two GDS files (``make mask-list-compact-m``)
+finds V1 to M7 changed, twelve masks, and M1, the base layers and the supply
+layers V7 to M9 unchanged (the integration notes give the table). The changed
+nets were routed whole, and seven of them had run on M5 to M7 before. Two
+ways to keep the upper masks were tried and not kept:
+
+* routing the changed nets on M2 to M4 only still changes M5 to M7, because
+  the old wiring of those seven nets goes;
+* keeping each changed net's wiring, trimming only the branches to the pins it
+  lost and reaching its new pins through a tap net to its nearest kept pin,
+  left 444 violations in the final DEF (the router's check over the register
+  block: shorts and minimum-area faults at the tapped pins), and the trimmed
+  branches still changed M5 to M7.
+
+So the change needs twelve masks. A later change that must be cheaper in masks
+should keep the moved pins off nets that run above M4.

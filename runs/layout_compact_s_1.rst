@@ -66,7 +66,7 @@ Sign-off
 --------
 
 ``signoff-compact-s1`` is the whole run of ``fec_rx_compact_s`` on this
-layout, on eight jobs, in 14 minutes, with ``--record``. It wrote the level's
+layout, on eight jobs, in 16 minutes, with ``--record``. It wrote the level's
 first rows of ``runs/signoff.csv``, so its record check was not compared::
 
   SIGNOFF PASS fec_rx_compact_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -54,3 +54,13 @@ signoff-compact0,2026-12-21,configuration before dc878bc netlist 2e5a8743,sign-o
 signoff-compact1,2026-12-21,dc878bc netlist 2e5a8743,sign-off of the compact derivative (whole; recorded),892.9,30.7,0.0,9.9,5,0,10320,whole run of fec_rx_compact on layout-compact-4 with --record: SIGNOFF PASS; 28 checks pass; IR VDD 2.02% and VSS 1.90%; 80.8 mW; mutants 30 of 30 and 20 of 20; coverage 99.8% lines and 98.6% branches
 b-slack,2026-12-21,634cf29 netlist 2e5a8743,sign-off (slack) of stepping B,892.9,45.3,0.0,6.7,,,,--only slack on the stepping-B database rebuilt in this session (DEF equal to release 1.2) for hold at SS by class: worst +25.5 ps (CRC error counter)
 release-1.3,2026-12-21,8824639 netlist 2e5a8743 and the patched netlist,make signoff from a clean checkout (four revisions and the compact derivative),930.2 / 892.9 / 833.3 / 833.3 / 892.9,74.9 / 45.3 / 10.6 / 10.6 / 30.7,0.0,6.7 / 9.9,0,0,10734 / 10762 / 10320,30 steps passed in 117 min 15 s: the four revisions with DEFs identical to release 1.2's; the compact derivative's DEF and netlist identical to layout-compact-4's; SIGNOFF PASS for all five with their record checks
+place-compact-s-0,2026-12-21,working tree before b628285 with the base netlist,placement of fec_rx_compact_s (spare stage),892.9,,,,,,,two placement runs not kept: the first stopped at the first tie net (marked dont_touch before the cluster's inputs were connected); the second placed 63 clusters and none beside the counters as the counter pattern met escaped bus brackets
+layout-compact-s-1,2026-12-21,b628285 with the base netlist,final (GDS) of fec_rx_compact_s,892.9,50.7,0.0,10.3,4,0,,make layout-compact-s in 3 min 20 s; 80 spare clusters (46 on the 20 um grid / 17 beside control registers / 17 beside the counters) and 1120 cells (99.1 um2 or 0.94% of the cell area); own clock report at 892.9 ps; DEF md5 7380c16c
+compact-m-trial-1,2026-12-21,working tree after b628285 with the patched netlist c2c75db8,metal-only round on layout-compact-s-1 (trial),892.9,1.6,0.0,,0,0,,worst counter path in the round's timer: crc_errors[2] QN to crc_errors[31] with a first-level NOR4 35 um away (QN load 8.8 fF); spares assigned in plan order
+compact-m-trial-2,2026-12-21,working tree after b628285 with the patched netlist c2c75db8,metal-only round on layout-compact-s-1 (trial),892.9,-48.7,,,0,0,,low bits behind their QN inverters and first level matched over all counters; CRC_ERRORS combine four stages long with a NOR2xp33 driving 9.6 fF (339 ps transition)
+compact-m-trial-3,2026-12-21,working tree after b628285 with the patched netlist c2c75db8,metal-only round on layout-compact-s-1 (trial),892.9,50.7,0.0,10.3,0,0,,CRC_ERRORS combined in two stages; worst counter path +51.9 ps; block's worst unchanged; kit and density kept and layout-compact-s-1 taken as the mask set
+signoff-compact-s1,2026-12-21,b628285 with the base netlist,sign-off of fec_rx_compact_s (whole; recorded),892.9,55.9,0.0,10.2,4,0,10534,SIGNOFF PASS with 28 checks; hold +32.6 ps SS; IR 2.02% and 1.90%; 81.1 mW; skew 19.1 ps; mutants 30 of 30 and 20 of 20; first rows of the level in runs/signoff.csv
+compact-m-1,2026-12-21,8494e14 (again at fc9dcd7) with the patched netlist c2c75db8,metal-only round on layout-compact-s-1 (GDS),892.9,50.7,0.0,10.3,0,0,,52 spares reconnected; 9 gate pins moved; 232 nets routed again with 58193 nets held as special wiring; cells pins and outline equal to the start; DEF md5 d81704ba; equal to the patched RTL
+signoff-compact-m1,2026-12-21,8494e14 with the patched netlist c2c75db8,sign-off of fec_rx_compact_m (whole; recorded),892.9,55.9,0.0,10.2,0,0,10534,SIGNOFF PASS with 29 checks including frozen (base_layers pins pin order outline clock tree and ports against fec_rx_compact_s); error counters +57.3 ps setup SS and +21.3 ps hold FF; mutants 30 of 30 and 20 of 20
+compact-m-M4,2026-12-21,working tree after 8494e14 with the patched netlist c2c75db8,metal-only round with the changed nets on M2 to M4,892.9,49.8,0.0,,0,0,,routed clean but M5 to M7 still differ from fec_rx_compact_s as the old wiring of seven changed nets goes; not kept
+compact-m-trim,2026-12-21,working tree after fc9dcd7 with the patched netlist c2c75db8,metal-only round keeping the changed nets' wiring (trimmed) with tap nets,892.9,,,,0,444,,444 violations in the final DEF by the router's check over the register block (shorts and minimum-area faults at the tapped pins) and M5 to M7 still changed; dropped

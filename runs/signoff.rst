@@ -291,3 +291,39 @@ The worst setup path at SS is the error locator's second stage,
 input in the CRC matrix array. ``signoff-compact0``, the same run before the
 level had a recorded row, passed every other check. The verdict lines are in
 runs/signoff_final_excerpt.txt.
+
+signoff-compact-s1 and signoff-compact-m1, the mask set and the metal-only change
+----------------------------------------------------------------------------------
+
+``signoff-compact-s1`` is the whole run of ``fec_rx_compact_s`` on
+``layout-compact-s-1`` (``runs/layout_compact_s_1.rst``), from commit b628285,
+and ``signoff-compact-m1`` the whole run of ``fec_rx_compact_m`` on the round
+``compact-m-1`` (``runs/compact_m_1.rst``), from commit 8494e14. Both ran on
+eight jobs, in about 16 minutes each, with ``--record``, and wrote their
+levels' first rows. ``fec_rx_compact_m`` reads the patched RTL, its
+synthesized netlist and the patched bench, and freezes the layout against
+``fec_rx_compact_s``'s DEF::
+
+  SIGNOFF PASS fec_rx_compact_s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fec_rx_compact_m: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ================  ==================  ==================
+figure                      signoff-compact1  signoff-compact-s1  signoff-compact-m1
+==========================  ================  ==================  ==================
+layout                      layout-compact-4  layout-compact-s-1  compact-m-1
+setup slack, SS (ps)        +30.7             +55.9               +55.9
+hold slack, FF / SS (ps)    +9.9 / +26.4      +10.2 / +32.6       +10.2 / +32.6
+error counters, setup SS    +64.1             +64.1               +57.3
+static drop VDD / VSS       2.02% / 1.90%     2.02% / 1.90%       2.02% / 1.90%
+mutants caught, all         30 of 30          30 of 30            30 of 30
+mutants caught, control     20 of 20          20 of 20            20 of 20
+coverage, lines / branches  99.8% / 98.6%     99.8% / 98.6%       99.8% / 98.6%
+power (mW)                  80.8              81.1                81.1
+cell area (um2)             10,320            10,534              10,534
+synthesized cells           47,949            47,949              48,091
+==========================  ================  ==================  ==================
+
+``frozen`` of ``fec_rx_compact_m`` passed its six items with no exception, so
+every cell, fill and tie cell kept its master and place, and the pins, pin
+order, outline, clock tree and ports are those of the mask set. The verdict
+lines are in runs/signoff_final_excerpt.txt.
