@@ -1148,23 +1148,23 @@ Spare kit
 
 The kit follows the block's own logic mix, which is mostly two-input gates,
 AND-OR and XOR trees and inverters. Each cluster holds twelve gates and two
-tie cells, all LVT:
+tie cells, all LVT, and ``layout-compact-s-1`` has 80 clusters:
 
-==================  =====  ===============================================
-cell                count  use
-==================  =====  ===============================================
-``INVx1``           2      polarity, a missing inverted input
-``BUFx2``           1      a repeater for a long new net
-``NAND2xp5``        2      general logic
-``NOR2xp33``        2      general logic
-``NAND4xp75``       1      wide AND terms, such as an all-ones detect
-``NOR4xp75``        1      wide OR terms
-``AOI22xp5``        1      gating a term with its inverse in one stage
-``XOR2xp5``         1      parity and compare
-``AO22x1``          1      a multiplexer or a qualified enable
-``TIEHIx1``         1      drives the NAND inputs
-``TIELOx1``         1      drives every other input
-==================  =====  ===============================================
+==================  =======  =====  ===============================================
+cell                cluster  total  use
+==================  =======  =====  ===============================================
+``INVx1``           2        160    polarity, a missing inverted input
+``BUFx2``           1        80     a repeater for a long new net
+``NAND2xp5``        2        160    general logic
+``NOR2xp33``        2        160    general logic
+``NAND4xp75``       1        80     wide AND terms, such as an all-ones detect
+``NOR4xp75``        1        80     wide OR terms
+``AOI22xp5``        1        80     gating a term with its inverse in one stage
+``XOR2xp5``         1        80     parity and compare
+``AO22x1``          1        80     a multiplexer or a qualified enable
+``TIEHIx1``         1        80     drives the NAND inputs
+``TIELOx1``         1        80     drives every other input
+==================  =======  =====  ===============================================
 
 The four-input gates are the xp75 drive because the xp25 ones reach the
 320 ps slew limit at about 25 um of wire (302 ps rising at 5 fF), which is
