@@ -1310,6 +1310,13 @@ into the start DEF, whose other nets keep their text. The patched DEF is then
 read into a new database, and the round fails unless its die, components and
 pins are the start's, byte for byte.
 
+.. figure:: images/fec_rx_compact_m_change.png
+
+   The syndrome channel and the register block of ``compact-m-1``, from
+   ``make m-image``: the 52 spares in use and the gates whose pins moved in
+   green. The two cells on the right are the unchecked flag's inverter and
+   CRC_ERRORS's ``AO22``, which the round placed near the two flags' drivers.
+
 ===============================  =========================================
 figure (``compact-m-1``)         value
 ===============================  =========================================

@@ -87,3 +87,20 @@ checks-compact-m:
 
 handoff-compact-m:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=compact_m
+
+# Picture of the register block with the spares in use and the moved gates highlighted
+M_IMAGE_DIR = $(COMPACT_M_DIR)/image
+
+.PHONY: m-image
+m-image:
+	mkdir -p $(M_IMAGE_DIR) doc/images
+	QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(COMPACT_S_CONFIG) WORK_HOME=$(M_IMAGE_DIR)/flow OPENROAD_EXE=$(shell command -v $(OPENROAD)) run \
+	  RUN_SCRIPT=$(abspath flow/eco_m_image.tcl) RUN_LOG_NAME_STEM=eco_m_image \
+	  LAYOUT_DEF=$(COMPACT_M_DIR)/6_final.def IMAGE_FILE=$(M_IMAGE_DIR)/fec_rx_compact_m_change.png \
+	  SPARE_LIST=$(COMPACT_M_ROUND)/spares.txt ROUND_LOG=$(COMPACT_M_ROUND)/round.log \
+	  > $(M_IMAGE_DIR)/image.log 2>&1 || { tail -20 $(M_IMAGE_DIR)/image.log; exit 1; }
+	grep "changed area" $(M_IMAGE_DIR)/image.log
+	convert $(M_IMAGE_DIR)/fec_rx_compact_m_change.png -colors 64 -define png:exclude-chunks=date,time \
+	  PNG8:doc/images/fec_rx_compact_m_change.png
+	ls -l doc/images/fec_rx_compact_m_change.png
