@@ -271,3 +271,77 @@ All five record checks compared every figure with runs/signoff.csv and passed,
 so nothing was recorded by this run. The derivative's GDS has the size of the
 one ``signoff-compact1`` judged, and its 1,176 differing bytes are the date
 fields of its headers.
+
+Release 1.4
+-----------
+
+Run ``release-1.4`` is ``make signoff`` from a fresh clone of commit 6b72be4,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
+beside a CI trial from a clean clone for its first fourteen minutes. It
+rebuilt the four revisions, the compact derivative, its mask set with spares
+and the metal-only change from the committed files in 111 minutes 50 seconds
+and ended::
+
+  42 passed, 0 failed
+
+The 30 steps of the first five levels passed as at release 1.3, and every DEF
+came out identical to the released ones: the base e850c98d, stepping B
+1f4a1dce, stepping C 69d8114a, stepping D 456dab80, the compact derivative
+adef7e75. The clone's work tree was clean after the run, so every layout
+picture came out unchanged. The twelve steps of the two new levels:
+
+==========================  ========  ==============================================================
+step                        time (s)  result
+==========================  ========  ==============================================================
+layout-compact-s            175       the base's netlist to GDS with 80 spare clusters (1,120
+                                      cells); DEF (md5 7380c16c) and netlist identical to the ones
+                                      ``signoff-compact-s1`` judged
+equiv-place-compact-s       8         placed scan netlist equal to the RTL
+signoff-compact-s           540       ``SIGNOFF PASS fec_rx_compact_s: 29 passed``, record 17 of 17
+checks-compact-s            32        four-state start-up and scan shift through all 16 chains on
+                                      its netlist, SLVT 1.84%, floorplan, scan and spare check 43
+                                      of 43, every flit pin on a register, route check, skew and
+                                      insertion at every corner and mode, final netlist equal to
+                                      the RTL
+handoff-compact-s           132       views built; SDCs within 3 ps of sign-off, no unconstrained
+                                      endpoint
+synth-m                     15        the patched RTL synthesized and proven equal to it
+eco-compact-m               47        the metal-only round: 52 spares reconnected, 232 nets routed
+                                      again, die, cells and pins equal to the start; DEF (md5
+                                      d81704ba) and netlist identical to the ones
+                                      ``signoff-compact-m1`` judged
+equiv-compact-m             10        final netlist equal to the patched RTL
+mask-list-compact-m         63        12 of 44 GDS layers differ, all metal or via from V1 to M7
+signoff-compact-m           576       ``SIGNOFF PASS fec_rx_compact_m: 30 passed`` with frozen 6 of
+                                      6 against ``fec_rx_compact_s``, record 17 of 17
+checks-compact-m            26        the same own checks on its netlist and DEF, 52 spares in use
+handoff-compact-m           134       views built; SDCs within 3 ps of sign-off, no unconstrained
+                                      endpoint
+==========================  ========  ==============================================================
+
+=========================  ==============  ================  ================
+figure                     fec_rx_compact  fec_rx_compact_s  fec_rx_compact_m
+=========================  ==============  ================  ================
+flit clock period (ns)     0.8929          0.8929            0.8929
+setup slack, SS (ps)       +30.7           +55.9             +55.9
+hold slack, FF (ps)        +9.9            +10.2             +10.2
+power (mW)                 80.8            81.1              81.1
+static drop, VDD           2.02%           2.02%             2.02%
+standard cells (um2)       10,320          10,534            10,534
+=========================  ==============  ================  ================
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All seven record checks compared every figure with runs/signoff.csv and
+passed, so nothing was recorded by this run. The two new levels' GDS files
+have the sizes of the ones their first sign-off runs judged, with 1,284
+differing bytes each in the date fields of their headers, and the layer-by-layer
+comparison of ``fec_rx_compact_m``'s pair found no layer different.

@@ -64,3 +64,4 @@ compact-m-1,2026-12-21,8494e14 (again at fc9dcd7) with the patched netlist c2c75
 signoff-compact-m1,2026-12-21,8494e14 with the patched netlist c2c75db8,sign-off of fec_rx_compact_m (whole; recorded),892.9,55.9,0.0,10.2,0,0,10534,SIGNOFF PASS with 29 checks including frozen (base_layers pins pin order outline clock tree and ports against fec_rx_compact_s); error counters +57.3 ps setup SS and +21.3 ps hold FF; mutants 30 of 30 and 20 of 20
 compact-m-M4,2026-12-21,working tree after 8494e14 with the patched netlist c2c75db8,metal-only round with the changed nets on M2 to M4,892.9,49.8,0.0,,0,0,,routed clean but M5 to M7 still differ from fec_rx_compact_s as the old wiring of seven changed nets goes; not kept
 compact-m-trim,2026-12-21,working tree after fc9dcd7 with the patched netlist c2c75db8,metal-only round keeping the changed nets' wiring (trimmed) with tap nets,892.9,,,,0,444,,444 violations in the final DEF by the router's check over the register block (shorts and minimum-area faults at the tapped pins) and M5 to M7 still changed; dropped
+release-1.4,2026-12-21,6b72be4 with the base netlist and the two patched netlists,make signoff from a clean checkout (seven levels),930.2 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9,74.9 / 45.3 / 10.6 / 10.6 / 30.7 / 55.9 / 55.9,0.0,6.7 / 9.9 / 10.2,0,0,10734 / 10762 / 10320 / 10534,42 steps passed in 111 min 50 s: the five released levels with DEFs identical to release 1.3's; fec_rx_compact_s and fec_rx_compact_m with DEFs and netlists identical to the ones their first sign-off runs judged; SIGNOFF PASS for all seven with their record checks
