@@ -4,6 +4,7 @@
 SYNTH_DESIGN ?= design.json
 SYNTH_DIR    ?= $(BUILD)/synth
 SYNTH_RTL    := $(shell python3 -c 'import json; print(*json.load(open("$(SYNTH_DESIGN)"))["files"])')
+SYNTH_MACROS := $(shell python3 -c 'import json; print(*json.load(open("$(SYNTH_DESIGN)"))["macros"])')
 SYNTH_SDC := $(wildcard constraints/fec_rx_*.sdc)
 
 .PHONY: synth equiv-synth
@@ -13,7 +14,7 @@ synth: $(SYNTH_DIR)/fec_rx.v
 $(SYNTH_DIR)/fec_rx.v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) fec_rx $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_MACROS="$(SYNTH_MACROS)" gatesyn tools/synth.tcl $(SYNTH_DIR) fec_rx $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/threshold.rpt

@@ -14,7 +14,14 @@ foreach vt {LVT RVT SLVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} {
+# A level with other macros names them in SYNTH_MACROS (the make include takes them from its
+# design description), and they get the derate as well
+set macros {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+  set ::env(FEC_DERATE_MACROS) $macros
+}
+foreach macro $macros {
   lappend libraries $lib_dir/$macro.lib
 }
 read_liberty $libraries
