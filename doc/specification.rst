@@ -794,3 +794,119 @@ value of the counters (``make formal-saturate``):
   increment, the clear and the reset.
 
 Run on the released register block, the same proof fails.
+
+Derivative with merged memories
+-------------------------------
+
+The kit also has a 128-word register file with separate read and write clocks
+(``fakeregfile_128x64``, 8.36 x 33.6 um) and a 256 x 128 SRAM
+(``fakeram_256x128``, 16.72 x 84.0 um). The level ``fec_rx_merged`` is the
+block built on them: the delay buffer in two register files instead of four
+and the CRC sets in one SRAM instead of a pair, seven macros in all. It is a
+new netlist and a new layout, signed off at the clock of stepping B, and the
+other levels stay as released.
+
+Its ports, registers, pipeline table and cycle timing at every port are the
+base's, cycle for cycle, so *Todiramphus-FEC interface* applies without change
+and the reference model is the base's. Only the memory wrappers and the delay
+buffer's addressing differ. They are kept in files of their own, which the
+derivative's file list uses in place of the base's, and the base's RTL files
+are not touched.
+
+Targets
+~~~~~~~
+
+=====================  ===============================================================================
+item                   target
+=====================  ===============================================================================
+flit clock             1.12 GHz (0.8929 ns) at SS with 5% OCV, hold met at SS and FF
+fabric clock, scan     400 MHz asynchronous to the flit clock, shift at 100 MHz in mode ``shift``
+uncertainty, budgets   as in the base, with the base's modes, port names and pin sides
+macros                 four ``fakeram7_64x256``, two ``fakeregfile_128x64``, one ``fakeram_256x128``
+throughput, latency    one beat per cycle, 40 cycles from a flit's first beat and 25 from its last, at
+                       most 46 in the sustained workload
+outline                2:1 die at 46% starting utilization from the derivative's own count, at most
+                       40,650 um2
+layers                 signals on M1 to M7 with at least a third of the M7 tracks reserved, M8 and M9
+                       for power
+SLVT, static IR drop   at most 35% of the cells, 3% per rail
+=====================  ===============================================================================
+
+Memories
+~~~~~~~~
+
+=======================  =====  =============  ======================================  ====================
+macro                    count  words x bits   use                                     read rate
+=======================  =====  =============  ======================================  ====================
+``fakeram7_64x256``      4      64 x 256       S1 lane matrices, as in the base        every cycle
+``fakeregfile_128x64``   2      128 x 64, two  delay buffer. DB0 holds lanes 0 to 7    one write and one
+                                clocks         (bits 63:0), DB1 lanes 8 to 15 (bits    read of each per
+                                               127:64), address ``{slot[2:0], beat}``  beat
+``fakeram_256x128``      1      256 x 128      CRC sets, address ``{set, row}``, the   only during a reload
+                                               rows of section "Memories" in one word
+=======================  =====  =============  ======================================  ====================
+
+Both clocks of each register file are ``clk_flit``.
+
+The delay buffer still holds eight flits, and its slot still counts taken
+flits modulo 8. A taken beat is written in the input stage into both register
+files at ``{slot, beat}``, its lanes 0 to 7 into DB0 and lanes 8 to 15 into
+DB1. No bank is selected by ``slot[2]`` any more, because the slot is part of
+the address.
+
+The read rule is the base's with two macros in place of four. Beat ``b`` of a
+flit is read from DB0 and DB1 at the same address ``{slot, b}`` in cycle
+``20 + b`` of the pipeline table, five cycles before it leaves on
+``flit_out_data`` in cycle ``25 + b``. The two read words, side by side, are
+the beat, so nothing is selected after the read. In every other cycle both
+read enables are low: while the engine is idle, in the gaps between
+read-outs, in reset and in scan shift. Each output beat therefore costs exactly
+two register-file reads, and a flit that leaves has cost exactly 16 reads of
+each macro. A flit reset can cut a read-out short, and its reads never leave.
+The testbench of the derivative checks this rule at every output beat (see
+below).
+
+The patch register, the delay registers and the output register stay where the
+pipeline table puts them, so the latency stays at 40 cycles from the first
+beat and 25 from the last. The path from the register-file read to the patch
+register loses the bank select and is not retimed.
+
+The CRC SRAM takes the pair's place bit for bit. Each word is a row of a CRC
+set at ``{set, row}`` (198 of the 256 words in use). It is written from staging
+bits 127:0 when part 3 of a row arrives, as the pair was, and read only during
+a reload. Like every macro wrapper of the base, each of the derivative's
+wrappers holds its enables low while ``scan_en`` is high, and no macro input
+comes from a port.
+
+Macro power
+~~~~~~~~~~~
+
+The specification gives no power for the two new macros. Each register file
+is charged 3.0 mW and the SRAM 0.6 mW, the planned power of the two macros that
+each one replaces. That is on the safe side for the register files, because
+the derivative reads two of them per beat where the base reads four. Their
+timing and energy views equal the old ones per access, so a power figure of
+the derivative shows macro count and reads, not silicon. Like every SRAM
+figure here, its power and drop figures on these macros are estimates.
+
+Testbench of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released testbench checks the memory organization through the read log of
+its 64x64 register-file model, and requires four reads at
+``{slot[1:0], beat}`` for every output beat. The derivative's testbench is
+the released one with a patch applied to a copy, as for stepping D. The patch
+changes only that check: every output beat must have been read from the two
+128x64 models at ``{slot[2:0], beat}``, five clock edges before it leaves, and
+no register file is read in any other cycle outside a flit reset. The 128x64
+model logs its reads in the same way as the 64x64 model. Every other check
+stays as released, and all ten runs must pass on the derivative's RTL and on
+its synthesized and final netlists.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The die and the floorplan differ from the base's. The outline is sized at 46%
+by the derivative's own count, and the macro places, pin windows and reserved
+M7 bands are derived in *Physical design*, section
+"Derivative with merged memories".

@@ -1,0 +1,25 @@
+// Delay-buffer register file of the merged derivative, 128 x 64, enables held low in scan shift
+module fec_delay_regfile (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        write,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        read,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk     (clk),
+    .wen_in   (write && !scan_en),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (clk),
+    .ren_in   (read && !scan_en),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
+endmodule
