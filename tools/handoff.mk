@@ -16,6 +16,7 @@ HANDOFF_LAYOUT_d = $(ECO_D_FINAL)
 HANDOFF_LAYOUT_compact = $(abspath $(BUILD))/compact/flow/results/asap7/fec_rx/base
 HANDOFF_LAYOUT_compact_s = $(abspath $(BUILD))/compact_s/flow/results/asap7/fec_rx/base
 HANDOFF_LAYOUT_compact_m = $(abspath $(BUILD))/compact_m/flow/results/asap7/fec_rx/base
+HANDOFF_LAYOUT_merged = $(abspath $(BUILD))/merged_pnr/flow/results/asap7/fec_rx/base
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_REVISION))
 
 # Stepping B runs the flit clock at 892.9 ps, steppings C and D at 833.3 ps. The base keeps the
@@ -26,6 +27,7 @@ HANDOFF_PERIOD_d = FLIT_PERIOD_PS=833.3
 HANDOFF_PERIOD_compact = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD_compact_s = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD_compact_m = FLIT_PERIOD_PS=892.9
+HANDOFF_PERIOD_merged = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD = $(HANDOFF_PERIOD_$(HANDOFF_REVISION))
 
 HANDOFF_RUN = $(HANDOFF_PERIOD) $(PNR_FLOW) run HANDOFF_DATABASE=$(HANDOFF_LAYOUT)/6_final.odb \
@@ -36,7 +38,7 @@ HANDOFF_RUN = $(HANDOFF_PERIOD) $(PNR_FLOW) run HANDOFF_DATABASE=$(HANDOFF_LAYOU
 # The SPEF is extracted by OpenROAD from the DEF, as at sign-off, because laypnr's own extraction
 # put the slow setup slack 5 ps below the sign-off figure. Every later session reads that file.
 handoff:
-	@test -n "$(HANDOFF_LAYOUT)" || { echo "Unknown revision $(HANDOFF_REVISION): base, b, c, d, compact, compact_s or compact_m"; exit 1; }
+	@test -n "$(HANDOFF_LAYOUT)" || { echo "Unknown revision $(HANDOFF_REVISION): base, b, c, d, compact, compact_s, compact_m or merged"; exit 1; }
 	@for file in odb def gds; do \
 	  test -f $(HANDOFF_LAYOUT)/6_final.$$file || { echo "No 6_final.$$file in $(HANDOFF_LAYOUT)"; exit 1; }; \
 	done
@@ -69,12 +71,16 @@ HANDOFF_SIGNOFF_d = $(BUILD)/signoff/fec_rx_d/report.json
 HANDOFF_SIGNOFF_compact = $(BUILD)/signoff/fec_rx_compact/report.json
 HANDOFF_SIGNOFF_compact_s = $(BUILD)/signoff/fec_rx_compact_s/report.json
 HANDOFF_SIGNOFF_compact_m = $(BUILD)/signoff/fec_rx_compact_m/report.json
+HANDOFF_SIGNOFF_merged = $(BUILD)/signoff/fec_rx_merged/report.json
 HANDOFF_SIGNOFF_REPORT ?= $(HANDOFF_SIGNOFF_$(HANDOFF_REVISION))
 HANDOFF_TOLERANCE_PS ?= 3
 HANDOFF_CHECK_SDC ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_MODES ?= func shift
 HANDOFF_CHECK_CORNERS ?= SS FF
 STA ?= sta
+# The merged derivative has other macros, which its flow configuration names
+HANDOFF_MACROS_merged = fakeram7_64x256 fakeregfile_128x64 fakeram_256x128
+HANDOFF_MACROS = $(HANDOFF_MACROS_$(HANDOFF_REVISION))
 
 handoff-check:
 	@test -f $(HANDOFF_SIGNOFF_REPORT) || { echo "FAIL no sign-off report at $(HANDOFF_SIGNOFF_REPORT)"; exit 1; }
@@ -85,6 +91,7 @@ handoff-check:
 	    HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_SDC=$(abspath $(HANDOFF_CHECK_SDC))/fec_rx_$$mode.sdc \
 	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	    HANDOFF_REFERENCE=$(abspath $(HANDOFF_SIGNOFF_REPORT)) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	    HANDOFF_MACROS="$(HANDOFF_MACROS)" \
 	      $(STA) -no_splash -threads 2 -exit $(abspath scripts/handoff_check.tcl) \
 	      > $(HANDOFF_OUT)/check_$${mode}_$$corner.log 2>&1; \
 	    grep -E "^(PASS|FAIL)" $(HANDOFF_OUT)/check_$${mode}_$$corner.log || echo "FAIL $$mode $$corner: no verdict"; \
