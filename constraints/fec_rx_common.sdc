@@ -9,10 +9,21 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM and register-file views are typical only, so their delays carry 10% each way
-foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} {
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
-  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+# The SRAM and register-file views are typical only, so their delays carry 10% each way. A level
+# with other macros names them in FEC_DERATE_MACROS; a name that matches no library cell stops the
+# read, so that a wrong name cannot leave a macro without the derate.
+set derated_macros {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64}
+if {[info exists ::env(FEC_DERATE_MACROS)] && $::env(FEC_DERATE_MACROS) ne ""} {
+  set derated_macros $::env(FEC_DERATE_MACROS)
+}
+foreach macro $derated_macros {
+  set lib_cells [get_lib_cells */$macro]
+  if {[llength $lib_cells] == 0} {
+    error "derate: no library cell $macro"
+  }
+  puts "derate: $macro, [llength $lib_cells] library cells"
+  set_timing_derate -cell_delay -early 0.90 $lib_cells
+  set_timing_derate -cell_delay -late 1.10 $lib_cells
 }
 
 # Crossings between clk_fab and clk_flit

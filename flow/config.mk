@@ -15,7 +15,16 @@ export SDC_FILE            ?= $(DESIGN_ROOT)/constraints/fec_rx_func.sdc
 export ASAP7_USE_VT     = LVT RVT SLVT
 export CORNER           = WC
 
-MACRO_NAMES             = fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
+# Macros by role, with the base's masters and counts; a derivative's configuration sets its own
+export FEC_SYNDROME_MACRO ?= fakeram7_64x256
+export FEC_SYNDROME_COUNT ?= 4
+export FEC_REGFILE_MACRO  ?= fakeregfile_64x64
+export FEC_REGFILE_COUNT  ?= 4
+export FEC_CRC_MACRO      ?= fakeram_256x64
+export FEC_CRC_COUNT      ?= 2
+export FEC_DERATE_MACROS  ?= fakeram7_64x256 fakeregfile_64x64 fakeram_256x64
+export FEC_MACRO_POWER_MW ?= fakeram7_64x256 4.0 fakeregfile_64x64 1.5 fakeram_256x64 0.3
+MACRO_NAMES             = $(FEC_SYNDROME_MACRO) $(FEC_REGFILE_MACRO) $(FEC_CRC_MACRO)
 MACRO_LIBS              = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS  = $(MACRO_LIBS)

@@ -11,6 +11,12 @@ source [file join [file dirname [info script]] upper_layers.tcl]
 # SRAMs at the specification's figures. The logic is taken as 20 mW in all, shared by cell area,
 # since no activity exists before the clock tree and the workload.
 set macro_power {fakeram7_64x256 4.0e-3 fakeregfile_64x64 1.5e-3 fakeram_256x64 0.3e-3}
+if {[info exists ::env(FEC_MACRO_POWER_MW)] && $::env(FEC_MACRO_POWER_MW) ne ""} {
+  set macro_power {}
+  foreach {master milliwatts} $::env(FEC_MACRO_POWER_MW) {
+    lappend macro_power $master [expr {$milliwatts / 1000.0}]
+  }
+}
 set logic_power 20.0e-3
 
 set logic_area 0.0

@@ -50,11 +50,20 @@ proc put {name x y orient} {
   uplevel 1 [list lappend placed $name]
 }
 
+# Masters and counts by role, the base's where the configuration sets none
+set syndrome_master [plan_setting FEC_SYNDROME_MACRO fakeram7_64x256]
+set regfile_master [plan_setting FEC_REGFILE_MACRO fakeregfile_64x64]
+set crc_master [plan_setting FEC_CRC_MACRO fakeram_256x64]
+set regfile_count [plan_setting FEC_REGFILE_COUNT 4]
+set crc_count [plan_setting FEC_CRC_COUNT 2]
+
 # Syndrome SRAMs: two facing pairs in the western third, against the north and south edges
 set channel [plan_setting FEC_MACRO_CHANNEL 20.0]
-lassign [macro_size fakeram7_64x256] syn_w syn_h
-set syn [macros_of fakeram7_64x256]
-if {[llength $syn] != 4} { utl::error FLW 811 "Expected 4 fakeram7_64x256, found [llength $syn]" }
+lassign [macro_size $syndrome_master] syn_w syn_h
+set syn [macros_of $syndrome_master]
+if {[llength $syn] != [plan_setting FEC_SYNDROME_COUNT 4]} {
+  utl::error FLW 811 "Expected [plan_setting FEC_SYNDROME_COUNT 4] $syndrome_master, found [llength $syn]"
+}
 set syn_east_x [on_site [expr {$core_x0 + $syn_w + $channel}]]
 put [lindex $syn 0] $core_x0 [on_track [expr {$core_y1 - $syn_h}]] MY
 put [lindex $syn 1] $syn_east_x [on_track [expr {$core_y1 - $syn_h}]] R0
@@ -64,19 +73,23 @@ put [lindex $syn 3] $syn_east_x $core_y0 R0
 # Delay-buffer regfiles: a column just east of the syndrome SRAMs, pins facing east
 # The gap to the SRAMs and between the regfiles is under two halos, so no row sliver is left there.
 set macro_gap 2.16
-lassign [macro_size fakeregfile_64x64] db_w db_h
-set db [macros_of fakeregfile_64x64]
-if {[llength $db] != 4} { utl::error FLW 812 "Expected 4 fakeregfile_64x64, found [llength $db]" }
+lassign [macro_size $regfile_master] db_w db_h
+set db [macros_of $regfile_master]
+if {[llength $db] != $regfile_count} { utl::error FLW 812 "Expected $regfile_count $regfile_master, found [llength $db]" }
 
 # Order by half, then bank. The two banks of a half share their write data and meet in one read
 # multiplexer, so they stand next to each other. In name order the shared write data of each half
-# ran past the pin edge of the other half's regfile, and the pin edge overflowed on M6.
+# ran past the pin edge of the other half's regfile, and the pin edge overflowed on M6. A buffer
+# without banks has one regfile a half.
 set by_half {}
 foreach name $db {
-  if {![regexp {g_bank\\?\[(\d+)\\?\]\.g_half\\?\[(\d+)\\?\]} $name -> bank half]} {
+  if {[regexp {g_bank\\?\[(\d+)\\?\]\.g_half\\?\[(\d+)\\?\]} $name -> bank half]} {
+    lappend by_half [list $half $bank $name]
+  } elseif {$regfile_count == 2 && [regexp {g_half\\?\[(\d+)\\?\]} $name -> half]} {
+    lappend by_half [list $half 0 $name]
+  } else {
     utl::error FLW 814 "No bank and half in the regfile name $name"
   }
-  lappend by_half [list $half $bank $name]
 }
 set db {}
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $by_half]] {
@@ -95,11 +108,15 @@ set db_pitch [on_track [expr {$db_h + 0.96}]]
 set channel_pitch [on_track [expr {$db_h + [plan_setting FEC_REGFILE_CHANNEL 3.96]}]]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set db_top [on_track [expr {$core_y1 - [plan_setting FEC_REGFILE_TOP_GAP $halo_y] - $db_h}]]
-if {$db_top + $db_h > $core_y1 + 1e-6 || $db_top - 2 * $db_pitch - $channel_pitch < $core_y0 - 1e-6} {
+set steps {}
+for {set i 1} {$i < $regfile_count} {incr i} {
+  lappend steps [expr {$i == $regfile_count / 2 ? $channel_pitch : $db_pitch}]
+}
+if {$db_top + $db_h > $core_y1 + 1e-6 || $db_top - [tcl::mathop::+ 0 {*}$steps] < $core_y0 - 1e-6} {
   utl::error FLW 815 "The regfile column does not fit in the core height"
 }
 set db_y [list $db_top]
-foreach step [list $db_pitch $channel_pitch $db_pitch] {
+foreach step $steps {
   lappend db_y [expr {[lindex $db_y end] - $step}]
 }
 foreach name $db y $db_y {
@@ -108,14 +125,30 @@ foreach name $db y $db_y {
 
 # CRC SRAMs: a facing pair against the north edge at the west end of the CRC array, with room
 # for the AHB port and configuration between them and the regfile column
-set ahb_room [plan_setting FEC_AHB_ROOM 20.0]
-lassign [macro_size fakeram_256x64] crc_w crc_h
-set crc [macros_of fakeram_256x64]
-if {[llength $crc] != 2} { utl::error FLW 813 "Expected 2 fakeram_256x64, found [llength $crc]" }
-set crc_x [on_site [expr {$db_x + $db_w + $ahb_room}]]
-set crc_y [on_track [expr {$core_y1 - $crc_h}]]
-put [lindex $crc 0] $crc_x $crc_y MY
-put [lindex $crc 1] [on_site [expr {$crc_x + $crc_w + $channel}]] $crc_y R0
+lassign [macro_size $crc_master] crc_w crc_h
+set crc [macros_of $crc_master]
+if {[llength $crc] != $crc_count} { utl::error FLW 813 "Expected $crc_count $crc_master, found [llength $crc]" }
+set crc_place [plan_setting FEC_CRC_PLACE pair]
+if {$crc_place eq "pair"} {
+  set ahb_room [plan_setting FEC_AHB_ROOM 20.0]
+  set crc_x [on_site [expr {$db_x + $db_w + $ahb_room}]]
+  set crc_y [on_track [expr {$core_y1 - $crc_h}]]
+  put [lindex $crc 0] $crc_x $crc_y MY
+  put [lindex $crc 1] [on_site [expr {$crc_x + $crc_w + $channel}]] $crc_y R0
+} else {
+  # One CRC SRAM against the north or south edge inside the array, pins facing west, with
+  # FEC_CRC_EAST_ROOM um of rows between its keep-out and the east edge for the output registers
+  # The rows start on the first site past the keep-out, so the macro steps west a site at a time
+  # until that site leaves the whole room
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set row_limit [expr {$core_x1 - [plan_setting FEC_CRC_EAST_ROOM 14.0]}]
+  set crc_x [on_site [expr {$row_limit - $halo_x - $crc_w}]]
+  while {[on_site [expr {$crc_x + $crc_w + $halo_x}]] > $row_limit + 1e-6} {
+    set crc_x [expr {$crc_x - 0.054}]
+  }
+  set crc_y [expr {$crc_place eq "north" ? [on_track [expr {$core_y1 - $crc_h}]] : $core_y0}]
+  put [lindex $crc 0] $crc_x $crc_y R0
+}
 
 # Fixed, with a placement keep-out round each macro
 foreach name $placed {

@@ -20,8 +20,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 pair centred in the free 12.8 um of each 19.2 um pitch (the bands lie at 6.4 to 12.8 um of it)
-set m7_pair_x [expr {19.2 - (2 * 0.544 + 2.656) / 2.0}]
+# M7 pair 12.8 um past each band's start, in the middle of the free 12.8 um of each 19.2 um pitch
+# where the bands are 6.4 um wide
+set band_offset 6.4
+if {[info exists ::env(FEC_BAND_OFFSET)] && $::env(FEC_BAND_OFFSET) ne ""} {
+  set band_offset $::env(FEC_BAND_OFFSET)
+}
+set m7_pair_x [expr {$band_offset + 12.8 - (2 * 0.544 + 2.656) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 19.2 \
   -offset [expr {$m7_pair_x - $core_x0}]
 # M8 at half the M9 pitch, so that no M7 strap runs more than 4.8 um from an M8 crossing
@@ -44,7 +49,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Regfiles: 7.4 mW each on 8.36 um, where the core pitch leaves one M5 strap of each net. Four
 # pairs over each regfile take its M4 pins up to every M6 strap that crosses it. This grid also
 # clears the core M5 straps out of the regfiles' keep-outs.
-define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+set regfile_master fakeregfile_64x64
+if {[info exists ::env(FEC_REGFILE_MACRO)] && $::env(FEC_REGFILE_MACRO) ne ""} {
+  set regfile_master $::env(FEC_REGFILE_MACRO)
+}
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_master -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}

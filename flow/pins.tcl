@@ -79,9 +79,9 @@ proc centred {lo hi count pitch} {
 
 # Floorplan landmarks
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set syndrome [boxes_of fakeram7_64x256]
-set regfiles [boxes_of fakeregfile_64x64]
-set crc [boxes_of fakeram_256x64]
+set syndrome [boxes_of [plan_setting FEC_SYNDROME_MACRO fakeram7_64x256]]
+set regfiles [boxes_of [plan_setting FEC_REGFILE_MACRO fakeregfile_64x64]]
+set crc [boxes_of [plan_setting FEC_CRC_MACRO fakeram_256x64]]
 
 # West: flit input between the syndrome SRAM pairs, where the input register sits. The bus rises
 # from bit 0 at the south, with valid, reset and clock at its north end.
@@ -110,10 +110,18 @@ puts [format "Pins east: %d on M4 at %.3f um, %.3f to %.3f um" [llength $east] $
 # sits, grouped by signal: clock and reset, controls, address, write data, read data.
 set column_east [tcl::mathfunc::max {*}[lmap box $regfiles { lindex $box 2 }]]
 set crc_west [tcl::mathfunc::min {*}[lmap box $crc { lindex $box 0 }]]
+
+# With FEC_SCAN_ANCHOR = column a single CRC SRAM stands somewhere inside the array, so the AHB
+# window and the scan window no longer end at it. They keep the base's geometry from the column
+# instead: the AHB row in the FEC_AHB_ROOM east of the column, the scan window from there on.
+set array_west $crc_west
+if {[plan_setting FEC_SCAN_ANCHOR crc] eq "column"} {
+  set array_west [expr {$column_east + [plan_setting FEC_AHB_ROOM 20.0]}]
+}
 set ahb [concat clk_fab rst_fab_n ahb_hsel ahb_hready [bus ahb_htrans 2] ahb_hwrite [bus ahb_hsize 3] \
   ahb_hreadyout ahb_hresp [bus ahb_haddr 16] [bus ahb_hwdata 32] [bus ahb_hrdata 32]]
 set ahb_pitch 0.192
-set row [place_row north M5 $ahb_pitch [centred $column_east $crc_west [llength $ahb] $ahb_pitch] $ahb]
+set row [place_row north M5 $ahb_pitch [centred $column_east $array_west [llength $ahb] $ahb_pitch] $ahb]
 puts [format "Pins north, AHB: %d on M5 at %.3f um, %.3f to %.3f um" [llength $ahb] $ahb_pitch {*}$row]
 
 # North: scan. The stitch cuts each clock's flops into strips of equal count from west to east, so
@@ -136,10 +144,10 @@ set scan_column {scan_in[1] scan_en scan_out[1]}
 set row [place_row north M5 2.4 [centred $column_west $column_east 3 2.4] $scan_column]
 puts [format "Pins north, scan over the regfile column: 3 on M5 at 2.4 um, %.3f to %.3f um" {*}$row]
 
-set strip [expr {floor(([microns [$core xMax]] - $crc_west) / 13 / 0.096) * 0.096}]
+set strip [expr {floor(([microns [$core xMax]] - $array_west) / 13 / 0.096) * 0.096}]
 set scan_east {}
 for {set k 2} {$k < 15} {incr k} { lappend scan_east "scan_in\[$k\]" "scan_out\[$k\]" }
-set row [place_row north M5 [expr {$strip / 2}] [expr {$crc_west + $strip / 4}] $scan_east]
+set row [place_row north M5 [expr {$strip / 2}] [expr {$array_west + $strip / 4}] $scan_east]
 puts [format "Pins north, scan over the CRC array: 26 on M5 at %.3f um, %.3f to %.3f um" [expr {$strip / 2}] {*}$row]
 
 # Port registers beside their pins

@@ -113,9 +113,13 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 
 # The CRC array against the regfile column
 # Only registers keep their unit's name after flattening, so the array is judged by its registers.
+set regfile_master fakeregfile_64x64
+if {[info exists ::env(FEC_REGFILE_MACRO)] && $::env(FEC_REGFILE_MACRO) ne ""} {
+  set regfile_master $::env(FEC_REGFILE_MACRO)
+}
 set column_east [$core xMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+  if {[[$inst getMaster] getName] eq $regfile_master} {
     set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
   }
 }

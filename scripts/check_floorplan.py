@@ -18,6 +18,15 @@ PLAN_DEFAULTS = {
     "FEC_BAND_PITCH": "19.2",           # reserved M7 bands, um
     "FEC_BAND_WIDTH": "6.4",
     "FEC_BAND_OFFSET": "6.4",
+    "FEC_SYNDROME_MACRO": "fakeram7_64x256",
+    "FEC_SYNDROME_COUNT": "4",
+    "FEC_REGFILE_MACRO": "fakeregfile_64x64",
+    "FEC_REGFILE_COUNT": "4",
+    "FEC_CRC_MACRO": "fakeram_256x64",
+    "FEC_CRC_COUNT": "2",
+    "FEC_CRC_PLACE": "pair",            # facing pair, or one macro flush with the north or south edge
+    "FEC_CRC_EAST_ROOM": "14.0",        # core east of a single CRC SRAM's keep-out, um
+    "FEC_SCAN_ANCHOR": "crc",           # west end of the scan strips: CRC SRAMs or regfile column
 }
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.005
@@ -31,6 +40,8 @@ CHAIN_SPREAD = 0.02
 SCAN_END_UM = 60.0
 SCAN_EN_FANOUT = 32
 MIN_ROW_UM = 14.0
+# The output registers keep their regions only with this much core east of a single CRC SRAM
+CRC_EAST_ROOM_MIN_UM = 14.0
 PIN_SIDES = [
     ("west", ["clk_flit", "rst_flit_n", "flit_in_*"]),
     ("east", ["flit_out_*"]),
@@ -45,7 +56,9 @@ def bus(name, width):
 # Pin plan: rows of pins in order (south to north on the west and east edges, west to east on the
 # north edge), each at one pitch on one layer, inside a window given by the floorplan. A pitch
 # named by a setting comes from the configuration; CRC_STRIP is half of one of the 13 scan strips
-# between the CRC SRAMs' west edge and the core's east edge, on the 0.096 um grid.
+# between the scan anchor and the core's east edge, on the 0.096 um grid. The anchor is the CRC
+# SRAMs' west edge, or where FEC_SCAN_ANCHOR is column the end of the FEC_AHB_ROOM east of the
+# regfile column.
 PIN_ROWS = [
     ("flit input", "west", "M4", "FEC_WEST_PIN_PITCH", "between the syndrome SRAM pairs",
      bus("flit_in_data", 128) + ["flit_in_valid", "rst_flit_n", "clk_flit"]),
@@ -59,12 +72,12 @@ PIN_ROWS = [
      ["scan_in[0]", "scan_out[0]", "scan_in[15]", "scan_out[15]"]),
     ("scan, regfile column", "north", "M5", 2.4, "over the regfile column",
      ["scan_in[1]", "scan_en", "scan_out[1]"]),
-    ("scan, CRC array", "north", "M5", "CRC_STRIP", "from the CRC SRAMs to the core edge",
+    ("scan, CRC array", "north", "M5", "CRC_STRIP", None,
      [name for k in range(2, 15) for name in (f"scan_in[{k}]", f"scan_out[{k}]")]),
 ]
-SYNDROME_SRAM = "fakeram7_64x256"
-DELAY_REGFILE = "fakeregfile_64x64"
-CRC_SRAM = "fakeram_256x64"
+SCAN_ANCHORS = {"crc": "from the CRC SRAMs to the core edge",
+                "column": "from the AHB room east of the regfile column to the core edge"}
+MACRO_ROLES = ("FEC_SYNDROME", "FEC_REGFILE", "FEC_CRC")
 
 
 class Results:
@@ -342,8 +355,13 @@ def check_macros(results, design, masters, core, units, settings):
     by_master = defaultdict(list)
     for name, macro in macros.items():
         by_master[macro["master"]].append((name, macro))
-    counts = {master: len(by_master[master]) for master in (SYNDROME_SRAM, DELAY_REGFILE, CRC_SRAM)}
-    results.check("macro count", counts == {SYNDROME_SRAM: 4, DELAY_REGFILE: 4, CRC_SRAM: 2}, str(counts))
+    wanted = {}
+    for role in MACRO_ROLES:
+        count = settings[f"{role}_COUNT"]
+        wanted[settings[f"{role}_MACRO"]] = int(count) if count.isdigit() else count
+    counts = {master: len(by_master[master]) for master in wanted}
+    results.check("macro count", counts == wanted,
+                  str(counts) + ("" if counts == wanted else f"; the configuration wants {wanted}"))
 
     site = round(0.054 * units)
     track = round(0.048 * units)
@@ -395,7 +413,7 @@ def check_macros(results, design, masters, core, units, settings):
     return by_master
 
 
-def check_arrangement(results, by_master, core, units, settings):
+def check_arrangement(results, design, by_master, core, units, settings):
     width = core[2] - core[0]
     tolerance = round(CHANNEL_TOLERANCE_UM * units)
     channel = round(float(settings["FEC_MACRO_CHANNEL"]) * units)
@@ -409,7 +427,7 @@ def check_arrangement(results, by_master, core, units, settings):
                       f"{west_name} {west['orient']} pins {west['side']}, {east_name} {east['orient']} pins "
                       f"{east['side']}, channel {gap / units:.3f} um")
 
-    syndrome = by_master.get(SYNDROME_SRAM, [])
+    syndrome = by_master.get(settings["FEC_SYNDROME_MACRO"], [])
     if len(syndrome) == 4:
         north = [item for item in syndrome if item[1]["box"][3] == core[3]]
         south = [item for item in syndrome if item[1]["box"][1] == core[1]]
@@ -423,7 +441,7 @@ def check_arrangement(results, by_master, core, units, settings):
         if len(south) == 2:
             facing_pair("south syndrome SRAM", south)
 
-    regfiles = by_master.get(DELAY_REGFILE, [])
+    regfiles = by_master.get(settings["FEC_REGFILE_MACRO"], [])
     syndrome_east = max((item[1]["box"][2] for item in syndrome), default=core[0])
     if regfiles:
         xs = {item[1]["box"][0] for item in regfiles}
@@ -433,12 +451,58 @@ def check_arrangement(results, by_master, core, units, settings):
         results.check("regfile column", ok,
                       f"one column {nearest / units:.3f} um east of the syndrome SRAMs, pins {sorted(sides)}")
 
-    crc = by_master.get(CRC_SRAM, [])
+    crc = by_master.get(settings["FEC_CRC_MACRO"], [])
     column_east = max((item[1]["box"][2] for item in regfiles), default=core[0])
-    if len(crc) == 2:
-        ok = all(item[1]["box"][3] == core[3] and item[1]["box"][0] > column_east for item in crc)
-        results.check("CRC SRAM place", ok, "against the north edge, east of the regfile column")
-        facing_pair("CRC SRAM", crc)
+    place = settings["FEC_CRC_PLACE"]
+    if place == "pair":
+        if len(crc) == 2:
+            ok = all(item[1]["box"][3] == core[3] and item[1]["box"][0] > column_east for item in crc)
+            results.check("CRC SRAM place", ok, "against the north edge, east of the regfile column")
+            facing_pair("CRC SRAM", crc)
+    elif place in ("north", "south"):
+        check_crc_edge(results, design, crc, place, column_east, core, units, settings)
+    else:
+        results.check("CRC SRAM place", False, f"FEC_CRC_PLACE {place} is none of pair, north and south")
+
+
+def check_crc_edge(results, design, crc, edge, column_east, core, units, settings):
+    """One CRC SRAM flush with the north or south edge inside the CRC array."""
+    if len(crc) != 1:
+        results.check("CRC SRAM place", False, f"one CRC SRAM against the {edge} edge wanted, {len(crc)} placed")
+        return
+    name, macro = crc[0]
+    box = macro["box"]
+    gap = core[3] - box[3] if edge == "north" else box[1] - core[1]
+    results.check("CRC SRAM place", gap == 0 and box[0] > column_east,
+                  f"{name} {macro['orient']} at x {box[0] / units:.3f} to {box[2] / units:.3f} um, "
+                  f"{gap / units:.3f} um from the {edge} edge, its west edge "
+                  f"{(box[0] - column_east) / units:.3f} um east of the regfile column")
+
+    # Span of its own keep-out, or of the halo where the keep-out is missing
+    owned = [keepout for owner, keepout in design["placement_blockages"] if owner == name]
+    if owned:
+        west, east = min(item[0] for item in owned), max(item[2] for item in owned)
+    else:
+        halo_x = round(float(settings.get("MACRO_PLACE_HALO", "0 0").split()[0]) * units)
+        west, east = max(core[0], box[0] - halo_x), min(core[2], box[2] + halo_x)
+
+    wanted = float(settings["FEC_CRC_EAST_ROOM"])
+    room = core[2] - east
+    results.check("CRC SRAM east room", wanted >= CRC_EAST_ROOM_MIN_UM and room >= round(wanted * units),
+                  f"{room / units:.3f} um of core east of its keep-out, FEC_CRC_EAST_ROOM {wanted} um "
+                  f"and at least {CRC_EAST_ROOM_MIN_UM} um wanted")
+
+    if edge == "north":
+        names = [pin_name for _, side, _, _, _, row in PIN_ROWS if side == "north" for pin_name in row]
+        centres = {}
+        for pin_name in names:
+            pin = design["pins"].get(pin_name)
+            if pin and pin["location"] and pin["shape"]:
+                centres[pin_name] = pin["location"][0] + (pin["shape"][0] + pin["shape"][2]) / 2
+        over = [pin_name for pin_name, x in centres.items() if west <= x <= east]
+        results.check("CRC SRAM clear of pins", bool(centres) and not over,
+                      f"{len(centres)} AHB and scan pins against x {west / units:.3f} to {east / units:.3f} um "
+                      f"(the SRAM and its keep-out), {len(over)} over it" + (f": {over[:6]}" if over else ""))
 
 
 def check_pins(results, design, units, settings):
@@ -469,21 +533,32 @@ def check_pins(results, design, units, settings):
 def check_pin_plan(results, design, by_master, core, units, settings):
     x0, y0, x1, y1 = design["die"]
     boxes = {master: [item[1]["box"] for item in items] for master, items in by_master.items()}
-    syndrome = boxes.get(SYNDROME_SRAM, [])
+    syndrome = boxes.get(settings["FEC_SYNDROME_MACRO"], [])
     middle = (core[1] + core[3]) // 2
     north_pair = sorted(box for box in syndrome if box[1] > middle)
-    regfiles = boxes.get(DELAY_REGFILE, [])
-    crc = boxes.get(CRC_SRAM, [])
+    regfiles = boxes.get(settings["FEC_REGFILE_MACRO"], [])
+    crc = boxes.get(settings["FEC_CRC_MACRO"], [])
     if len(syndrome) != 4 or len(north_pair) != 2 or not regfiles or not crc:
         results.check("pin plan", False, "the macros that bound the pin windows are missing")
         return
+    anchor_name = settings["FEC_SCAN_ANCHOR"]
+    if anchor_name not in SCAN_ANCHORS:
+        results.check("pin plan", False, f"FEC_SCAN_ANCHOR {anchor_name} is neither crc nor column")
+        return
+    # Anchored on the column, the AHB row keeps the FEC_AHB_ROOM east of the column, and the scan
+    # window starts where that room ends
+    column_east = max(box[2] for box in regfiles)
+    if anchor_name == "crc":
+        anchor = min(box[0] for box in crc)
+    else:
+        anchor = column_east + round(float(settings["FEC_AHB_ROOM"]) * units)
     windows = {
         "flit input": (max(box[3] for box in syndrome if box[3] < middle), min(box[1] for box in north_pair)),
         "flit output": (core[1], core[3]),
-        "AHB": (max(box[2] for box in regfiles), min(box[0] for box in crc)),
+        "AHB": (column_east, anchor),
         "scan, syndrome channel": (north_pair[0][2], north_pair[1][0]),
         "scan, regfile column": (min(box[0] for box in regfiles), max(box[2] for box in regfiles)),
-        "scan, CRC array": (min(box[0] for box in crc), core[2]),
+        "scan, CRC array": (anchor, core[2]),
     }
 
     def on_track(layer, axis, value):
@@ -491,11 +566,11 @@ def check_pin_plan(results, design, by_master, core, units, settings):
                    for start, count, step in design["tracks"].get((layer, axis), []))
 
     planned = []
-    crc_west = min(box[0] for box in crc) / units
-    strip = int((core[2] / units - crc_west) / 13 / 0.096 + 1e-9) * 0.096
+    strip = int((core[2] / units - anchor / units) / 13 / 0.096 + 1e-9) * 0.096
     for label, edge, layer, pitch, window_name, names in PIN_ROWS:
         if pitch == "CRC_STRIP":
             pitch = round(strip / 2, 6)
+            window_name = SCAN_ANCHORS[anchor_name]
         elif isinstance(pitch, str):
             pitch = float(settings[pitch])
         planned += names
@@ -534,9 +609,21 @@ def check_pin_plan(results, design, by_master, core, units, settings):
     signal = {name for name, pin in design["pins"].items() if not pin["special"]}
     unplanned = sorted(signal - set(planned))
     twice = sorted({name for name in planned if planned.count(name) > 1})
-    results.check("pin plan complete", not unplanned and not twice and set(planned) <= signal,
+
+    # The AHB window and the scan strips anchored on the column overlap, so two rows can put pins
+    # on the same track
+    shapes = []
+    for name in sorted(signal):
+        pin = design["pins"][name]
+        if pin["location"] and pin["shape"]:
+            (x, y), (left, bottom, right, top) = pin["location"], pin["shape"]
+            shapes.append((name, set(pin["layers"]), (x + left, y + bottom, x + right, y + top)))
+    shared = [f"{a} {b}" for index, (a, layers_a, box_a) in enumerate(shapes)
+              for b, layers_b, box_b in shapes[index + 1:] if layers_a & layers_b and overlaps(box_a, box_b)]
+    results.check("pin plan complete", not unplanned and not twice and set(planned) <= signal and not shared,
                   f"{len(planned)} planned, {len(signal)} signal pins; unplanned {unplanned[:5]}, "
-                  f"planned twice {twice[:5]}, not in the design {sorted(set(planned) - signal)[:5]}")
+                  f"planned twice {twice[:5]}, not in the design {sorted(set(planned) - signal)[:5]}"
+                  + (f"; overlapping {shared[:4]}" if shared else ""))
 
 
 def check_layers(results, design, settings, layer_order):
@@ -1101,8 +1188,13 @@ def main():
     tags = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
     for flavor in settings.get("ASAP7_USE_VT", "RVT").split():
         read_lef(platform / "lef" / f"asap7sc7p5t_28_{tags[flavor]}_1x_220121a.lef", masters, {})
-    for macro in (SYNDROME_SRAM, DELAY_REGFILE, CRC_SRAM):
-        read_lef(platform / "lef" / f"{macro}.lef", masters, {})
+    for role in MACRO_ROLES:
+        lef = platform / "lef" / f"{settings[role + '_MACRO']}.lef"
+        if not lef.is_file():
+            print(f"FAIL inputs: {lef} of {role}_MACRO is missing")
+            print("0 passed, 1 failed")
+            return 1
+        read_lef(lef, masters, {})
 
     design = read_def(arguments.def_file)
     floorplan = read_def(arguments.floorplan_def)
@@ -1113,7 +1205,7 @@ def main():
     check_outline(results, design, settings, units)
     check_utilization(results, floorplan, masters, core, units, settings)
     by_master = check_macros(results, design, masters, core, units, settings)
-    check_arrangement(results, by_master, core, units, settings)
+    check_arrangement(results, design, by_master, core, units, settings)
     check_pins(results, design, units, settings)
     check_pin_plan(results, design, by_master, core, units, settings)
     check_layers(results, design, settings, layer_order)

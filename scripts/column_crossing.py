@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """West-east crossings of the regfile column on the global route, by layer and height band."""
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
 
 HORIZONTAL = ("M2", "M4", "M6")
 
@@ -13,15 +15,25 @@ def main():
     parser.add_argument("def_file", help="DEF of the global-routed stage, for the column and the tracks")
     parser.add_argument("guide", help="the global router's guide file")
     parser.add_argument("--band", type=float, default=10.0, help="height band, um")
+    parser.add_argument("--master", default="fakeregfile_64x64", help="regfile master of the column")
+    parser.add_argument("--count", type=int, default=4, help="regfiles in the column")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
+                        help="the flow's asap7 platform folder, for the master's LEF")
     args = parser.parse_args()
+
+    lef = Path(args.platform) / "lef" / f"{args.master}.lef"
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read_text(), re.M) if lef.is_file() else None
+    if size is None:
+        print(f"FAIL no size of {args.master} in {lef}")
+        return 1
 
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    column = [(int(x), int(y)) for x, y in re.findall(r"fakeregfile_64x64 .*?\( (-?\d+) (-?\d+) \)", text)]
-    if len(column) != 4:
-        print(f"FAIL {len(column)} regfiles found, 4 expected")
+    column = [(int(x), int(y)) for x, y in re.findall(rf"{re.escape(args.master)} .*?\( (-?\d+) (-?\d+) \)", text)]
+    if len(column) != args.count:
+        print(f"FAIL {len(column)} regfiles found, {args.count} expected")
         return 1
-    width, height = 8360 * units // 1000, 28000 * units // 1000
+    width, height = (round(float(value) * units) for value in size.groups())
     x0 = min(x for x, _ in column)
     x1 = max(x for x, _ in column) + width
     middle = (x0 + x1) // 2

@@ -15,7 +15,11 @@ close $file
 # Kit libraries of the corner at every Vt, and the SRAM views
 set lib_dir $::env(HANDOFF_LIB_DIR)
 set libs [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_${corner}_nldm_2*]]
-foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64} {
+set macros {fakeram7_64x256 fakeregfile_64x64 fakeram_256x64}
+if {[info exists ::env(HANDOFF_MACROS)] && $::env(HANDOFF_MACROS) ne ""} {
+  set macros $::env(HANDOFF_MACROS)
+}
+foreach macro $macros {
   lappend libs $lib_dir/$macro.lib
 }
 # The clock gate's arcs to GCLK carry a condition on ENA and SE, under which the timer passes no
