@@ -15,7 +15,8 @@ all: check
 # Steps of the continuous-integration run, in order.
 CI_STEPS := model-check unit formal signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early bench-d \
   ci-place-compact equiv-place-compact signoff-early-compact \
-  ci-place-compact-s signoff-early-compact-s synth-m bench-m signoff-early-compact-m
+  ci-place-compact-s signoff-early-compact-s synth-m bench-m signoff-early-compact-m \
+  synth-merged bench-merged ci-place-merged signoff-early-merged
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -37,8 +38,9 @@ signoff-early:
 # same, then the base's netlist laid out again in the compact outline with the same, then the
 # compact derivative laid out again with spare cells (fec_rx_compact_s) with the same, then the
 # saturating counters as a metal-only round on that layout (fec_rx_compact_m) with its
-# equivalence, mask list and the same. Every step runs even when one before it fails, and the run
-# ends with a count.
+# equivalence, mask list and the same, then the derivative with merged memories (fec_rx_merged)
+# from its own synthesis and bench to GDS with the same. Every step runs even when one before it
+# fails, and the run ends with a count.
 SIGNOFF_B_CONFIG := signoff/fec_rx_b.toml
 SIGNOFF_C_CONFIG := signoff/fec_rx_c.toml
 SIGNOFF_D_CONFIG := signoff/fec_rx_d.toml
@@ -60,7 +62,8 @@ SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base 
   synth-d eco-d equiv-eco-d eco-check-d signoff-d checks-d handoff-d \
   layout-compact equiv-place-compact signoff-compact checks-compact handoff-compact \
   layout-compact-s equiv-place-compact-s signoff-compact-s checks-compact-s handoff-compact-s \
-  synth-m eco-compact-m equiv-compact-m mask-list-compact-m signoff-compact-m checks-compact-m handoff-compact-m
+  synth-m eco-compact-m equiv-compact-m mask-list-compact-m signoff-compact-m checks-compact-m handoff-compact-m \
+  synth-merged bench-merged layout-merged signoff-merged checks-merged handoff-merged
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -12,8 +12,10 @@ compact derivative was reviewed against the released scripts and run records
 before work on it began, which gave CP1 to CP5, and CP6 is the flit input row
 that the plan itself left open. The plan of the spare cells and the
 metal-only change was worked through against the compact derivative's netlist
-and layout before work on it began, which gave M1 to M5. Each row names the
-test or run that covers it.
+and layout before work on it began, which gave M1 to M5. The plan of the
+derivative with merged memories was worked through against the released
+scripts and testbench in the same way, which gave MG1 to MG4. Each row names
+the test or run that covers it.
 Which of them pass is stated in the README.
 
 .. list-table::
@@ -473,3 +475,69 @@ Which of them pass is stated in the README.
      - ``signoff-compact-s1``; ``signoff-compact-m1`` (``frozen`` with
        ``base_layers``, clock tree, pins and outline kept); the mask list in
        ``runs/compact_m_1.rst``
+   * - MG1
+     - The released testbench counts the reads that the 64x64 model logs and
+       wants four per output beat at ``{slot[1:0], beat}``, five edges
+       earlier. On the derivative beat 0 of the first flit is read from two
+       macros in cycle 20, so the check sees two reads (or none, or the bench
+       does not compile) and all ten runs fail, although the plan had the
+       bench apply unchanged.
+     - serious
+     - A specification section on the derivative's delay buffer. Its bench is
+       the released one with ``eco/merged_tb.patch`` on a copy, which changes
+       only that check (two reads per beat from the 128x64 models at
+       ``{slot[2:0], beat}``, a 128x64 model that logs its reads), written
+       from that section without the RTL.
+     - ``make bench-merged`` (ten runs, two reads per beat out in each); the
+       check failing on an RTL copy that reads one macro on even beats;
+       the bench and mutant draw of ``signoff-merged1``
+   * - MG2
+     - The released scripts name the base's masters and counts. The macro
+       script stops with "Expected 4 fakeregfile_64x64, found 0", the pin
+       script finds no regfile or CRC window, and the floorplan check fails
+       its macro counts and pair rule. Without a message, the SDC derates the
+       three base masters only (a regfile read timed about 22 ps optimistic
+       on PATCH), the grid gives its regfile straps to the old master, and
+       the early drop analysis charges the new macros as logic by area.
+     - serious
+     - Masters and counts by role, the CRC memory's arrangement, the
+       derate's masters (``FEC_DERATE_MACROS``, a name that matches no
+       library cell stops the SDC), the strap master and the macro powers
+       are settings of the level's configuration with the base's values as
+       defaults.
+     - the base's and the compact's floorplan and placement DEFs and the
+       floorplan check's output on all seven released levels compared equal;
+       release 1.5's rebuild of the seven released levels; the derivative's
+       floorplan check and ``signoff-merged1``, whose derate lines name the
+       three masters in both modes
+   * - MG3
+     - The pin script starts the scan window of chains 2 to 14 at the CRC
+       SRAMs' west edge. With the CRC SRAM at the array's east end the strip
+       is 2.88 um and every scan port crowds into x 246 to 283 um, over 110 um
+       from chain 2's flops. In a corner flush with the east edge the macro's
+       keep-out takes about 85 of the 134 output registers' regions, and over
+       the north edge a port stands 88 um from any flop under the macro.
+     - serious
+     - The CRC SRAM stands against the south edge with 14 um of rows east of
+       its keep-out, chosen over two other places in a placement trial. The
+       AHB row keeps the base's room east of the regfile column, and the
+       scan window starts where that room ends, whatever the CRC SRAM's
+       place. The floorplan check expects one CRC SRAM and checks its edge,
+       room and (against the north edge) the pins over it.
+     - floorplan and scan check on ``fec_rx_merged`` (``CRC SRAM place``,
+       ``CRC SRAM east room``, ``pin row scan, CRC array``, ``scan pins at
+       chain ends``), each new rule seen failing on an edited DEF; the trial
+       in ``runs/layout_merged_1.rst``
+   * - MG4
+     - The plan quoted a die of about 283 x 141.5 um, but the outline rule
+       moves the core height in 2.16 um steps. With about 9,400 um2 of cells
+       the core is either the base's 138.24 um (about 45.3%) or 136.08 um
+       (about 46.8%), and at the lower core the base's band pattern fits only
+       14 whole bands, 31.9% of the M7 tracks.
+     - minor
+     - The first synthesis decided: 9,307.9 um2 of cells and 8,190.7 um2 of
+       macros give the lower core, 276.48 x 136.08 um at 46.51%. The bands
+       keep the base's width and pitch and start at 4.8 um, so that 15 whole
+       bands reserve 1,500 of the 4,388 tracks (34.18%).
+     - floorplan check (``utilization``, ``M7 bands``, ``M7 band share``);
+       route check; the sign-off goal on the die area

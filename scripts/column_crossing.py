@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--band", type=float, default=10.0, help="height band, um")
     parser.add_argument("--master", default="fakeregfile_64x64", help="regfile master of the column")
     parser.add_argument("--count", type=int, default=4, help="regfiles in the column")
+    parser.add_argument("--whole-height", action="store_true",
+                        help="count over the die's height, the free rows above and below the column included")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
                         help="the flow's asap7 platform folder, for the master's LEF")
     args = parser.parse_args()
@@ -39,6 +41,9 @@ def main():
     middle = (x0 + x1) // 2
     y0 = min(y for _, y in column)
     y1 = max(y for _, y in column) + height
+    if args.whole_height:
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        y0, y1 = int(die.group(2)), int(die.group(4))
     tracks = defaultdict(list)
     for start, count, step, layer in re.findall(r"^TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER (M\d) ;", text, re.M):
         tracks[layer] += [int(start) + k * int(step) for k in range(int(count))]

@@ -9,7 +9,7 @@ from collections import Counter
 CLASSES = [
     ("flit ports", re.compile(r"^(flit_in_[^/]*|rst_flit_n)$"), None),
     ("flit ports", None, re.compile(r"^flit_out_[^/]*$")),
-    ("SRAM reads", re.compile(r"\.(u_macro|u_ram_hi|u_ram_lo)/"), None),
+    ("SRAM reads", re.compile(r"\.(u_macro|u_ram_hi|u_ram_lo|u_ram)/"), None),
     ("CRC state loop", None, re.compile(r"^u_crc\.state_q\[")),
     ("CRC products", None, re.compile(r"^u_crc\.product_q\[")),
     ("syndrome to patch",
