@@ -247,6 +247,12 @@ VDD     12.2       1.74%   3%     regfile bank 0, half 0, top of the column
 VSS     11.8       1.69%   3%     regfile bank 0, half 0, top of the column
 ======  =========  ======  =====  ========================================
 
+Every SRAM and register-file figure, in timing and in power, rests on
+typical-only views and is an estimate (timing reads them with a 10% derate).
+Sign-off adds the specification's macro powers to what each macro's own
+Liberty draws in the workload, so the sign-off power and drop figures lie
+above the first estimate of 42.6 mW for the block.
+
 The early drop analysis runs at the first placement with the specification's
 SRAM powers (22.6 mW in all) and 20 mW of logic spread over the cells by area,
 fed at the M9 pins, at the slow corner (0.63 V). From ``make place`` of
@@ -725,6 +731,10 @@ leaf). The new flops go into two chain segments of 18 and 17 flops, each in
 the nearest link of a shortest chain. Scan enable, chains and clocks are
 connected after placement, so that the nearest leaf is the nearest to where
 the flop ended up.
+
+The flop after each segment gets its scan input from a log flop, and stepping
+D's frozen table names these two flops. The round places the segments the same
+way every time, but a change of the round means checking that table again.
 
 The round routes in two passes. The new nets and every net that gained or
 lost a pin lose their wires, the incremental global route routes them, slew
@@ -1214,7 +1224,9 @@ share of the standard-cell area    0.94%
 =================================  ===========
 
 The share is counted against the 10,534 um2 of standard cells without fill,
-taps or macros, and the floorplan check holds it under 1%. Clusters do not
+taps or macros, and the floorplan check holds it under 1%. The check in CI
+reads the placed design, where the same spares are 0.996% of the cell area
+(0.94% routed), so a larger kit would fail there first. Clusters do not
 count against the floorplan's starting utilization, which stays the
 compact's 60.3%, since they are added after the floorplan.
 
@@ -1366,5 +1378,199 @@ ways to keep the upper masks were tried and not kept:
   block: shorts and minimum-area faults at the tapped pins), and the trimmed
   branches still changed M5 to M7.
 
-So the change needs twelve masks. A later change that must be cheaper in masks
+So the change needs twelve masks, and the design review's concern M5 is met
+for the base layers, M8 and M9 only. A later change that must be cheaper in masks
 should keep the moved pins off nets that run above M4.
+
+Derivative with merged memories
+-------------------------------
+
+``fec_rx_merged`` is the block on seven macros: the four syndrome SRAMs of
+the base, the delay buffer in two ``fakeregfile_128x64`` and the CRC sets in
+one ``fakeram_256x128`` (*Todiramphus-FEC specification*, section "Derivative
+with merged memories"). It has a netlist of its own (47,212 cells against the
+base's 47,949, since the bank select and its register are gone) and a layout
+of its own, made by the base's scripts and flow from its own configuration
+(``flow/merged.mk``) and signed off at 892.9 ps. The scripts find the
+macros, counts, the CRC memory's arrangement, the derate's masters, the
+regfile straps and the macro powers in settings of the configuration, with
+the base's values as defaults, and the released levels rebuild unchanged
+from them.
+
+Outline
+~~~~~~~
+
+The outline script counts 8,187.2 um2 of cells, 1,120.7 um2 for the scan swap
+of 15,373 flops and 8,190.7 um2 of macros, 17,498.5 um2 in all, so the core
+should have 38,040 um2 at 46%. The core height moves in steps of 2.16 um and
+the width is twice the height plus 4.32 um, which gives two candidates near
+that area:
+
+===============  =====================  ==================  ===========  ============
+core height      core (um)              die (um)            die (um2)    utilization
+===============  =====================  ==================  ===========  ============
+138.24 (base)    280.80 x 138.24        285.12 x 142.56     40,646.7     45.08%
+136.08           276.48 x 136.08        280.80 x 140.40     39,424.3     46.51%
+133.92           272.16 x 133.92        276.48 x 138.24     38,219.6     48.01%
+===============  =====================  ==================  ===========  ============
+
+The script takes the core whose utilization is closest to 46%, which is the
+lower one, 0.51 points over the target against 0.92 points under it for the
+base's core. The die is 280.80 x 140.40 um, 3.0% smaller than the base's, and
+the floorplan check holds the utilization to 46.51%.
+
+Reserved M7 bands
+~~~~~~~~~~~~~~~~~
+
+The die has 4,388 M7 tracks, so at least 1,463 must lie in the bands. The
+base's bands (100 tracks every 19.2 um from 6.4 um) fit 14 times whole on the
+280.80 um die, the last from 256.0 to 262.4 um. They reserve 1,400 tracks
+(31.9%), and a fifteenth band from 275.2 um would be cut to 5.6 um by the die
+edge. We keep the base's width and pitch and start the bands at 4.8 um. Then
+15 whole bands fit, the last from 273.6 to 280.0 um, and they reserve 1,500
+tracks (34.18%). The M7 strap pair of the grid stands 12.8 um past each
+band's start, in the middle of the free 12.8 um of the pitch (centred at
+17.6 um + 19.2k), as in the base.
+
+Macros
+~~~~~~
+
+The syndrome pairs stand as in the base, against the north and south edges
+in the western third with the 20 um channel. The regfile column is two
+macros of 33.6 um with the base's 3.96 um channel, 71.16 um of the 136.08 um
+core, at x = 90.88 to 99.24 um. The base stood its column against the north
+edge so that the channel reached the sequencer. Here the column is centred
+(y = 34.61 to 105.79 um), which leaves 32.46 um of free rows above and below
+it for the west-east crossings that the base's 117 um column forced onto M6.
+
+The global route of ``layout-merged-1``, counted where the guides cross
+x = 95.06 um (``scripts/column_crossing.py --whole-height``), shows where the
+crossings went:
+
+=====================  ===========  ===========  ===========
+height                 M2           M4           M6
+=====================  ===========  ===========  ===========
+below the column       0            0            0
+over the column        0            0            482
+channel                37           31           0
+above the column       100          102          47
+all (base)             137 (53)     133 (40)     529 (499)
+=====================  ===========  ===========  ===========
+
+About 250 nets now cross in the rows above the column, most of them on M2
+and M4, the sequencer's and the AHB port's among them. M6 over the two macros
+carries 482 crossings on 1,112 tracks (43%). The rows below the column stay
+empty, since the logic south of it belongs to the syndrome array.
+
+The CRC SRAM is 84 um tall, 62% of the core height, and cannot turn. It
+stands against the south edge inside the array, pins facing west, with
+14.058 um of rows between its keep-out and the core's east edge for the
+output registers' regions (x = 245.862 to 262.582 um). Three places against
+the south edge were compared in a placement and global-route trial
+(``runs/layout_merged_1.rst``). A place next to the column (x = 121 um) took
+the room of the patch logic and missed setup by 340 ps at placement. A place
+in the middle of the array and the east place were alike on setup and
+load-register length (71,633 and 71,113 um), and the east place had the
+smaller overflow (11 tracks against 24) and keeps the array's rows whole from
+the column to the macro, so it was taken. The north edge was not tried. The
+scan row over the array runs up to 274.7 um, so a north place anywhere in
+the array would put scan ports over the macro, at least 88 um from any flop
+under it, which the floorplan check forbids.
+
+Pins
+~~~~
+
+The pins keep the base's edges, layers, pitches and order. The scan window of
+chains 2 to 14 started at the CRC pair's west edge in the base, which also
+closed the AHB row's window. With one CRC SRAM inside the array, both windows
+now start from the column: the AHB row is centred in the FEC_AHB_ROOM of
+20 um east of it, as before, and the 13 scan strips run from the end of that
+room (119.24 um) to the core's east edge at 6.096 um a pin. The scan ports
+then stand over their strips wherever the CRC SRAM goes, the farthest 50.6 um
+from the flop at its chain's end against the check's 60 um.
+
+======  =====  ========  ============================================  ============
+edge    layer  pitch     pins in order                                 span (um)
+======  =====  ========  ============================================  ============
+west    M4     0.288 um  ``flit_in_data[0]`` to ``clk_flit``           y 51.468 to
+                                                                       88.908
+east    M4     0.960 um  ``flit_out_data[0]`` to                       y 6.348 to
+                         ``flit_out_crc_error``                        134.028
+north   M5     0.192 um  ``clk_fab`` to ``ahb_hrdata[31]``             x 100.524 to
+                                                                       117.996
+north   M5     4.800 um  scan 0 and 15                                 x 38.220 to
+                                                                       52.620
+north   M5     2.400 um  scan 1 and ``scan_en``                        x 92.652 to
+                                                                       97.452
+north   M5     6.096 um  scan 2 to 14                                  x 122.268 to
+                                                                       274.668
+======  =====  ========  ============================================  ============
+
+Power grid and flow
+~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's pitches, and the regfile straps (M5 every 2.16 um
+over each regfile) go to the new master. The delay buffer's 6 mW now sits in
+two macros of 3.0 mW each. Sign-off's own drop check on the first routed
+database read 1.15% on VDD and 1.28% on VSS (``signoff-merged1``), against
+1.80% and 1.74% for stepping B, so the grid was left as it is.
+
+The flow from the floorplan on is the base's, with the same scan chains by
+location, early macro clock taps, repair and routing settings. The hold
+repair after the tree inserted 6,833 buffers against the base's 6,866, so the
+chains were not ordered by gating group as in the compact. Global routing
+ended with no overflow, and the router finished with no violation. No
+setting was changed for a report.
+
+Comparison with stepping B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping B is the base database at the same clock. Its figures are from
+``signoff-b1`` on the database as rebuilt in release 1.4, the derivative's
+from ``signoff-merged1``, unless the row names another run. Figures marked
+(e) rest on the macros' typical-only views and are estimates.
+
+==================================  =====================  =====================
+figure                              stepping B             fec_rx_merged
+==================================  =====================  =====================
+macros                              10, 8,565.2 um2        7, 8,190.7 um2
+die area                            40,646.7 um2           39,424.3 um2
+core area                           38,817.8 um2           37,623.4 um2
+utilization, floorplan              46.3% (``layout-6``)   46.51%
+cells and macros, final             50.05%                 50.51%
+standard cells, final               10,733.7 um2           10,685.3 um2
+overflow after global route         1 edge (``layout-6``)  none (``layout-merged-1``)
+signal wire                         445,139 um             457,901 um
+  on M4 / M6                        110,801 / 70,919 um    118,674 / 79,437 um
+setup at SS, 892.9 ps               +45.3 ps               +53.6 ps
+hold at FF                          +6.7 ps                +5.6 ps
+hold at SS                          +25.5 ps               +30.8 ps
+clock skew                          33.9 ps                21.8 ps
+IR drop, VDD / VSS (e)              1.80% / 1.74%          1.15% / 1.28%
+power, all (e)                      81.0 mW                65.1 mW
+  macros (e)                        66.3 mW                50.8 mW
+  logic (all less macros) (e)       14.7 mW                14.3 mW
+workload energy (e)                 902.8 nJ               725.2 nJ
+==================================  =====================  =====================
+
+The new macros' energy views equal the old ones per access, so the power
+difference shows the macro count and the reads, not silicon: each output beat
+reads two register files instead of four, and a CRC reload reads one SRAM
+instead of two. Worst slack by path class in the functional mode at 892.9 ps, in ps:
+
+==================  ========  ========  ========  ========  ========  ========
+class               setup SS  setup SS  hold FF   hold FF   hold SS   hold SS
+                    B         merged    B         merged    B         merged
+==================  ========  ========  ========  ========  ========  ========
+CRC state loop      +45.3     +88.5     +11.6     +10.5     +40.2     +35.9
+CRC products        +61.4     +77.9     +14.8     +15.4     +44.3     +50.3
+SRAM reads (e)      +242.7    +242.2    +157.6    +137.6    +112.3    +84.2
+syndrome to patch   +93.0     +105.3    +11.5     +16.1     +48.9     +43.7
+flit ports          +53.5     +53.6     +17.9     +29.2     +59.4     +97.4
+other               +72.2     +78.1     +6.7      +5.6      +25.5     +30.8
+==================  ========  ========  ========  ========  ========  ========
+
+The worst setup path is now the flit input valid into the sequencer's beat
+counter (+53.6 ps), a port path whose budget is the same in both, and the
+CRC state loop gained 43 ps. The worst hold path at FF is the ``FLITS``
+counter's ripple (+5.6 ps), 1.1 ps under stepping B's worst.

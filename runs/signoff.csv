@@ -104,3 +104,18 @@ fec_rx_d,setup_slack_ns,0.01056
 fec_rx_d,synth_cells,47700
 fec_rx_d,timed_endpoints,64888
 fec_rx_d,wire_length_um,448289
+fec_rx_merged,bench_beats_per_cycle,1
+fec_rx_merged,bench_flit_latency_cycles,40
+fec_rx_merged,cell_area_um2,10685.3
+fec_rx_merged,core_area_um2,37623.4
+fec_rx_merged,die_area_um2,39424.3
+fec_rx_merged,excepted_endpoints,7334
+fec_rx_merged,exceptions,12
+fec_rx_merged,hold_slack_ns,0.005566
+fec_rx_merged,max_delays_ns,27.2323
+fec_rx_merged,period_ns,0.8929
+fec_rx_merged,power_mw,65.0965
+fec_rx_merged,setup_slack_ns,0.053563
+fec_rx_merged,synth_cells,47212
+fec_rx_merged,timed_endpoints,64426
+fec_rx_merged,wire_length_um,457901
