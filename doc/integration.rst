@@ -20,6 +20,9 @@ given in section "Compact derivative". Its mask set with spare cells
 (``fec_rx_compact_s``) and the metal-only change on that mask set
 (``fec_rx_compact_m``) have the compact's outline, pins, bands and supply
 pins, and are described in section "Spare cells and the metal-only change".
+The derivative with merged memories (``fec_rx_merged``) has seven macros, a
+netlist and layout of its own and its own outline, pins, bands and supply
+pins, given in section "Derivative with merged memories".
 
 =============  ============  ==========================================================
 revision       ``clk_flit``  use
@@ -37,6 +40,9 @@ compact_s      1.12 GHz      as the compact derivative, the mask set with spare 
                              so that a late fix can be made in metal alone
 compact_m      1.12 GHz      as the compact derivative, where software needs error
                              counts that never wrap (the four error counters saturate)
+merged         1.12 GHz      on the same condition as stepping B, where the floorplan
+                             wants fewer macros: the delay buffer in two 128x64 register
+                             files and the CRC sets in one 256x128 SRAM
 =============  ============  ==========================================================
 
 Stepping B is the base database after timing rounds (the physical design's
@@ -299,6 +305,65 @@ none of the base layers, M1, or the supply layers V7 to M9. The 232 nets that
 the change touches were routed again whole, and some of them, the four event
 nets from the output flags to the register block among them, run on M5 to M7.
 
+Derivative with merged memories
+-------------------------------
+
+``fec_rx_merged`` has the base's ports, registers, programming and timing
+budgets as fractions of the period, and is signed off at 892.9 ps (1.12 GHz)
+in the sign-off run ``signoff-merged1``. Software and the link layer see no
+difference from the base. The rest of this note holds for it as written,
+apart from the macros, outline, pins, M7 bands and supply pins given here.
+
+=======================  =====  ==================================================  ==========
+macro                    count  instances                                           power (mW)
+=======================  =====  ==================================================  ==========
+``fakeram7_64x256``      4      ``u_syndromes.g_sram[0..3].u_sram.u_macro``         4.0 each
+``fakeregfile_128x64``   2      ``u_delay_buffer.g_half[0..1].u_regfile.u_macro``   3.0 each
+``fakeram_256x128``      1      ``u_crc.u_sram.u_ram``                              0.6
+=======================  =====  ==================================================  ==========
+
+The powers are the planned figures that the drop analysis charges, since the
+specification gives none for the two new macros. The die is
+280.80 x 140.40 um, a 2:1 rectangle with the long side east-west, and the
+core is 276.48 x 136.08 um, 2.16 um inside the die on every side.
+
+The pins keep the base's edges, layers, pitches, shapes and order, with bit 0
+of each flit bus at the south end of its edge. The table gives the centre of
+each pin row's first and last pin from the lower-left corner of the die.
+
+======  =====  ========  ==========================================  ============  ============
+edge    layer  pitch     pins in order                               first (um)    last (um)
+======  =====  ========  ==========================================  ============  ============
+west    M4     0.288 um  ``flit_in_data[0]`` to ``[127]``,           y 51.468      y 88.908
+                         ``flit_in_valid``, ``rst_flit_n``,
+                         ``clk_flit``
+east    M4     0.960 um  ``flit_out_data[0]`` to ``[127]``,          y 6.348       y 134.028
+                         ``flit_out_valid`` to
+                         ``flit_out_crc_error``
+north   M5     0.192 um  ``clk_fab`` to ``ahb_hrdata[31]``, in the   x 100.524     x 117.996
+                         base's order
+north   M5     4.800 um  ``scan_in[0]``, ``scan_out[0]``,            x 38.220      x 52.620
+                         ``scan_in[15]``, ``scan_out[15]``
+north   M5     2.400 um  ``scan_in[1]``, ``scan_en``,                x 92.652      x 97.452
+                         ``scan_out[1]``
+north   M5     6.096 um  ``scan_in[2]``, ``scan_out[2]``,            x 122.268     x 274.668
+                         ``scan_in[3]`` and on to ``scan_out[14]``
+======  =====  ========  ==========================================  ============  ============
+
+For example, ``flit_out_data[64]`` is at y = 6.348 + 64 x 0.96 = 67.788 um.
+The south edge has no pins.
+
+Signal routing stays on M2 to M7, and M8 and M9 carry only power. The M7 bands
+keep the base's width and period but start at 4.8 um off the west die edge,
+so that 15 whole bands of 6.4 um (100 tracks) fit, the first from x = 4.8 to
+11.2 um and the last from x = 273.6 to 280.0 um. They reserve 1,500 of the
+die's 4,388 M7 tracks.
+
+The supply pins are M9 straps 1.6 um wide over the core height, from
+y = 2.151 to 138.249 um. The VSS straps are centred at x = 8.0 + 19.2k um for
+k = 0 to 14 (15 straps, the last at 276.8 um) and the VDD straps at
+x = 11.2 + 19.2k um for k = 0 to 13 (14 straps, the last at 260.8 um).
+
 Hand-off views
 --------------
 
@@ -313,8 +378,11 @@ flow, and ``make handoff HANDOFF_REVISION=b`` builds stepping B into
 from ``build/eco_d/final`` (``ECO_D_FINAL``).
 ``make handoff HANDOFF_REVISION=compact`` builds the compact derivative into
 ``build/handoff/compact`` from its routed database in ``build/compact``, and
-``make handoff-compact`` does the same and then runs the check below. All five
-folders hold the same set of files, under the same names.
+``make handoff-compact`` does the same and then runs the check below.
+``make handoff HANDOFF_REVISION=merged`` with the derivative's flow
+configuration, which ``make handoff-merged`` passes, builds
+``fec_rx_merged`` into ``build/handoff/merged``. All these folders hold the
+same set of files, under the same names.
 
 ===========================  ===============================================================
 file                         content
@@ -322,7 +390,7 @@ file                         content
 ``fec_rx.gds``               layout
 ``fec_rx.lef``               abstract, every used layer blocked whole except M7, which is
                              open over the reserved bands (15, or 13 in the compact
-                             derivative)
+                             derivative and its levels)
 ``fec_rx.v``                 final netlist, with the filler, decap and tap instances
 ``fec_rx.spef``              parasitics, for every corner
 ``fec_rx_slow.lib``          timing model at SS, and likewise ``_typical`` (TT) and
@@ -449,4 +517,18 @@ compact_m   func    SS      55.9             55.9             32.6            32
 compact_m   func    FF      274.0            273.7            10.2            10.2
 compact_m   shift   SS      6894.4           6892.5           32.6            32.6
 compact_m   shift   FF      7058.0           7057.8           10.2            10.2
+==========  ======  ======  ===============  ===============  ==============  ==============
+
+``make handoff-merged`` checks the views of ``fec_rx_merged`` against
+``signoff-merged1`` in the same way. Every session passed with no
+unconstrained endpoint:
+
+==========  ======  ======  ===============  ===============  ==============  ==============
+revision    mode    corner  setup (ps)       setup at         hold (ps)       hold at
+                                             sign-off (ps)                    sign-off (ps)
+==========  ======  ======  ===============  ===============  ==============  ==============
+merged      func    SS      52.8             53.6             30.8            30.8
+merged      func    FF      277.4            277.5            5.6             5.6
+merged      shift   SS      6908.1           6908.9           30.8            30.8
+merged      shift   FF      7063.6           7063.8           5.6             5.6
 ==========  ======  ======  ===============  ===============  ==============  ==============

@@ -4,6 +4,8 @@ make signoff from a clean checkout
 Release 1.0
 -----------
 
+Release 1.0 is commit f8d555f, with the base and stepping B.
+
 Run ``release-1.0`` is ``make signoff`` from a fresh clone of commit f8d555f,
 with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs.
 It rebuilt both revisions from the committed files in 71 minutes 34 seconds
@@ -62,6 +64,9 @@ behind it.
 
 Release 1.1
 -----------
+
+Release 1.1 is commit d0cbd4c, which adds stepping C to the two revisions of
+release 1.0.
 
 Run ``release-1.1`` is ``make signoff`` from a fresh clone of commit d0cbd4c,
 with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
@@ -133,6 +138,9 @@ exists on this machine; its figures equal ``signoff-9``'s to the last digit.
 
 Release 1.2
 -----------
+
+Release 1.2 is commit 35f0b89, which adds stepping D to the three revisions
+of release 1.1.
 
 Run ``release-1.2`` is ``make signoff`` from a fresh clone of commit 35f0b89,
 with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
@@ -211,9 +219,11 @@ as at release 1.1, and stepping D's patched netlist, DEF and round netlist as
 ``signoff-d2`` judged, and its 1,224 differing bytes are the date fields of
 the library and cell headers, as at release 1.1.
 
-
 Release 1.3
 -----------
+
+Release 1.3 is commit 8824639, which adds the compact derivative to the four
+revisions of release 1.2.
 
 Run ``release-1.3`` is ``make signoff`` from a fresh clone of commit 8824639,
 with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,
@@ -274,6 +284,10 @@ fields of its headers.
 
 Release 1.4
 -----------
+
+Release 1.4 is commit 6b72be4, which adds the compact derivative's mask set
+with spare cells (``fec_rx_compact_s``) and the metal-only change on it
+(``fec_rx_compact_m``) to the five levels of release 1.3.
 
 Run ``release-1.4`` is ``make signoff`` from a fresh clone of commit 6b72be4,
 with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs,

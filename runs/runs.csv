@@ -65,3 +65,9 @@ signoff-compact-m1,2026-12-21,8494e14 with the patched netlist c2c75db8,sign-off
 compact-m-M4,2026-12-21,working tree after 8494e14 with the patched netlist c2c75db8,metal-only round with the changed nets on M2 to M4,892.9,49.8,0.0,,0,0,,routed clean but M5 to M7 still differ from fec_rx_compact_s as the old wiring of seven changed nets goes; not kept
 compact-m-trim,2026-12-21,working tree after fc9dcd7 with the patched netlist c2c75db8,metal-only round keeping the changed nets' wiring (trimmed) with tap nets,892.9,,,,0,444,,444 violations in the final DEF by the router's check over the register block (shorts and minimum-area faults at the tapped pins) and M5 to M7 still changed; dropped
 release-1.4,2026-12-21,6b72be4 with the base netlist and the two patched netlists,make signoff from a clean checkout (seven levels),930.2 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9,74.9 / 45.3 / 10.6 / 10.6 / 30.7 / 55.9 / 55.9,0.0,6.7 / 9.9 / 10.2,0,0,10734 / 10762 / 10320 / 10534,42 steps passed in 111 min 50 s: the five released levels with DEFs identical to release 1.3's; fec_rx_compact_s and fec_rx_compact_m with DEFs and netlists identical to the ones their first sign-off runs judged; SIGNOFF PASS for all seven with their record checks
+synth-merged-1,2026-12-21,2541a77,synthesis,892.9,-154.0,-20326.8,,,,16183,the derivative's RTL (rtl/merged in place of three files): 47212 cells and 15373 registers against the base's 47949 and 15374; slack by ideal clocks and fan-out wires before repair; equal to its RTL
+merged-trial-middle,2026-12-21,working tree before 6948f85,placement with the CRC SRAM against the south edge at x 181.5 um,892.9,-107.2,-239.5,,24,,,global route at placement 24 edges by 24 tracks; load-register length 71633 um; scan ports 20.9 um mean and 53.2 um largest from their chain ends
+merged-trial-east,2026-12-21,working tree before 6948f85,placement with the CRC SRAM against the south edge 14 um of rows from the east edge,892.9,-115.5,-203.2,,21,,,global route at placement 21 edges by 11 tracks; load-register length 71113 um; scan ports 24.0 um mean and 50.5 um largest; rows east of it 13.986 um (a site short) so the macro script now steps it west; taken
+merged-trial-west,2026-12-21,working tree before 6948f85,placement with the CRC SRAM against the south edge beside the AHB room,892.9,-339.7,-3006.4,,5,,,global route at placement 5 edges by 5 tracks; load-register length 75383 um; the patch logic pushed north of the macro (locator to fix_beat through four carries)
+layout-merged-1,2026-12-21,55075b4,GDS,892.9,47.5,0.0,4.7,0,0,10685,the layout's own timer at SS and FF; no overflow after global route; 6833 hold buffers; DEF md5 5e1395cf; own checks all pass
+signoff-merged1,2026-12-21,55075b4,sign-off of fec_rx_merged (whole; recorded),892.9,53.6,0.0,5.6,0,0,10685,SIGNOFF PASS with 28 checks; IR 1.15% and 1.28%; 65.1 mW; mutants 30 of 30 and 20 of 20; hand-off check within 0.8 ps

@@ -145,6 +145,14 @@ tests for the handshake survivors of a second mutant draw. It ends in::
 and its record check finds every figure of ``signoff-5`` again. The verdict
 lines in runs/signoff_final_excerpt.txt are from this run.
 
+The default draw now catches 30 of 30 and 20 of 20 in control logic. The draw
+with ``--seed 2`` catches 30 of 30 over all modules and 19 of 20 in control
+logic. Its survivor, the fabric side's ``issued`` flag stuck at 0, could only
+show when acknowledge and not-ready rise in the same cycle, which the
+handshake never does, and the two handshake proofs (``make formal``) show that
+it cannot change a port. The sign-off command does not set it aside, so it
+stays a survivor of that draw.
+
 signoff-7 to signoff-9 and signoff-b1, the rebuilt and frozen base
 ------------------------------------------------------------------
 
@@ -327,3 +335,43 @@ synthesized cells           47,949            47,949              48,091
 every cell, fill and tie cell kept its master and place, and the pins, pin
 order, outline, clock tree and ports are those of the mask set. The verdict
 lines are in runs/signoff_final_excerpt.txt.
+
+signoff-merged1, the derivative with merged memories
+----------------------------------------------------
+
+``signoff-merged1`` is the whole run of ``fec_rx_merged`` on
+``layout-merged-1`` (``runs/layout_merged_1.rst``), from commit 55075b4, on
+eight jobs, in 11 minutes 19 seconds, with ``--record``. It wrote the level's
+first rows. The level reads the derivative's RTL (rtl/ with rtl/merged in
+place of three files), its synthesized netlist, and the released bench with
+``eco/merged_tb.patch`` on a copy under ``build/merged``::
+
+  SIGNOFF PASS fec_rx_merged: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both modes' timing sessions read the derate for the three masters that the
+configuration names, as their logs show::
+
+  derate: fakeram7_64x256, 1 library cells
+  derate: fakeregfile_128x64, 1 library cells
+  derate: fakeram_256x128, 1 library cells
+
+==========================  ==================  ==================
+figure                      signoff-b1          signoff-merged1
+==========================  ==================  ==================
+layout                      layout-6            layout-merged-1
+setup slack, SS (ps)        +45.3               +53.6
+hold slack, FF / SS (ps)    +6.7 / +25.5        +5.6 / +30.8
+static drop VDD / VSS       1.80% / 1.74%       1.15% / 1.28%
+mutants caught, all         30 of 30            30 of 30
+mutants caught, control     20 of 20            20 of 20
+coverage, lines / branches  99.8% / 98.6%       99.8% / 98.6%
+power (mW)                  81.0                65.1
+cell area (um2)             10,734              10,685
+synthesized cells           47,949              47,212
+==========================  ==================  ==================
+
+The bench's ten runs passed on the RTL, and the gate-level runs passed on the
+synthesized and the final netlist from every start state that the command
+draws. The power and drop figures rest on the assumed macro powers and the
+typical-only views and are estimates. The verdict lines are in
+runs/signoff_final_excerpt.txt.
