@@ -40,3 +40,27 @@ the input register, and latches the flit's attributes a cycle later from a
 registered view of the configuration copy, which still holds the copy as it
 was in the cycle of beat 0 (commit 915874e). The port path left the list of
 worst paths in ``synth-2``, and placement later met it.
+
+Derivative with merged memories
+-------------------------------
+
+``synth-merged-1`` is ``make synth-merged`` at commit 2541a77, with the base's
+settings and the derivative's file list and macros. It took 19 seconds with
+its equivalence check, which found the netlist equal to the derivative's RTL
+with its seven macros as boxes.
+
+==================  ==========  ==========
+figure              base        merged
+==================  ==========  ==========
+cells               47,949      47,212
+registers           15,374      15,373
+cell area (um2)     16,647.7    16,183.1
+SLVT                714         552
+==================  ==========  ==========
+
+The derivative has no bank select after the register-file read (a 128-bit
+two-way multiplexer in the base) and no bank register. The other logic was
+mapped a little differently too, so the 737 cells fewer are more than the
+multiplexer alone. The synthesis
+estimate of the layout met 892.9 ps with 2 ps to spare, against 0 ps for the
+base.
