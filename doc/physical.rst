@@ -1512,8 +1512,23 @@ Power grid and flow
 The grid keeps the base's pitches, and the regfile straps (M5 every 2.16 um
 over each regfile) go to the new master. The delay buffer's 6 mW now sits in
 two macros of 3.0 mW each. Sign-off's own drop check on the first routed
-database read 1.15% on VDD and 1.28% on VSS (``signoff-merged1``), against
-1.80% and 1.74% for stepping B, so the grid was left as it is.
+database (``signoff-merged1``) finds the worst drop of both rails at the
+register files' supply pins, as in stepping B (``signoff-b1``):
+
+=================================  ==================  ==================
+worst drop                         stepping B          fec_rx_merged
+=================================  ==================  ==================
+register files, VDD / VSS          12.59 / 12.17 mV    8.06 / 8.96 mV
+syndrome SRAMs, VDD / VSS          6.37 / 6.28 mV      5.79 / 5.34 mV
+CRC memory, VDD / VSS              4.44 / 4.04 mV      2.32 / 2.45 mV
+block, VDD / VSS (of 0.7 V)        1.80% / 1.74%       1.15% / 1.28%
+=================================  ==================  ==================
+
+The register files drop less although each draws twice the power. We expect
+the cause to be the column's place, centred in the core rather than against
+the north edge with the densest logic beside it, but that was not analysed
+further. The grid was left as it is. All these figures rest on the assumed macro powers
+and are estimates.
 
 The flow from the floorplan on is the base's, with the same scan chains by
 location, early macro clock taps, repair and routing settings. The hold
