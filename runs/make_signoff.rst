@@ -359,3 +359,72 @@ passed, so nothing was recorded by this run. The two new levels' GDS files
 have the sizes of the ones their first sign-off runs judged, with 1,284
 differing bytes each in the date fields of their headers, and the layer-by-layer
 comparison of ``fec_rx_compact_m``'s pair found no layer different.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit a163504, which adds the derivative with merged memories
+(``fec_rx_merged``) to the seven levels of release 1.4, together with the
+scripts' macro settings that it needs.
+
+Run ``release-1.5`` is ``make signoff`` from a fresh clone of commit a163504,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs.
+It rebuilt all eight levels in 117 minutes 0 seconds and ended with::
+
+  48 passed, 0 failed
+
+A first start of the run at commit 4160d4d had its stepping-D sign-off and
+hand-off steps fail while the disk was full, with two CI trials' build
+folders beside it. The folders were removed and that run was stopped. A
+second start at a163504 was stopped by mistake in its first step. This run
+then started afresh from an empty build folder. Commits 4160d4d and a163504
+differ in documents and run records only.
+
+The seven released levels came out with the DEFs of release 1.4, which the
+scripts' new settings leave unchanged:
+
+====================  ==========  ==========================
+level                 DEF md5     as released
+====================  ==========  ==========================
+fec_rx                e850c98d    identical
+fec_rx_b              1f4a1dce    identical
+fec_rx_c              69d8114a    identical
+fec_rx_d              456dab80    identical
+fec_rx_compact        adef7e75    identical
+fec_rx_compact_s      7380c16c    identical
+fec_rx_compact_m      d81704ba    identical
+====================  ==========  ==========================
+
+The new level's steps, in seconds:
+
+==========================  ========  ==============================================================
+step                        time (s)  result
+==========================  ========  ==============================================================
+synth-merged                12        netlist (md5 74b3d93e) identical to the one ``signoff-merged1``
+                                      judged, equal to the derivative's RTL
+bench-merged                29        the patched bench's ten runs pass on the RTL
+layout-merged               149       DEF (md5 5e1395cf), final netlist (md5 7a42a1d0) and layout
+                                      picture identical to ``layout-merged-1``'s
+signoff-merged              629       ``SIGNOFF PASS fec_rx_merged: 29 passed``, record 17 of 17
+checks-merged               39        own checks on its netlist and DEF, placed and final netlists
+                                      equal to its RTL
+handoff-merged              129       views built; SDCs within 3 ps of sign-off, no unconstrained
+                                      endpoint
+==========================  ========  ==============================================================
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_merged: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All eight record checks compared every figure with runs/signoff.csv and
+passed, so nothing was recorded by this run. The new level's GDS has the size
+of the one ``signoff-merged1`` judged (76,899,318 bytes), and its 1,688
+differing bytes all lie in the library and structure header records, which
+hold the dates.
