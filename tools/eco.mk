@@ -14,6 +14,11 @@ ECO_DIR          = $(shell realpath -m $(BUILD))/eco_c
 ECO_START_ODB   ?= $(shell realpath -m $(BUILD))/eco/final/6_final.odb
 ECO_FLIT_PS     ?= 833.3
 ECO_PREFIX      := c_round_
+else ifeq ($(ECO_STEPPING),e)
+ECO_DIR          = $(shell realpath -m $(BUILD))/eco_e
+ECO_START_ODB   ?= $(shell realpath -m $(BUILD))/eco/final/6_final.odb
+ECO_FLIT_PS     ?= 892.9
+ECO_PREFIX      := e_round_
 else ifeq ($(ECO_STEPPING),d)
 ECO_DIR          = $(shell realpath -m $(BUILD))/eco_d
 ECO_START_ODB   ?= $(shell realpath -m $(BUILD))/eco_c/final/6_final.odb
@@ -30,9 +35,17 @@ ECO_LAST        := $(lastword $(ECO_ROUNDS))
 ECO_OUTPUTS     := 6_final.odb 6_final.def 6_final.gds 6_final.v
 ECO_ROUND_FILES := $(if $(filter d,$(ECO_STEPPING)),scan_chains.txt added_flops.txt)
 
+# Stepping E's plan: the rounds' timer tables stepping B's database, and the plan ranks one change
+# a logic cell by the power that it saves in stepping B's sign-off power table
+ECO_POWER_TABLE ?= $(BUILD)/signoff/fec_rx_b/power/instances.tsv
+ECO_START_DEF   ?= $(BUILD)/eco/final/6_final.def
+ECO_LIB_DIR      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_TT_LIBS      = $(sort $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_*VT_TT_nldm_2[12]*.lib*))
+ECO_SS_LIBS      = $(sort $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_*VT_SS_nldm_2[12]*.lib*))
+
 # Stepping D is a functional change: its plan comes from the base and patched synthesized
 # netlists, and its rounds carry the scan chains on from the base's list
-ECO_PLAN        = $(ECO_DIR)/plan/plan.tcl
+ECO_PLAN        = $(ECO_DIR)/plan/plan.$(if $(filter e,$(ECO_STEPPING)),tsv,tcl)
 ECO_BASE_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 ECO_D_SYNTH     ?= $(BUILD)/synth_d/fec_rx.v
 
@@ -43,7 +56,29 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_ROUND_DIR)/flow NUM_CORES=$(ECO_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR)
 
-.PHONY: eco eco-round equiv-eco eco-slack
+.PHONY: eco eco-round equiv-eco eco-slack eco-plan-e
+
+# The plan and its estimate, without a round: the timing table, the instances that earlier rounds
+# changed against the frozen base, and the ranking within the cap
+eco-plan-e:
+	@test -f $(ECO_START_ODB) || { echo "No stepping-B database at $(ECO_START_ODB)"; exit 1; }
+	@test -f $(ECO_POWER_TABLE) || { echo "No sign-off power table of stepping B at $(ECO_POWER_TABLE): run make signoff-b"; exit 1; }
+	rm -rf $(ECO_DIR)/plan
+	mkdir -p $(ECO_DIR)/plan/flow/results/asap7/fec_rx/base
+	FLIT_PERIOD_PS=892.9 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_DIR)/plan/flow NUM_CORES=$(ECO_THREADS) \
+	  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) OPENROAD_EXE=$(LAYPNR) \
+	  run RUN_SCRIPT=$(abspath eco/e_table.tcl) RUN_LOG_NAME_STEM=table ECO_INPUT=$(ECO_START_ODB) \
+	  ECO_TABLE=$(ECO_DIR)/plan/timing.tsv FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) \
+	  > $(ECO_DIR)/plan/table.log 2>&1 || { tail -n 20 $(ECO_DIR)/plan/table.log; exit 1; }
+	grep -A1 "slow WNS" $(ECO_DIR)/plan/table.log
+	python3 scripts/eco_check.py $(ECO_BASE_DEF) $(ECO_START_DEF) > $(ECO_DIR)/plan/start_check.txt 2>&1 \
+	  || { cat $(ECO_DIR)/plan/start_check.txt; exit 1; }
+	touched=$$(sed -n 's/^ *touched: \([0-9]*\),.*/\1/p' $(ECO_DIR)/plan/start_check.txt); \
+	  test -n "$$touched" || { echo "FAIL no touched count in $(ECO_DIR)/plan/start_check.txt"; exit 1; }; \
+	  python3 scripts/recovery_plan.py $(ECO_DIR)/plan/timing.tsv $(ECO_POWER_TABLE) \
+	    --typical $(ECO_TT_LIBS) --slow $(ECO_SS_LIBS) --touched-before $$touched \
+	    --plan $(ECO_PLAN) --estimate $(ECO_DIR)/plan/estimate.txt
 
 # Rounds in order, each on the database of the one before, the first on the stepping's start
 eco:
@@ -55,6 +90,9 @@ ifeq ($(ECO_STEPPING),d)
 	mkdir -p $(ECO_DIR)/plan
 	python3 scripts/functional_eco.py $(SYNTH_DIR)/fec_rx.v $(ECO_D_SYNTH) --liberty $(SYNTH_DIR)/liberty.txt \
 	  --plan $(ECO_PLAN) --report $(ECO_DIR)/plan/cones.txt
+endif
+ifeq ($(ECO_STEPPING),e)
+	$(MAKE) --no-print-directory eco-plan-e
 endif
 	input=$(ECO_START_ODB); chains=$(ECO_BASE_CHAINS); for round in $(ECO_ROUNDS); do \
 	  $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_INPUT=$$input ECO_CHAINS_IN=$$chains || exit 1; \
@@ -75,7 +113,7 @@ eco-round:
 	  RUN_LOG_NAME_STEM=round ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$(ECO_ROUND_DIR) \
 	  ECO_PLAN=$(ECO_PLAN) ECO_CHAINS_IN=$(abspath $(ECO_CHAINS_IN)) \
 	  FUNC_SDC=$(abspath constraints/fec_rx_func.sdc) > $(ECO_ROUND_DIR)/round.log 2>&1; status=$$?; \
-	  grep -E "^(round breaks|round took|resized|SLVT swaps|threshold pass|clock tree:|plan:|class |cells that|largest|\[ERROR)" $(ECO_ROUND_DIR)/round.log; \
+	  grep -E "^(round breaks|round took|resized|SLVT swaps|threshold pass|clock tree:|plan:|plan applied|revert pass|changes kept|class |cells that|largest|\[ERROR)" $(ECO_ROUND_DIR)/round.log; \
 	  test $$status -eq 0 && test -f $(ECO_RESULTS)/6_final.odb \
 	  || { tail -n 20 $(ECO_ROUND_DIR)/round.log; echo "FAIL round $(ECO_ROUND), log in $(ECO_ROUND_DIR)/round.log"; exit 1; }
 	$(ECO_FLOW) do-gds > $(ECO_ROUND_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_ROUND_DIR)/gds.log; exit 1; }

@@ -4,14 +4,16 @@
 HANDOFF_REVISION ?= base
 HANDOFF_OUT = $(abspath $(BUILD))/handoff/$(HANDOFF_REVISION)
 
-# Finished layout of each revision. Steppings B, C and D are written by their ECO rounds.
+# Finished layout of each revision. Steppings B, C, D and E are written by their ECO rounds.
 ECO_FINAL ?= $(abspath $(BUILD))/eco/final
 ECO_C_FINAL ?= $(abspath $(BUILD))/eco_c/final
 ECO_D_FINAL ?= $(abspath $(BUILD))/eco_d/final
+ECO_E_FINAL ?= $(abspath $(BUILD))/eco_e/final
 HANDOFF_LAYOUT_base = $(PNR_RESULTS)
 HANDOFF_LAYOUT_b = $(ECO_FINAL)
 HANDOFF_LAYOUT_c = $(ECO_C_FINAL)
 HANDOFF_LAYOUT_d = $(ECO_D_FINAL)
+HANDOFF_LAYOUT_e = $(ECO_E_FINAL)
 # The compact derivative is laid out by the base's rules in a folder of its own
 HANDOFF_LAYOUT_compact = $(abspath $(BUILD))/compact/flow/results/asap7/fec_rx/base
 HANDOFF_LAYOUT_compact_s = $(abspath $(BUILD))/compact_s/flow/results/asap7/fec_rx/base
@@ -19,11 +21,12 @@ HANDOFF_LAYOUT_compact_m = $(abspath $(BUILD))/compact_m/flow/results/asap7/fec_
 HANDOFF_LAYOUT_merged = $(abspath $(BUILD))/merged_pnr/flow/results/asap7/fec_rx/base
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_REVISION))
 
-# Stepping B runs the flit clock at 892.9 ps, steppings C and D at 833.3 ps. The base keeps the
+# Steppings B and E run the flit clock at 892.9 ps, steppings C and D at 833.3 ps. The base keeps the
 # period of the constraints.
 HANDOFF_PERIOD_b = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD_c = FLIT_PERIOD_PS=833.3
 HANDOFF_PERIOD_d = FLIT_PERIOD_PS=833.3
+HANDOFF_PERIOD_e = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD_compact = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD_compact_s = FLIT_PERIOD_PS=892.9
 HANDOFF_PERIOD_compact_m = FLIT_PERIOD_PS=892.9
@@ -38,7 +41,7 @@ HANDOFF_RUN = $(HANDOFF_PERIOD) $(PNR_FLOW) run HANDOFF_DATABASE=$(HANDOFF_LAYOU
 # The SPEF is extracted by OpenROAD from the DEF, as at sign-off, because laypnr's own extraction
 # put the slow setup slack 5 ps below the sign-off figure. Every later session reads that file.
 handoff:
-	@test -n "$(HANDOFF_LAYOUT)" || { echo "Unknown revision $(HANDOFF_REVISION): base, b, c, d, compact, compact_s, compact_m or merged"; exit 1; }
+	@test -n "$(HANDOFF_LAYOUT)" || { echo "Unknown revision $(HANDOFF_REVISION): base, b, c, d, e, compact, compact_s, compact_m or merged"; exit 1; }
 	@for file in odb def gds; do \
 	  test -f $(HANDOFF_LAYOUT)/6_final.$$file || { echo "No 6_final.$$file in $(HANDOFF_LAYOUT)"; exit 1; }; \
 	done
@@ -68,6 +71,7 @@ HANDOFF_SIGNOFF_base = $(BUILD)/signoff/fec_rx/report.json
 HANDOFF_SIGNOFF_b = $(BUILD)/signoff/fec_rx_b/report.json
 HANDOFF_SIGNOFF_c = $(BUILD)/signoff/fec_rx_c/report.json
 HANDOFF_SIGNOFF_d = $(BUILD)/signoff/fec_rx_d/report.json
+HANDOFF_SIGNOFF_e = $(BUILD)/signoff/fec_rx_e/report.json
 HANDOFF_SIGNOFF_compact = $(BUILD)/signoff/fec_rx_compact/report.json
 HANDOFF_SIGNOFF_compact_s = $(BUILD)/signoff/fec_rx_compact_s/report.json
 HANDOFF_SIGNOFF_compact_m = $(BUILD)/signoff/fec_rx_compact_m/report.json
