@@ -16,7 +16,7 @@ all: check
 CI_STEPS := model-check unit formal signoff-function synth equiv-synth fourstate fourstate-netlist vt-share ci-place equiv-place scan-shift signoff-early bench-d \
   ci-place-compact equiv-place-compact signoff-early-compact \
   ci-place-compact-s signoff-early-compact-s synth-m bench-m signoff-early-compact-m \
-  synth-merged bench-merged ci-place-merged signoff-early-merged
+  synth-merged bench-merged ci-place-merged signoff-early-merged power-split-selftest
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -31,9 +31,11 @@ signoff-function:
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# From the sources to GDS for the four revisions and the compact derivative: the base layout, its
+# From the sources to GDS for the five revisions and the derivatives: the base layout, its
 # whole sign-off run, the project's own checks and hand-off views, then the stepping-B rounds on
-# that database with the same, then the stepping-C rounds on stepping B's database with the same,
+# that database with the same, then the stepping-E power-recovery rounds on stepping B's database
+# with the same and the power figures for integration (leakage by corner and idle power of the
+# base, B and E), then the stepping-C rounds on stepping B's database with the same,
 # then the patched RTL's synthesis and the stepping-D rounds on stepping C's database with the
 # same, then the base's netlist laid out again in the compact outline with the same, then the
 # compact derivative laid out again with spare cells (fec_rx_compact_s) with the same, then the
@@ -58,6 +60,8 @@ D_LAST_DIR   = $(BUILD)/eco_d/round_$(lastword $(shell ls eco/d_round_*.tcl 2>/d
 
 SIGNOFF_STEPS := synth equiv-synth layout signoff-base checks-base handoff-base \
   eco equiv-eco eco-check signoff-b checks-b handoff-b \
+  eco-e equiv-eco-e eco-check-e signoff-e checks-e handoff-e \
+  leakage-fec_rx leakage-fec_rx_b leakage-fec_rx_e idle-power-fec_rx idle-power-fec_rx_b idle-power-fec_rx_e \
   eco-c equiv-eco-c eco-check-c signoff-c checks-c handoff-c \
   synth-d eco-d equiv-eco-d eco-check-d signoff-d checks-d handoff-d \
   layout-compact equiv-place-compact signoff-compact checks-compact handoff-compact \

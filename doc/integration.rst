@@ -10,9 +10,9 @@ specification, and the function in the specification.
 Revisions
 ---------
 
-Four revisions of the block are delivered, with the same floorplan, pins and
+Five revisions of the block are delivered, with the same floorplan, pins and
 clock tree, so that one slot in the floorplan and one set of wiring serves all
-four. The base and steppings B and C also share one netlist. Stepping D adds
+five. The base and steppings B, C and E also share one netlist. Stepping D adds
 the first-error log to stepping C's netlist, and its clock tree has the log's
 flops as 35 more sinks. The compact derivative is delivered beside them for the
 next I/O die. It has its own outline, pins, M7 bands and supply pins, which are
@@ -34,6 +34,8 @@ stepping C     1.2 GHz       as stepping B, for a PHY gearbox mode that runs the
                              clock at 1.2 GHz; a speed grade of the same block
 stepping D     1.2 GHz       as stepping C, where firmware correlates FEC failures with
                              the PHY's lane margining and reads the first-error log
+stepping E     1.12 GHz      in place of stepping B, with the same abstract, pins and
+                             timing budgets and 0.22 mW less power (section Power)
 compact        1.12 GHz      in the next I/O die's smaller engine slice, on the same
                              condition as stepping B
 compact_s      1.12 GHz      as the compact derivative, the mask set with spare cells,
@@ -46,7 +48,11 @@ merged         1.12 GHz      on the same condition as stepping B, where the floo
 =============  ============  ==========================================================
 
 Stepping B is the base database after timing rounds (the physical design's
-section on them), signed off at 892.9 ps. Stepping C is stepping B's database
+section on them), signed off at 892.9 ps. Stepping E is stepping B's database
+after power-recovery rounds that swap cells to a higher threshold or a
+smaller drive, also at 892.9 ps. Its LEF is byte for byte stepping B's (both
+built by ``make handoff``, compared with ``cmp``), so it drops into stepping
+B's place on the die with the same wiring. Stepping C is stepping B's database
 after further timing rounds, signed off at 833.3 ps. Stepping D is stepping
 C's database after a functional round that adds the log, also at 833.3 ps.
 Their ports, timing budgets as fractions of the period, registers and
@@ -364,6 +370,100 @@ y = 2.151 to 138.249 um. The VSS straps are centred at x = 8.0 + 19.2k um for
 k = 0 to 14 (15 straps, the last at 276.8 um) and the VDD straps at
 x = 11.2 + 19.2k um for k = 0 to 13 (14 straps, the last at 260.8 um).
 
+Power
+-----
+
+The I/O die carries eight engines, so the chip's budget needs each engine's
+power at work and at rest and its leakage at every corner. The tables give
+them for the base, stepping B and stepping E. Every figure is at the
+sustained workload of the bench unless it says idle, at the typical corner
+(TT, 0.70 V, 25 C), on the final netlist with its extracted parasitics.
+
+=====================================  ==============  ==============  ==============
+one engine (mW)                        ``fec_rx``      ``fec_rx_b``    ``fec_rx_e``
+=====================================  ==============  ==============  ==============
+flit clock                             0.9302 ns       0.8929 ns       0.8929 ns
+workload, total                        78.91 *         81.04 *         80.82 *
+  macros, fixed powers                 22.60 *         22.60 *         22.60 *
+  macros, Liberty views                42.02 *         43.70 *         43.69 *
+  standard cells                       14.29           14.74           14.52
+idle, total                            69.28 *         71.15 *         71.15 *
+  macros (fixed powers and Liberty)    64.37 *         66.07 *         66.07 *
+  standard cells                       4.90            5.09            5.08
+leakage, TT (0.70 V, 25 C)             1.318 *         1.318 *         1.313 *
+leakage, SS (0.63 V, 100 C)            1.584 *         1.584 *         1.553 *
+leakage, FF (0.77 V, 0 C)              1.308 *         1.308 *         1.304 *
+  of it standard cells, SS             0.295           0.295           0.264
+=====================================  ==============  ==============  ==============
+
+======================================  ==============  ==============  ==============
+eight engines (mW)                      ``fec_rx``      ``fec_rx_b``    ``fec_rx_e``
+======================================  ==============  ==============  ==============
+workload                                631.3 *         648.3 *         646.5 *
+idle                                    554.2 *         569.2 *         569.2 *
+leakage, TT / SS / FF                   10.5 / 12.7 /   10.5 / 12.7 /   10.5 / 12.4 /
+                                        10.5 *          10.5 *          10.4 *
+======================================  ==============  ==============  ==============
+
+Figures marked * are estimates, because they rest on the SRAMs' typical-only
+views or on the specification's macro powers (4.0 mW for each
+``fakeram7_64x256``, 1.5 mW for each ``fakeregfile_64x64``, 0.3 mW for each
+``fakeram_256x64``). Those fixed powers are charged whether a macro is
+accessed or not, so they are the same at idle as at work. The macros' leakage
+(1.289 mW) comes from the typical views at every corner. The standard cells'
+figures rest on the kit's Liberty alone.
+
+At work, sign-off splits stepping B's 81.04 mW as follows (stepping E beside
+it):
+
+===================================  ======  ==============  ==============
+group (mW)                           cells   ``fec_rx_b``    ``fec_rx_e``
+===================================  ======  ==============  ==============
+clock-tree buffers (LVT)             1,081   2.431           2.431
+clock gates                          103     0.042           0.042
+flops                                15,374  3.755           3.745
+hold buffers                         8,860   0.242           0.228
+other logic                          36,706  8.267           8.078
+macros, Liberty views                10      43.702 *        43.691 *
+macros, fixed powers                 10      22.600 *        22.600 *
+internal / switching / leakage               50.44 / 6.68 /  50.30 / 6.61 /
+                                             1.318           1.313
+===================================  ======  ==============  ==============
+
+By threshold flavour, the standard cells of stepping B draw 10.59 mW in RVT,
+3.30 mW in LVT (2.43 of it the clock tree) and 0.85 mW in SLVT, and those of
+stepping E 10.96, 3.31 and 0.26 mW. Stepping E's rounds moved logic from SLVT
+and LVT to RVT and to smaller drives, so its RVT figure rose while the total
+fell (physical design notes, section Stepping-E power-recovery rounds).
+
+At idle, both clocks run at their signed-off periods with a format loaded and
+no valid beat. Almost all of the standard cells' idle power is the clock tree
+(2.36 mW in stepping B) and the flops' clock pins (2.71 mW). The kit's SRAM
+views charge a read energy on every clock edge whatever the enables, so the
+macros draw nearly their working power at idle, and no clock gating in the
+block can lower that figure. Sign-off measures the workload only, so the idle
+figure is the project's own. ``tb/fec_rx_idle_tb.sv`` resets both domains,
+loads CRC set 0 and format 0 through the AHB port, sends eight flits (six
+with a corrected byte), checks them, and then runs only the clocks for 2,000
+flit cycles after the last flit has left, checking that no beat comes out.
+The simulator runs it on the final netlist and writes the activity of that
+window, and the timing tool's power report reads it at TT with sign-off's
+parasitics, port loads, macro views and fixed macro powers. Fed sign-off's own
+workload activity instead, the same report gives sign-off's power within
+0.1 uW. Leakage at SS and FF is the same report at each corner's Liberty, in a
+session of its own, with the workload's activity.
+
+``make leakage-LEVEL`` writes the split and the leakage of a level into
+``build/power/LEVEL`` (``scripts/power_split.py`` and
+``scripts/leakage_corners.tcl``), and ``make idle-power-LEVEL`` the idle figure
+into ``build/power_idle/LEVEL``, for ``fec_rx``, ``fec_rx_b`` and
+``fec_rx_e``. The split fails on an instance whose master it cannot class, on
+a missing column or figure, and when its groups do not add up to sign-off's
+figures (``make power-split-selftest`` shows each failure on a bad input).
+The figures above are from the sign-off folders of ``signoff-9``'s and
+``signoff-b1``'s layouts as release 1.5 rebuilt them (``fec_rx`` and
+``fec_rx_b``) and of ``signoff-e1`` (``fec_rx_e``).
+
 Hand-off views
 --------------
 
@@ -375,7 +475,9 @@ flow, and ``make handoff HANDOFF_REVISION=b`` builds stepping B into
 ``make handoff HANDOFF_REVISION=c`` builds stepping C into
 ``build/handoff/c`` from ``build/eco_c/final`` (``ECO_C_FINAL``), and
 ``make handoff HANDOFF_REVISION=d`` builds stepping D into ``build/handoff/d``
-from ``build/eco_d/final`` (``ECO_D_FINAL``).
+from ``build/eco_d/final`` (``ECO_D_FINAL``), and
+``make handoff HANDOFF_REVISION=e`` builds stepping E into ``build/handoff/e``
+from ``build/eco_e/final`` (``ECO_E_FINAL``).
 ``make handoff HANDOFF_REVISION=compact`` builds the compact derivative into
 ``build/handoff/compact`` from its routed database in ``build/compact``, and
 ``make handoff-compact`` does the same and then runs the check below.
@@ -418,7 +520,7 @@ the written file expresses as a reference pin. Every input and output delay
 names the clock pin of one register (``-reference_pin``), the one whose
 arrival lies nearest the mean at both the slow and the fast corner. The
 constraints therefore hold only for the flat netlist with propagated clocks.
-In stepping B and the compact derivative the flit clock period is 892.9 ps,
+In steppings B and E and the compact derivative the flit clock period is 892.9 ps,
 and the flit port delays follow it (357.16 ps at the flit inputs, for
 example); in stepping C it is 833.3 ps (333.32 ps at the flit inputs), as in
 stepping D.

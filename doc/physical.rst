@@ -758,6 +758,150 @@ the output flag registers at the east edge, which drive the log's capture
 condition. The record of the round is ``runs/eco_d1.rst``, and round 0, which
 measured the change before any edit, is ``runs/eco_d0.rst``.
 
+Stepping-E power-recovery rounds
+--------------------------------
+
+Stepping E takes power out of stepping B at the same 892.9 ps. Its rounds are
+``eco/e_round_N.tcl`` with the steps of ``eco/e_steps.tcl``, and ``make eco-e``
+runs them into ``build/eco_e/round_N/`` from ``build/eco/final``, under
+stepping B's ECO limits. Stepping B's own rounds touched nothing, so the whole
+5% of the base (3,106 instances) is stepping E's.
+
+Where stepping B's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off puts stepping B at 81.0 mW on the sustained workload (``signoff-b1``).
+Of that, 66.3 mW are the macros: 43.7 mW from their Liberty views and 22.6 mW
+of the specification's fixed macro powers. The standard cells draw 14.7 mW,
+of which the clock tree takes 2.4, the flops 3.8, the hold buffers 0.24 and
+the other logic 8.3. Leakage at the typical corner is 1.32 mW, and 1.29 mW of
+it is the macros'. The 29 uW of the standard cells come in almost equal parts
+from 57,491 RVT cells (9.2 uW), 3,754 LVT cells (11.2 uW, two thirds of it the
+clock tree's) and 879 SLVT cells (8.9 uW). The full split, with leakage at
+every corner, is in the integration notes (section Power).
+
+So the macros and the clock tree, which a round may not touch, hold most of
+the power, and what is left to recover is in the logic: SLVT and LVT cells
+that a higher threshold would serve, at about a tenth of the leakage a step
+and 20 to 45% less internal energy, and cells with more drive than their
+load needs.
+
+Estimate
+~~~~~~~~
+
+``make e-plan`` writes the plan and its estimate without running a round.
+The rounds' timer first tables stepping B's database in the functional mode:
+for each instance its kind, the worst setup slack at its outputs, the delay
+from its latest input to its latest output at SS, and the driver and
+capacitance of each input net. ``scripts/recovery_plan.py`` then gives each
+logic cell its best change, either the next higher threshold (SLVT to RVT or
+LVT, LVT to RVT) or the next smaller drive of the same function and flavour:
+
+* the change's delay is the cell's stage delay times the ratio of the two
+  cells' mean delay in the SS Liberty, and the cell's slack less that delay
+  must stay above the 2 ps setup guard band;
+* the change saves the cell's internal and leakage power in stepping B's
+  sign-off per-instance power, scaled by the ratio of the two cells' mean
+  internal energy and leakage in the TT Liberty, and, for a smaller drive, the
+  share of each input net's switching power that its smaller pin capacitance
+  takes away (counted only where the net's driver has one output).
+
+The changes are ranked by the power they save, and the cap goes to the
+largest first. The clock tree and clock gates, the registers, the macros and
+the 7,952 cells on the CRC state loop (the cells that both the state
+registers' outputs reach and their inputs come from) are left out. So are
+1,048 cells that no path of the functional mode crosses, because the round
+times that mode only: the LVT scan-enable tree (692 buffers), 256 tie cells at
+the register files' unused pins, and scan-path buffers.
+
+====================================  ======  ===============  ==============
+recoverable, in the cap               cells   workload (mW)    leakage (uW)
+====================================  ======  ===============  ==============
+SLVT to RVT, other logic              476     0.059            4.909
+LVT to RVT, other logic               528     0.026            0.500
+smaller drive, RVT other logic        1,590   0.124            0.038
+smaller drive, LVT other logic        285     0.027            0.098
+smaller drive, SLVT other logic       38      0.003            0.124
+smaller drive, RVT hold buffers       189     0.012            0.003
+estimate (3,106 changes)                      **0.2515**       **5.672**
+left by the cap                       10,789  0.119            2.661
+====================================  ======  ===============  ==============
+
+================================================  ======  ===============  ==============
+not recoverable                                   cells   power (mW)       leakage (uW)
+================================================  ======  ===============  ==============
+macros                                            10      43.70            1,289.0
+clock tree (LVT) and clock gates                  1,184   2.47             7.53
+registers                                         15,374  3.75             5.13
+CRC state loop                                    7,952   1.78             2.37
+no functional path (scan enable, ties)            1,048   0.004            1.94
+no change keeps the guard band or saves power     22,671  3.02             2.38
+================================================  ======  ===============  ==============
+
+The estimate, 0.2515 mW of workload power and 5.67 uW of leakage at TT, is
+stepping E's target (specification, section Stepping E). It rests on the
+SRAMs' typical-only views and on the specification's macro powers only where
+a net drives or loads a macro, since the macros themselves are not changed.
+The switching share of a downsized cell's driver is left out where the driver
+has several outputs (a full adder, a macro), so the estimate is short there.
+Without the cap the same changes would give 0.37 mW and 8.3 uW: the cap
+leaves out mostly RVT downsizes of a few nanowatts each, and 229 SLVT swaps
+of cells that switch little.
+
+Round 1
+~~~~~~~
+
+Round 1 makes the whole plan, then times it again and puts changes back:
+
+* on a path under the setup guard band, the changes with the largest
+  expected delay go back first until they cover its shortfall with a fifth
+  to spare, and an SLVT-to-RVT swap first steps back to LVT;
+* every change on a path to a hold endpoint under the 3 ps band at SS or FF
+  that was not under it before, including downsized loads of the path's
+  nets, since those speed up the driver;
+* every change that drives or is a pin over its slew, capacitance or fanout
+  limit.
+
+The clock tree, registers, macros and the CRC loop are set ``dont_touch``
+first, as in steppings B and C. Swaps keep the footprint and pins; a downsized
+cell keeps its place, the legalizer moves it only where its narrower footprint
+must sit on other sites, the fill around it is put back and its nets are
+routed again in an incremental global and detailed route. After routing the
+timer extracts again and only swaps go back, since they leave the wires as
+they are, and the round stops if a failure remains that no swap can mend.
+
+On stepping B's database the plan's 3,106 changes left 64 setup endpoints
+under the guard band and four pins over their slew limit. Seven passes of
+reverts put 104 changes back whole and stepped 199 SLVT swaps back to LVT;
+after routing, four more passes put 6 swaps back and stepped 17 to LVT. The
+round kept 2,996 changes (4.82% of the base): 2,052 smaller drives and 944
+threshold swaps, with 153 cells shifted by the legalizer by 1.35 um at most
+and 4,244 nets routed again, without a router violation. Its record is
+``runs/eco_e1.rst``, and its sign-off run ``signoff-e1`` (stepping B's figures
+from ``signoff-b1``):
+
+========================================  ==============  ==============  ==============
+figure                                    stepping B      stepping E      saved
+========================================  ==============  ==============  ==============
+workload power                            81.038 mW       80.815 mW       0.223 mW (88.7%
+                                                                          of the estimate)
+leakage, TT                               1.3183 mW       1.3130 mW       5.34 uW (94.2%)
+leakage, SS (standard cells)              0.2953 mW       0.2643 mW       31.0 uW
+SLVT cells                                879 (1.41%)     409 (0.66%)
+setup, SS                                 +45.3 ps        +8.0 ps
+hold, FF / SS                             +6.7 / +25.5    +4.9 / +25.8
+                                          ps              ps
+========================================  ==============  ==============  ==============
+
+Both savings clear the 80% target, and ``make recovery-check`` holds them to
+it (it fails when given stepping B on both sides). Setup at SS fell to +8.0 ps
+on the CRC products and +8.8 ps on the state loop. The loop's own cells were
+not changed, but the paths into it from ``product_first_q`` and the product
+registers were, and so were the products' XOR trees outside the loop. Hold at
+FF fell to +4.9 ps on the flit outputs' reset path, because downsized loads
+elsewhere on the reset net speed up its drivers; the round's timer read it at
++3.4 ps, above the 3 ps band.
+
 Compact derivative
 ------------------
 

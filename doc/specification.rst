@@ -629,6 +629,36 @@ round places the segments the same way every time, so those two flops are
 named in the table. The rounds and their figures are recorded in the run
 records.
 
+Stepping E
+----------
+
+Stepping E is stepping B with power recovered, at the same clock. It changes
+no function, so the bench, the reference model and *Todiramphus-FEC
+interface* apply to it as they stand, and its die, pins, bands and abstract
+are stepping B's. It is made only by power-recovery rounds on stepping B's
+routed database, under stepping B's ECO limits (section Stepping B), which hold
+for the rounds of B and E together against the frozen base. A round swaps
+cells to a higher threshold flavour or to the next smaller drive of the same
+function, and adds, removes and moves nothing but what the legalizer moves to
+fit a narrower cell. The clock tree, the clock gates, every register, every
+macro and the cells of the CRC state loop are not changed. Each round keeps
+the setup guard band of 2 ps at SS and the hold guard band of 3 ps at SS and
+FF, derived under Stepping B above.
+
+Targets
+~~~~~~~
+
+=====================  ===============================================================================
+item                   target
+=====================  ===============================================================================
+sign-off               SIGNOFF PASS at 0.8929 ns at SS with 5% OCV, hold met at SS and FF, with
+                       stepping B's limits
+workload power         below stepping B's 81.0 mW (``signoff-b1``)
+recovery               the saving in workload power and in leakage, each at least 80% of the estimate
+                       derived from stepping B's power split in the physical design notes
+ECO limits             stepping B's, counted over the rounds of B and E against the base
+=====================  ===============================================================================
+
 Compact derivative
 ------------------
 

@@ -30,20 +30,21 @@ checks-e:
 	$(MAKE) --no-print-directory vt-share NETLIST=$(E_NETLIST) VT_CAP=35
 	$(MAKE) --no-print-directory final-floorplan port-wires FINAL_DEF=$(E_DIR)/6_final.def
 	python3 scripts/clock_check.py $(E_LAST_DIR)/clock_report_6_final.txt
-	$(MAKE) --no-print-directory recovery-check
+	$(MAKE) --no-print-directory recovery-check recovery-check-selftest
 
 handoff-e:
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_REVISION=e
 
 # What stepping E saved against stepping B by sign-off's figures, against the plan's estimate
 RECOVERY_ESTIMATE ?= $(BUILD)/eco_e/plan/estimate.txt
+RECOVERY_BEFORE ?= $(BUILD)/signoff/fec_rx_b/report.json
 recovery-check:
-	python3 scripts/recovery_check.py $(BUILD)/signoff/fec_rx_b/report.json $(BUILD)/signoff/fec_rx_e/report.json \
+	python3 scripts/recovery_check.py $(RECOVERY_BEFORE) $(BUILD)/signoff/fec_rx_e/report.json \
 	  $(RECOVERY_ESTIMATE) --share 80
 
 # The check must fail where stepping E saved nothing: stepping B's report on both sides
 recovery-check-selftest:
-	@out=$$(python3 scripts/recovery_check.py $(BUILD)/signoff/fec_rx_b/report.json $(BUILD)/signoff/fec_rx_b/report.json \
+	@out=$$(python3 scripts/recovery_check.py $(RECOVERY_BEFORE) $(RECOVERY_BEFORE) \
 	  $(RECOVERY_ESTIMATE) --share 80 2>&1); status=$$?; echo "$$out"; \
 	  test $$status -ne 0 && echo "$$out" | grep -q "^FAIL" \
 	  && echo "PASS the recovery check fails on a level that saved nothing" \

@@ -72,3 +72,5 @@ merged-trial-west,2026-12-21,working tree before 6948f85,placement with the CRC 
 layout-merged-1,2026-12-21,55075b4,GDS,892.9,47.5,0.0,4.7,0,0,10685,the layout's own timer at SS and FF; no overflow after global route; 6833 hold buffers; DEF md5 5e1395cf; own checks all pass
 signoff-merged1,2026-12-21,55075b4,sign-off of fec_rx_merged (whole; recorded),892.9,53.6,0.0,5.6,0,0,10685,SIGNOFF PASS with 28 checks; IR 1.15% and 1.28%; 65.1 mW; mutants 30 of 30 and 20 of 20; hand-off check within 0.8 ps
 release-1.5,2026-12-22,a163504 with the base netlist and the two patched netlists and the merged derivative's netlist,make signoff from a clean checkout (eight levels),930.2 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9 / 892.9,74.9 / 45.3 / 10.6 / 10.6 / 30.7 / 55.9 / 55.9 / 53.6,0.0,6.7 / 9.9 / 10.2 / 5.6,0,0,10734 / 10762 / 10320 / 10534 / 10685,48 steps passed in 117 min 0 s: the seven released levels with DEFs identical to release 1.4's; fec_rx_merged with DEF netlist and picture identical to the ones signoff-merged1 judged; SIGNOFF PASS for all eight with their record checks
+eco-e1,2026-12-22,e511b72 on stepping B's database,stepping-E power-recovery round 1 (GDS),892.9,2.1,0.0,3.4,0,0,10711,the round's own timer at SS and FF; 2996 changes kept of the plan's 3106 (2052 downsizes and 944 threshold swaps); 153 cells moved by 1.35 um at most; 4244 nets routed again; equal to the frozen base netlist; ECO limit check 4.822% touched
+signoff-e1,2026-12-22,e511b72,sign-off of fec_rx_e (whole; recorded),892.9,8.0,0.0,4.9,0,0,10711,SIGNOFF PASS with 29 checks; 80.815 mW against stepping B's 81.038 (0.223 mW saved; 88.7% of the estimate); leakage 5.34 uW saved (94.2%); IR 1.80% and 1.74%

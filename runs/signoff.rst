@@ -375,3 +375,36 @@ synthesized and the final netlist from every start state that the command
 draws. The power and drop figures rest on the assumed macro powers and the
 typical-only views and are estimates. The verdict lines are in
 runs/signoff_final_excerpt.txt.
+
+signoff-e1, stepping E
+----------------------
+
+``signoff-e1`` is the whole run of ``fec_rx_e`` on the database of its round
+1 (``runs/eco_e1.rst``), from commit e511b72, on eight jobs, in 11 minutes 52
+seconds, with ``--record``. It wrote the level's first rows. Its ``[frozen]``
+table holds stepping B's DEF: ports, logic, clock tree, pins, pin order and
+outline unchanged, with 2,996 cells resized (threshold swaps count as
+resized), 153 moved and 4,244 nets routed again::
+
+  SIGNOFF PASS fec_rx_e: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==========================  ==================  ==================
+figure                      signoff-b1          signoff-e1
+==========================  ==================  ==================
+layout                      layout-6            eco-e1
+setup slack, SS (ps)        +45.3               +8.0
+hold slack, FF / SS (ps)    +6.7 / +25.5        +4.9 / +25.8
+static drop VDD / VSS       1.80% / 1.74%       1.80% / 1.74%
+mutants caught, all         30 of 30            30 of 30
+mutants caught, control     20 of 20            20 of 20
+coverage, lines / branches  99.8% / 98.6%       99.8% / 98.6%
+power (mW)                  81.0                80.8 (goal below 81.0)
+leakage, TT (mW)            1.318               1.313
+cell area (um2)             10,734              10,711
+clock skew, SS (ps)         33.9                34.4
+==========================  ==================  ==================
+
+The bench's runs passed on the RTL and the gate-level runs on the final
+netlist, unchanged, since stepping E changes no function. The power and drop
+figures rest on the specification's macro powers and the typical-only views
+and are estimates. The verdict lines are in runs/signoff_final_excerpt.txt.
