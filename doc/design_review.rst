@@ -14,8 +14,9 @@ that the plan itself left open. The plan of the spare cells and the
 metal-only change was worked through against the compact derivative's netlist
 and layout before work on it began, which gave M1 to M5. The plan of the
 derivative with merged memories was worked through against the released
-scripts and testbench in the same way, which gave MG1 to MG4. Each row names
-the test or run that covers it.
+scripts and testbench in the same way, which gave MG1 to MG4, and a review of
+release 1.5 found MG5 in its layout record. Each row names the test or run
+that covers it.
 Which of them pass is stated in the README.
 
 .. list-table::
@@ -541,3 +542,22 @@ Which of them pass is stated in the README.
        bands reserve 1,500 of the 4,388 tracks (34.18%).
      - floorplan check (``utilization``, ``M7 bands``, ``M7 band share``);
        route check; the sign-off goal on the die area
+   * - MG5
+     - ``layout-merged-1`` kept the base's chain order because its hold
+       buffers after the tree (6,833) matched the base's (6,866). The base's
+       padding is the one that the compact's order by gating group cut
+       (chain-link buffers 8,244 to 1,367), so the match did not show that
+       the order suits the derivative. Counted by class, its final DEF holds
+       8,588 hold buffers, 8,103 of them on chain links, and 8,087 of those
+       on the 9,567 links between flops behind different clock gates.
+     - minor
+     - The chains are ordered by gating group in windows of 400 flops
+       (``FEC_SCAN_ORDER``, ``FEC_SCAN_WINDOW``), chosen in a trial over
+       windows of 200 (five gcell edges one track over at the end of global
+       route) and 100 (2,821 hold buffers). ``layout-merged-2`` has 2,017
+       hold buffers, 1,361 on chain links, no global-route overflow and
+       488 um2 less cell area.
+     - the hold-buffer count by class on both layouts and the trial in
+       ``runs/layout_merged_2.rst``; ``make checks-merged`` on
+       ``layout-merged-2``; ``signoff-merged2`` (SIGNOFF PASS, +55.0 ps
+       setup at SS, +9.4 ps hold at FF)

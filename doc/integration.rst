@@ -316,7 +316,7 @@ Derivative with merged memories
 
 ``fec_rx_merged`` has the base's ports, registers, programming and timing
 budgets as fractions of the period, and is signed off at 892.9 ps (1.12 GHz)
-in the sign-off run ``signoff-merged1``. Software and the link layer see no
+in the sign-off run ``signoff-merged2`` (layout ``layout-merged-2``). Software and the link layer see no
 difference from the base. The rest of this note holds for it as written,
 apart from the macros, outline, pins, M7 bands and supply pins given here.
 
@@ -622,15 +622,20 @@ compact_m   shift   FF      7058.0           7057.8           10.2            10
 ==========  ======  ======  ===============  ===============  ==============  ==============
 
 ``make handoff-merged`` checks the views of ``fec_rx_merged`` against
-``signoff-merged1`` in the same way. Every session passed with no
-unconstrained endpoint:
+``signoff-merged2``, and ``make handoff-e`` those of ``fec_rx_e`` against
+``signoff-e1``, in the same way. Every session passed with no unconstrained
+endpoint:
 
 ==========  ======  ======  ===============  ===============  ==============  ==============
 revision    mode    corner  setup (ps)       setup at         hold (ps)       hold at
                                              sign-off (ps)                    sign-off (ps)
 ==========  ======  ======  ===============  ===============  ==============  ==============
-merged      func    SS      52.8             53.6             30.8            30.8
-merged      func    FF      277.4            277.5            5.6             5.6
-merged      shift   SS      6908.1           6908.9           30.8            30.8
-merged      shift   FF      7063.6           7063.8           5.6             5.6
+merged      func    SS      53.8             55.0             30.0            30.0
+merged      func    FF      283.6            283.9            9.4             9.4
+merged      shift   SS      6874.2           6875.4           30.0            30.0
+merged      shift   FF      7048.7           7049.0           9.4             9.4
+e           func    SS      8.0              8.0              25.8            25.8
+e           func    FF      281.6            282.0            4.4             4.9
+e           shift   SS      6903.8           6906.0           25.8            25.8
+e           shift   FF      7064.0           7064.4           7.1             7.1
 ==========  ======  ======  ===============  ===============  ==============  ==============

@@ -1630,8 +1630,9 @@ closed the AHB row's window. With one CRC SRAM inside the array, both windows
 now start from the column: the AHB row is centred in the FEC_AHB_ROOM of
 20 um east of it, as before, and the 13 scan strips run from the end of that
 room (119.24 um) to the core's east edge at 6.096 um a pin. The scan ports
-then stand over their strips wherever the CRC SRAM goes, the farthest 50.6 um
-from the flop at its chain's end against the check's 60 um.
+then stand over their strips wherever the CRC SRAM goes, the farthest 51.8 um
+from the flop at its chain's end in ``layout-merged-2`` against the check's
+60 um.
 
 ======  =====  ========  ============================================  ============
 edge    layer  pitch     pins in order                                 span (um)
@@ -1671,23 +1672,61 @@ block, VDD / VSS (of 0.7 V)        1.80% / 1.74%       1.15% / 1.28%
 The register files drop less although each draws twice the power. We expect
 the cause to be the column's place, centred in the core rather than against
 the north edge with the densest logic beside it, but that was not analysed
-further. The grid was left as it is. All these figures rest on the assumed macro powers
-and are estimates.
+further. The grid was left as it is. ``signoff-merged2``, on the layout with
+the chains by gating group below, reads 8.07 and 8.97 mV at the same register
+file. All these figures rest on the assumed macro powers and are estimates.
 
-The flow from the floorplan on is the base's, with the same scan chains by
-location, early macro clock taps, repair and routing settings. The hold
-repair after the tree inserted 6,833 buffers against the base's 6,866, so the
-chains were not ordered by gating group as in the compact. Global routing
-ended with no overflow, and the router finished with no violation. No
-setting was changed for a report.
+The flow from the floorplan on is the base's, with the same early macro clock
+taps, repair and routing settings. Only the order of the scan chains differs,
+as described next.
+
+Scan chains and hold padding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains keep the base's strips, lengths and ends, but each chain is
+ordered by clock-gating group as in the compact derivative, in windows of
+400 flops along the strip (``FEC_SCAN_ORDER = gating``, ``FEC_SCAN_WINDOW =
+400``). A scan link between flops behind different clock gates parts high in
+the tree, so the 5% derate covers most of both clock paths, and hold repair
+pads almost every such link. A link between flops on one leaf needs nothing.
+
+The first layout (``layout-merged-1``) kept the base's order by location. Its
+6,833 hold buffers after the tree looked like the base's 6,866, but repair at
+global route added 1,755 more, and 94% of all 8,588 padded chain links. The
+layout was therefore made again with the gating order, at three window
+sizes (``runs/layout_merged_2.rst``), and the window of 400 was kept as
+``layout-merged-2``. Its hold buffers by what they pad
+(``scripts/hold_buffers.py``):
+
+=====================  ===================  ===================  ==================================
+class                  ``layout-merged-1``  ``layout-merged-2``  cause
+                       (by location)        (by gating group)
+=====================  ===================  ===================  ==================================
+chain links            8,103                1,361                links between gating groups
+                                                                 (9,567 and 1,129 of the 15,357)
+flit input ports       454                  639                  the 0 ps minimum input budget
+macro inputs           27                   12                   SRAM data and address
+register inputs        1                    3                    functional paths
+other                  3                    2
+all                    8,588                2,017
+=====================  ===================  ===================  ==================================
+
+The cell area fell by 488 um2 and the signal wire grew by 8.9 mm, 1.9%.
+Windows of 200 flops, the compact's setting, left 2,199 hold buffers but five
+gcell edges one track over on M6 above the north register file at the end
+of global route. Windows of 100 left 2,821 and the least wire (450,574 um).
+The window of 400 has the fewest hold buffers and no overflow. Note that
+``layout-merged-1`` had two such edges at the same place, not none as first
+recorded. The router finished every one of these layouts with no violation.
 
 Comparison with stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stepping B is the base database at the same clock. Its figures are from
 ``signoff-b1`` on the database as rebuilt in release 1.4, the derivative's
-from ``signoff-merged1``, unless the row names another run. Figures marked
-(e) rest on the macros' typical-only views and are estimates.
+from ``signoff-merged2`` on ``layout-merged-2``, unless the row names another
+run. Figures marked (e) rest on the macros' typical-only views and are
+estimates.
 
 ==================================  =====================  =====================
 figure                              stepping B             fec_rx_merged
@@ -1696,20 +1735,21 @@ macros                              10, 8,565.2 um2        7, 8,190.7 um2
 die area                            40,646.7 um2           39,424.3 um2
 core area                           38,817.8 um2           37,623.4 um2
 utilization, floorplan              46.3% (``layout-6``)   46.51%
-cells and macros, final             50.05%                 50.51%
-standard cells, final               10,733.7 um2           10,685.3 um2
-overflow after global route         1 edge (``layout-6``)  none (``layout-merged-1``)
-signal wire                         445,139 um             457,901 um
-  on M4 / M6                        110,801 / 70,919 um    118,674 / 79,437 um
-setup at SS, 892.9 ps               +45.3 ps               +53.6 ps
-hold at FF                          +6.7 ps                +5.6 ps
-hold at SS                          +25.5 ps               +30.8 ps
-clock skew                          33.9 ps                21.8 ps
+cells and macros, final             50.05%                 49.21%
+standard cells, final               10,733.7 um2           10,197.2 um2
+hold buffers                        8,860                  2,017
+overflow after global route         1 edge (``layout-6``)  none
+signal wire                         445,139 um             466,792 um
+  on M4 / M6                        110,801 / 70,919 um    108,680 / 76,948 um
+setup at SS, 892.9 ps               +45.3 ps               +55.0 ps
+hold at FF                          +6.7 ps                +9.4 ps
+hold at SS                          +25.5 ps               +30.0 ps
+clock skew                          33.9 ps                27.1 ps
 IR drop, VDD / VSS (e)              1.80% / 1.74%          1.15% / 1.28%
 power, all (e)                      81.0 mW                65.1 mW
   macros (e)                        66.3 mW                50.8 mW
-  logic (all less macros) (e)       14.7 mW                14.3 mW
-workload energy (e)                 902.8 nJ               725.2 nJ
+  logic (all less macros) (e)       14.7 mW                14.2 mW
+workload energy (e)                 902.8 nJ               725.0 nJ
 ==================================  =====================  =====================
 
 The new macros' energy views equal the old ones per access, so the power
@@ -1721,15 +1761,15 @@ instead of two. Worst slack by path class in the functional mode at 892.9 ps, in
 class               setup SS  setup SS  hold FF   hold FF   hold SS   hold SS
                     B         merged    B         merged    B         merged
 ==================  ========  ========  ========  ========  ========  ========
-CRC state loop      +45.3     +88.5     +11.6     +10.5     +40.2     +35.9
-CRC products        +61.4     +77.9     +14.8     +15.4     +44.3     +50.3
-SRAM reads (e)      +242.7    +242.2    +157.6    +137.6    +112.3    +84.2
-syndrome to patch   +93.0     +105.3    +11.5     +16.1     +48.9     +43.7
-flit ports          +53.5     +53.6     +17.9     +29.2     +59.4     +97.4
-other               +72.2     +78.1     +6.7      +5.6      +25.5     +30.8
+CRC state loop      +45.3     +79.4     +11.6     +14.9     +40.2     +46.9
+CRC products        +61.4     +73.2     +14.8     +19.0     +44.3     +60.6
+SRAM reads (e)      +242.7    +240.6    +157.6    +125.3    +112.3    +69.4
+syndrome to patch   +93.0     +104.7    +11.5     +13.5     +48.9     +38.6
+flit ports          +53.5     +55.0     +17.9     +38.6     +59.4     +109.4
+other               +72.2     +93.5     +6.7      +9.4      +25.5     +30.0
 ==================  ========  ========  ========  ========  ========  ========
 
 The worst setup path is now the flit input valid into the sequencer's beat
-counter (+53.6 ps), a port path whose budget is the same in both, and the
-CRC state loop gained 43 ps. The worst hold path at FF is the ``FLITS``
-counter's ripple (+5.6 ps), 1.1 ps under stepping B's worst.
+counter (+55.0 ps), a port path whose budget is the same in both, and the
+CRC state loop gained 34 ps. The worst hold path at FF is a scan link between
+two rows of the CRC matrix (+9.4 ps), 2.7 ps over stepping B's worst.

@@ -33,3 +33,10 @@ export FEC_REGFILE_TOP_GAP = 32.46
 export FEC_CRC_PLACE     = south
 export FEC_CRC_EAST_ROOM = 14.0
 export FEC_SCAN_ANCHOR   = column
+
+# Scan chains ordered by clock-gating group in windows of 400 flops along the strip. With the
+# base's order, 8,103 of the 8,588 hold buffers padded chain links, nearly all between gating
+# groups. Windows of 400 left 2,017 hold buffers and no global-route overflow. Windows of 200 left
+# 2,199 but five gcell edges one track over at the regfile column.
+export FEC_SCAN_ORDER   = gating
+export FEC_SCAN_WINDOW  = 400

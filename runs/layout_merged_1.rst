@@ -67,16 +67,24 @@ stage                                 figure
 floorplan and scan check              37 of 37 passed
 global placement, 892.9 ps            -60.5 ps setup (ideal clocks)
 after the tree and repair             +31.8 ps setup SS, +7.8 ps hold FF
-hold buffers                          6,833 (the base: 6,866)
-global route                          no overflow, +42.9 ps setup SS, +10.5 ps
-                                      hold FF
+hold buffers                          6,833 after the tree (the base: 6,866);
+                                      8,588 in the final DEF
+global route                          2 M6 edges one track over (corrected),
+                                      +42.9 ps setup SS, +10.5 ps hold FF
 final, the layout's own timer         +47.5 ps setup SS, +4.7 ps hold FF
 router                                0 violations
 signal wire                           457,901 um, M7 6.3%, none in a band
 ====================================  ==========================================
 
-The hold padding matched the base's, so the chains keep the base's order by
-location and were not ordered by gating group as in the compact. No setting
+The hold padding after the tree matched the base's, so the chains kept the
+base's order by location and were not ordered by gating group as in the
+compact. This record first said that global route ended without overflow. Its
+log (``5_1_grt.log``) ends with two M6 gcell edges over the north register
+file one track over their adjusted capacity, with free tracks, where the
+base's ends with none; the router then finished without a violation. The
+repair at global route also added 1,755 hold buffers to the 6,833 of the tree
+stage. ``runs/layout_merged_2.rst`` counts both and lays the derivative out
+again. No setting
 was changed for a report.
 
 Own checks (``make checks-merged``) all passed: four-state start-up on the

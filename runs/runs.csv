@@ -69,8 +69,13 @@ synth-merged-1,2026-12-21,2541a77,synthesis,892.9,-154.0,-20326.8,,,,16183,the d
 merged-trial-middle,2026-12-21,working tree before 6948f85,placement with the CRC SRAM against the south edge at x 181.5 um,892.9,-107.2,-239.5,,24,,,global route at placement 24 edges by 24 tracks; load-register length 71633 um; scan ports 20.9 um mean and 53.2 um largest from their chain ends
 merged-trial-east,2026-12-21,working tree before 6948f85,placement with the CRC SRAM against the south edge 14 um of rows from the east edge,892.9,-115.5,-203.2,,21,,,global route at placement 21 edges by 11 tracks; load-register length 71113 um; scan ports 24.0 um mean and 50.5 um largest; rows east of it 13.986 um (a site short) so the macro script now steps it west; taken
 merged-trial-west,2026-12-21,working tree before 6948f85,placement with the CRC SRAM against the south edge beside the AHB room,892.9,-339.7,-3006.4,,5,,,global route at placement 5 edges by 5 tracks; load-register length 75383 um; the patch logic pushed north of the macro (locator to fix_beat through four carries)
-layout-merged-1,2026-12-21,55075b4,GDS,892.9,47.5,0.0,4.7,0,0,10685,the layout's own timer at SS and FF; no overflow after global route; 6833 hold buffers; DEF md5 5e1395cf; own checks all pass
+layout-merged-1,2026-12-21,55075b4,GDS,892.9,47.5,0.0,4.7,2,0,10685,the layout's own timer at SS and FF; 2 gcell edges one track over at the end of global route (first recorded as none and corrected from its log); 6833 hold buffers after the tree and 8588 in the final DEF; DEF md5 5e1395cf; own checks all pass
 signoff-merged1,2026-12-21,55075b4,sign-off of fec_rx_merged (whole; recorded),892.9,53.6,0.0,5.6,0,0,10685,SIGNOFF PASS with 28 checks; IR 1.15% and 1.28%; 65.1 mW; mutants 30 of 30 and 20 of 20; hand-off check within 0.8 ps
 release-1.5,2026-12-22,a163504 with the base netlist and the two patched netlists and the merged derivative's netlist,make signoff from a clean checkout (eight levels),930.2 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9 / 892.9,74.9 / 45.3 / 10.6 / 10.6 / 30.7 / 55.9 / 55.9 / 53.6,0.0,6.7 / 9.9 / 10.2 / 5.6,0,0,10734 / 10762 / 10320 / 10534 / 10685,48 steps passed in 117 min 0 s: the seven released levels with DEFs identical to release 1.4's; fec_rx_merged with DEF netlist and picture identical to the ones signoff-merged1 judged; SIGNOFF PASS for all eight with their record checks
 eco-e1,2026-12-22,e511b72 on stepping B's database,stepping-E power-recovery round 1 (GDS),892.9,2.1,0.0,3.4,0,0,10711,the round's own timer at SS and FF; 2996 changes kept of the plan's 3106 (2052 downsizes and 944 threshold swaps); 153 cells moved by 1.35 um at most; 4244 nets routed again; equal to the frozen base netlist; ECO limit check 4.822% touched
 signoff-e1,2026-12-22,e511b72,sign-off of fec_rx_e (whole; recorded),892.9,8.0,0.0,4.9,0,0,10711,SIGNOFF PASS with 29 checks; 80.815 mW against stepping B's 81.038 (0.223 mW saved; 88.7% of the estimate); leakage 5.34 uW saved (94.2%); IR 1.80% and 1.74%
+layout-merged-g200,2026-12-22,499cc4f with FEC_SCAN_ORDER=gating and FEC_SCAN_WINDOW=200 on the command line,GDS (trial),892.9,53.4,0.0,10.3,5,0,10201,chains by gating group in windows of 200 flops; the layout's own timer; 2199 hold buffers (1600 on chain links against 8103 in layout-merged-1); global route ends with 5 gcell edges one track over on M6 over the north regfile; sign-off slack clocks electrical power and ir pass with setup +67.5 and hold +10.2 at FF; skew 23.1 ps; 65.26 mW; not taken
+layout-merged-g100,2026-12-22,499cc4f with FEC_SCAN_ORDER=gating and FEC_SCAN_WINDOW=100 on the command line,GDS (trial),892.9,52.5,0.0,9.6,0,0,10244,chains by gating group in windows of 100 flops; the layout's own timer; 2821 hold buffers (2329 on chain links); no overflow; signal wire 450574 um; sign-off slack clocks electrical power and ir pass with setup +58.0 and hold +9.4 at FF; skew 25.5 ps; 65.16 mW; not taken
+layout-merged-g400,2026-12-22,499cc4f with FEC_SCAN_ORDER=gating and FEC_SCAN_WINDOW=400 on the command line,GDS (trial),892.9,49.7,0.0,9.8,0,0,10197,chains by gating group in windows of 400 flops; the layout's own timer; 2017 hold buffers (1361 on chain links); no overflow; signal wire 466792 um; sign-off slack clocks electrical power and ir pass with setup +55.0 and hold +9.4 at FF; skew 27.1 ps; 65.08 mW; taken
+layout-merged-2,2026-12-22,working tree at 499cc4f (flow/merged.mk with windows of 400),GDS,892.9,49.7,0.0,9.8,0,0,10197,make layout-merged with the gating order; DEF md5 03dcad1f and final netlist md5 8d92485a identical to layout-merged-g400; 2017 hold buffers against 8588 in layout-merged-1 (which ended global route with 2 edges one track over and not none); checks-merged all pass
+signoff-merged2,2026-12-22,working tree at e511b72 (flow/merged.mk with windows of 400),sign-off of fec_rx_merged (whole; recorded),892.9,55.0,0.0,9.4,0,0,10197,SIGNOFF PASS with 28 checks on layout-merged-2; hold +30.0 at SS; IR 1.15% and 1.28%; 65.1 mW; skew 27.1 ps; mutants 30 of 30 and 20 of 20; hand-off check within 1.2 ps

@@ -104,18 +104,33 @@ fec_rx_d,setup_slack_ns,0.01056
 fec_rx_d,synth_cells,47700
 fec_rx_d,timed_endpoints,64888
 fec_rx_d,wire_length_um,448289
+fec_rx_e,bench_beats_per_cycle,1
+fec_rx_e,bench_flit_latency_cycles,40
+fec_rx_e,cell_area_um2,10710.7
+fec_rx_e,core_area_um2,38817.8
+fec_rx_e,die_area_um2,40646.7
+fec_rx_e,excepted_endpoints,7334
+fec_rx_e,exceptions,12
+fec_rx_e,hold_slack_ns,0.004883
+fec_rx_e,max_delays_ns,27.2323
+fec_rx_e,period_ns,0.8929
+fec_rx_e,power_mw,80.8153
+fec_rx_e,setup_slack_ns,0.007961
+fec_rx_e,synth_cells,47949
+fec_rx_e,timed_endpoints,64748
+fec_rx_e,wire_length_um,445520
 fec_rx_merged,bench_beats_per_cycle,1
 fec_rx_merged,bench_flit_latency_cycles,40
-fec_rx_merged,cell_area_um2,10685.3
+fec_rx_merged,cell_area_um2,10197.2
 fec_rx_merged,core_area_um2,37623.4
 fec_rx_merged,die_area_um2,39424.3
 fec_rx_merged,excepted_endpoints,7334
 fec_rx_merged,exceptions,12
-fec_rx_merged,hold_slack_ns,0.005566
+fec_rx_merged,hold_slack_ns,0.009381
 fec_rx_merged,max_delays_ns,27.2323
 fec_rx_merged,period_ns,0.8929
-fec_rx_merged,power_mw,65.0965
-fec_rx_merged,setup_slack_ns,0.053563
+fec_rx_merged,power_mw,65.0817
+fec_rx_merged,setup_slack_ns,0.055047
 fec_rx_merged,synth_cells,47212
 fec_rx_merged,timed_endpoints,64426
-fec_rx_merged,wire_length_um,457901
+fec_rx_merged,wire_length_um,466792

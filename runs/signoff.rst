@@ -408,3 +408,32 @@ The bench's runs passed on the RTL and the gate-level runs on the final
 netlist, unchanged, since stepping E changes no function. The power and drop
 figures rest on the specification's macro powers and the typical-only views
 and are estimates. The verdict lines are in runs/signoff_final_excerpt.txt.
+
+signoff-merged2, the derivative with its chains by gating group
+---------------------------------------------------------------
+
+``signoff-merged2`` is the whole run of ``fec_rx_merged`` on
+``layout-merged-2`` (``runs/layout_merged_2.rst``), with the scan chains
+ordered by gating group in windows of 400 flops, on eight jobs, in 12 minutes
+4 seconds, with ``--record``. It replaced the level's rows of
+``signoff-merged1``::
+
+  SIGNOFF PASS fec_rx_merged: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================  ==================
+figure                      signoff-merged1     signoff-merged2
+==========================  ==================  ==================
+layout                      layout-merged-1     layout-merged-2
+hold buffers                8,588               2,017
+setup slack, SS (ps)        +53.6               +55.0
+hold slack, FF / SS (ps)    +5.6 / +30.8        +9.4 / +30.0
+static drop VDD / VSS       1.15% / 1.28%       1.15% / 1.28%
+power (mW)                  65.1                65.1
+cell area (um2)             10,685              10,197
+signal wire (um)            457,901             466,792
+clock skew, SS (ps)         21.8                27.1
+==========================  ==================  ==================
+
+Mutants (30 of 30 and 20 of 20) and coverage are unchanged, since the RTL and
+bench are. The power and drop figures rest on the assumed macro powers and the
+typical-only views and are estimates.
