@@ -809,7 +809,10 @@ LVT, LVT to RVT) or the next smaller drive of the same function and flavour:
 The changes are ranked by the power they save, and the cap goes to the
 largest first. The clock tree and clock gates, the registers, the macros and
 the 7,952 cells on the CRC state loop (the cells that both the state
-registers' outputs reach and their inputs come from) are left out. So are
+registers' outputs reach and their inputs come from) are left out. The
+registers stay as in steppings B and C, because a flop of another threshold
+loads the frozen tree differently and moves its clock-to-output at both
+corners; they are almost all RVT already. So are
 1,048 cells that no path of the functional mode crosses, because the round
 times that mode only: the LVT scan-enable tree (692 buffers), 256 tie cells at
 the register files' unused pins, and scan-path buffers.

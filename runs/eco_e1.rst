@@ -125,6 +125,19 @@ fell on the reset path into the flit output registers (``rst_flit_n`` to
 ``flit_out_data[40]``), whose drivers got faster when loads on the reset net
 were downsized.
 
+Own checks
+----------
+
+``make checks-e`` on the round's netlist and DEF passed every check: the
+four-state start-up (800 flit cycles, no unknown control output), the scan
+shift through all 16 chains (1,056 cycles, 0 failures), the SLVT share (0.66%
+against 35%), the floorplan and scan check and the port registers (all 263
+flit ports reach a register), the clock check (``clk_flit`` skew 33.8 ps at SS
+and 29.0 ps at FF, insertion 373.1 ps at SS, against 40 and 450 ps), and the
+recovery check with its self-test. ``make handoff-e`` built the views, and the
+hand-off check passed within 2.2 ps of ``signoff-e1``. The LEF is identical to
+stepping B's.
+
 Not run or not checked
 ----------------------
 
