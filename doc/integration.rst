@@ -462,7 +462,10 @@ a missing column or figure, and when its groups do not add up to sign-off's
 figures (``make power-split-selftest`` shows each failure on a bad input).
 The figures above are from the sign-off folders of ``signoff-9``'s and
 ``signoff-b1``'s layouts as release 1.5 rebuilt them (``fec_rx`` and
-``fec_rx_b``) and of ``signoff-e1`` (``fec_rx_e``).
+``fec_rx_b``) and of ``signoff-e1`` (``fec_rx_e``). Release 1.6's ``make signoff``
+from a clean checkout (commit cfe7770) gave the same figures for all three
+levels (run record "make signoff from a clean checkout", section Release
+1.6).
 
 Hand-off views
 --------------

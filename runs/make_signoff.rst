@@ -428,3 +428,97 @@ passed, so nothing was recorded by this run. The new level's GDS has the size
 of the one ``signoff-merged1`` judged (76,899,318 bytes), and its 1,688
 differing bytes all lie in the library and structure header records, which
 hold the dates.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit cfe7770, which adds stepping E (``fec_rx_e``), the power
+figures of the base, stepping B and stepping E, and the merged derivative's
+layout with its scan chains by gating group (``layout-merged-2``) to the levels
+of release 1.5. Commit cfe7770 differs from 3f7fa5a in documents and run
+records only.
+
+Run ``release-1.6`` is ``make signoff`` from a fresh clone of commit cfe7770,
+with ``build/`` linked to a new, empty folder outside the checkout, on 8 jobs.
+It rebuilt all nine levels in 149 minutes 34 seconds and ended with::
+
+  60 passed, 0 failed
+
+An earlier run of ``make signoff`` at 3f7fa5a also ended with 60 passed, but
+its build folder and log were lost with the machine that it ran on before
+they were recorded, so none of its figures are used here. This run was made
+on the machine that replaced it.
+
+The seven levels of release 1.5 came out with the DEFs of that release:
+
+====================  ==========  ==========================
+level                 DEF md5     as released
+====================  ==========  ==========================
+fec_rx                e850c98d    identical
+fec_rx_b              1f4a1dce    identical
+fec_rx_c              69d8114a    identical
+fec_rx_d              456dab80    identical
+fec_rx_compact        adef7e75    identical
+fec_rx_compact_s      7380c16c    identical
+fec_rx_compact_m      d81704ba    identical
+====================  ==========  ==========================
+
+The steps that are new or changed in this release, in seconds:
+
+==========================  ========  ==============================================================
+step                        time (s)  result
+==========================  ========  ==============================================================
+eco-e                       54        round 1 on stepping B's database: DEF (md5 50bae0b7) and
+                                      netlist (md5 b3922dfa) identical to the ones ``signoff-e1``
+                                      judged
+equiv-eco-e                 4         round 1's netlist equal to stepping B's
+eco-check-e                 4         ECO limit check within the limits
+signoff-e                   746       ``SIGNOFF PASS fec_rx_e: 30 passed``, record 17 of 17
+checks-e                    24        stepping E's own checks
+handoff-e                   145       views built; its LEF identical to stepping B's
+leakage-fec_rx              19        split and leakage at TT, SS and FF: 78.913 mW; 1.318, 1.584
+                                      and 1.308 mW
+leakage-fec_rx_b            18        81.038 mW; 1.318, 1.584 and 1.308 mW
+leakage-fec_rx_e            18        80.815 mW; 1.313, 1.553 and 1.304 mW
+idle-power-fec_rx           8         idle 69.276 mW
+idle-power-fec_rx_b         12        idle 71.155 mW
+idle-power-fec_rx_e         12        idle 71.146 mW
+layout-merged               165       DEF (md5 03dcad1f) and final netlist (md5 8d92485a)
+                                      identical to the ones ``signoff-merged2`` judged
+signoff-merged              742       ``SIGNOFF PASS fec_rx_merged: 29 passed``, record 17 of 17
+checks-merged               49        own checks on its netlist and DEF
+handoff-merged              166       views built
+==========================  ========  ==============================================================
+
+The other steps took: synth 7, equiv-synth 9, layout 198, signoff-base 827,
+checks-base 23, handoff-base 161, eco 31, equiv-eco 3, eco-check 5, signoff-b
+798, checks-b 21, handoff-b 142, eco-c 34, equiv-eco-c 5, eco-check-c 4,
+signoff-c 696, checks-c 22, handoff-c 141, synth-d 13, eco-d 56, equiv-eco-d
+8, eco-check-d 4, signoff-d 687, checks-d 21, handoff-d 151, layout-compact
+156, equiv-place-compact 9, signoff-compact 568, checks-compact 36,
+handoff-compact 132, layout-compact-s 157, equiv-place-compact-s 8,
+signoff-compact-s 577, checks-compact-s 34, handoff-compact-s 142, synth-m 17,
+eco-compact-m 43, equiv-compact-m 7, mask-list-compact-m 59,
+signoff-compact-m 562, checks-compact-m 31, handoff-compact-m 135,
+synth-merged 13 and bench-merged 34 seconds.
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_e: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_merged: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All nine record checks compared every figure with runs/signoff.csv (17 of 17
+items each) and passed, so nothing was recorded by this run. The power split,
+leakage and idle figures are those of the integration notes to the last digit
+given there. The layout pictures in the clone were unchanged after the run.
+The GDS files of stepping E (75,752,486 bytes) and of the merged derivative
+(73,739,806 bytes) were not compared with the ones ``signoff-e1`` and
+``signoff-merged2`` read, because those were not kept; their DEFs and
+netlists, from which the GDS is streamed, are identical.

@@ -79,3 +79,4 @@ layout-merged-g100,2026-12-22,499cc4f with FEC_SCAN_ORDER=gating and FEC_SCAN_WI
 layout-merged-g400,2026-12-22,499cc4f with FEC_SCAN_ORDER=gating and FEC_SCAN_WINDOW=400 on the command line,GDS (trial),892.9,49.7,0.0,9.8,0,0,10197,chains by gating group in windows of 400 flops; the layout's own timer; 2017 hold buffers (1361 on chain links); no overflow; signal wire 466792 um; sign-off slack clocks electrical power and ir pass with setup +55.0 and hold +9.4 at FF; skew 27.1 ps; 65.08 mW; taken
 layout-merged-2,2026-12-22,working tree at 499cc4f (flow/merged.mk with windows of 400),GDS,892.9,49.7,0.0,9.8,0,0,10197,make layout-merged with the gating order; DEF md5 03dcad1f and final netlist md5 8d92485a identical to layout-merged-g400; 2017 hold buffers against 8588 in layout-merged-1 (which ended global route with 2 edges one track over and not none); checks-merged all pass
 signoff-merged2,2026-12-22,working tree at e511b72 (flow/merged.mk with windows of 400),sign-off of fec_rx_merged (whole; recorded),892.9,55.0,0.0,9.4,0,0,10197,SIGNOFF PASS with 28 checks on layout-merged-2; hold +30.0 at SS; IR 1.15% and 1.28%; 65.1 mW; skew 27.1 ps; mutants 30 of 30 and 20 of 20; hand-off check within 1.2 ps
+release-1.6,2026-12-22,cfe7770 with the base netlist and the two patched netlists and the merged derivative's netlist,make signoff from a clean checkout (nine levels),930.2 / 892.9 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9 / 892.9,74.9 / 45.3 / 8.0 / 10.6 / 10.6 / 30.7 / 55.9 / 55.9 / 55.0,0.0,6.7 / 4.9 / 9.9 / 10.2 / 9.4,0,0,10734 / 10711 / 10762 / 10320 / 10534 / 10197,60 steps passed in 149 min 34 s (order: base B E C D compact compact_s compact_m merged; hold and area by distinct layout): the seven levels of release 1.5 with DEFs identical to that release's; fec_rx_e and fec_rx_merged with DEFs and netlists identical to the ones signoff-e1 and signoff-merged2 judged; SIGNOFF PASS for all nine with their record checks; power split leakage and idle figures as in the integration notes
