@@ -52,11 +52,13 @@ two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a
 zero-wait OKAY.
 
 Transfers to fabric-domain registers and to SRAM staging complete with no wait
-state. Transfers that need the flit domain (flit-domain registers, the last
-part of an SRAM word, and configuration writes, which refresh the flit-side
-copy) hold ``ahb_hreadyout`` low until the handshake completes. That takes
-about 4 fabric cycles plus 4 flit cycles, and no transfer waits longer than 64
-fabric cycles. An ERROR response is always the two-cycle response of AHB-Lite:
+state. Transfers that need the flit domain (reads of flit-domain registers,
+``COUNTER_CLEAR``, the last part of an SRAM word, and configuration writes,
+which refresh the flit-side copy) hold ``ahb_hreadyout`` low until the
+handshake completes. That takes about 4 fabric cycles plus 4 flit cycles, and
+no transfer waits longer than 64 fabric cycles. Every other transfer completes
+with no wait state, including reads of the matrix windows, writes to read-only
+registers and transfers to unmapped addresses. An ERROR response is always the two-cycle response of AHB-Lite:
 ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
 
 Reads of write-only locations and of unmapped addresses return 0 with OKAY.
@@ -64,6 +66,8 @@ Writes to read-only locations and to unmapped addresses are ignored with OKAY.
 
 Register map
 ------------
+
+Bits without a field read 0, and writes to them are ignored.
 
 Fabric domain, reset by ``rst_fab_n``:
 
@@ -82,8 +86,9 @@ Each format resets to full coverage and CRC set 0: ``FMTn_CW01`` to
 0x5400_5500 (CW0 0 to 85, CW1 0 to 84) and ``FMTn_CW2`` to 0x0000_5400 (CW2 0
 to 84, set 0). A write to ``CTRL`` or to a format register updates the register
 at once and then refreshes the flit-side copy; the transfer ends when the copy
-is refreshed. A write whose refresh is cut by a flit reset ends with ERROR; the
-register keeps its new value, and the refresh after the reset carries it.
+is refreshed. A write whose refresh is cut by a flit reset, or that arrives
+while the fabric side still sees not-ready, ends with ERROR. The register keeps
+its new value, and the refresh after the reset carries it.
 
 Flit domain, reset by ``rst_flit_n``, read through the handshake:
 
@@ -94,7 +99,10 @@ offset       name                   access  reset  fields
                                                    [3] LOADED_SET, [4] ENABLED (the copy),
                                                    [6:5] FORMAT (the copy), and in stepping D
                                                    [7] ERROR_LOGGED, [8] LOGGED_UNCORRECTABLE,
-                                                   [9] LOGGED_CRC_ERROR
+                                                   [9] LOGGED_CRC_ERROR. While a reload runs,
+                                                   SET_VALID reads 0 and LOADED_SET names the
+                                                   set of the last reload that completed (0 after
+                                                   a flit reset).
 0x0104       ``COUNTER_CLEAR``      WO      --     a write of any value clears all five counters,
                                                    and in stepping D the first-error log
 0x0110       ``FLITS``              RO      0      flits sent out

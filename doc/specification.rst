@@ -67,15 +67,17 @@ Coverage and formats
 
 The block holds four formats. A format names, for each codeword, its covered
 positions as a range ``[lo_c, hi_c]`` (7 bits each), and the CRC set that its
-flits are checked with. Bytes outside the range are not covered: they take no
-part in either syndrome and are never patched. A real format covers positions
+flits are checked with. Bytes outside the range are never patched, and with
+matrices that agree with the range they take no part in either syndrome. A real format covers positions
 0 and 1, since they hold the check bytes.
 
 The syndrome matrices carry the coverage as well (see below). A lane whose
 matrix is zero is uncovered and also leaves S0 alone, so that an uncovered
 byte of any value cannot make a clean flit look corrupt. Software writes the
 matrices and the ranges from the same format description; the reference model
-checks that they agree.
+checks that they agree. The block does not require that they agree: the
+syndromes follow the matrices alone, and the ranges only limit which positions
+can be patched.
 
 Syndrome matrices
 -----------------
@@ -153,13 +155,17 @@ ends no later than 104 cycles after it starts (``STATUS.RELOADING`` is high for
   reset and software that rewrites the set in use while the engine is
   disabled;
 * a flit that the engine takes at beat 0 names a set other than the loaded
-  one, or no set is loaded, and no reload is running.
+  one, or no set is loaded, and no reload is running. The trigger falls in the
+  cycle after the flit's beat 0 is on ``flit_in_data``, and a reload is
+  running when ``RELOADING`` is high in that cycle.
 
 A trigger during a reload restarts it from its first row with the new set.
 
 A flit is *checked* when the set that its format names was loaded, and no
-reload ran, at every cycle from its beat 0 at CRC1 to its verdict at CHK. Any
-other flit is *unchecked*: it leaves with ``flit_out_crc_error`` set, so that
+reload ran, at every cycle from its beat 0 at CRC1 to its verdict at CHK. For a
+flit whose last beat is on ``flit_in_data`` in cycle L, this is cycles L+7 to
+L+24: the flit is checked when its set is loaded and ``RELOADING`` is low in
+all of them. Any other flit is *unchecked*: it leaves with ``flit_out_crc_error`` set, so that
 the link layer replays it, and counts as unchecked rather than as a CRC error.
 A flit uses the set for 18 cycles, so one reload leaves at most 8 flits
 unchecked.
@@ -329,16 +335,20 @@ event                                  outcome
                                        contents and configuration survive; the copy is
                                        refreshed, the CRC set reloads (up to 8 flits
                                        unchecked), and ``FLIT_RESET_SEEN`` is set
-``rst_fab_n`` alone, in traffic        the AHB slave returns to idle; configuration returns
-                                       to its defaults (engine disabled), so the engine
-                                       stops at the next flit boundary and flits already
-                                       inside complete
+``rst_fab_n`` alone, in traffic        the AHB slave returns to idle and configuration
+                                       returns to its defaults (engine disabled). The flit
+                                       side keeps its copy, and takes flits with it, until
+                                       the refresh of the defaults lands within 16 fabric
+                                       cycles after ``rst_fab_n`` rises. The engine then
+                                       stops at the next flit boundary, and flits already
+                                       inside complete.
 matrix SRAM write while enabled        ERROR response; the write is not made
 matrix SRAM write while disabled       ERROR response while the engine is busy, and the
                                        write is not made; made when it is idle
 any transfer that overlaps a reset     ERROR response, or OKAY if the flit side had
-of the flit domain                     completed it before the reset; a write may or may
-                                       not have taken effect
+of the flit domain                     completed it before the reset; an SRAM write may or
+                                       may not have been made, and a configuration write
+                                       has updated its register
 =====================================  ===================================================
 
 Clock-domain crossing
@@ -359,7 +369,8 @@ through a synchronizer. A fabric side that sees not-ready
 * ends a transfer that waits on the handshake with ERROR and drops its
   request, so that a flit reset of any length can neither hang the bus nor
   replay a request;
-* sets ``FLIT_RESET_SEEN`` and marks a refresh of the copy as due;
+* sets ``FLIT_RESET_SEEN`` in every cycle that it sees not-ready, which a write
+  of 1 meanwhile does not clear, and marks a refresh of the copy as due;
 * inverts its reset acknowledge line on every ``clk_fab`` edge for as long as
   it sees not-ready.
 
