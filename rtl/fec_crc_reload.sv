@@ -2,8 +2,9 @@
 // A reload reads the 99 rows of one set from the CRC SRAMs, one row a cycle, and writes each row into its
 // flops two cycles later through that row's clock gate. The trigger is registered before it reaches the
 // SRAM, so `reloading` is high for 101 cycles from the cycle after the trigger. A trigger during a reload
-// restarts it from row 0 with the new set. The two rows still in flight are not cancelled, because they
-// land in the bank under reload, which is not valid and is written again.
+// restarts it from row 0 with the new set. The two rows still in flight (fetched and being written) are not
+// cancelled: they land in the bank under reload, which is not valid and is written again, and their write of
+// row 98 does not end the reload, which ends only on a row-98 write with no row of it issued or fetched.
 module fec_crc_reload #(
   parameter int MATRIX_SETS = 1
 ) (
@@ -59,7 +60,7 @@ module fec_crc_reload #(
   assign flit_trigger = flit_begin & ~reloading_q & ~flit_set_loaded;
   assign start = enable_rise | flit_trigger;
   assign start_set = enable_rise ? enable_set : flit_set;
-  assign last_write = write_q & (write_row_q == 7'(ROWS - 1));
+  assign last_write = write_q & (write_row_q == 7'(ROWS - 1)) & ~issue_q & ~fetch_q;
 
   // Bank state
   // An enable trigger drops both banks, since it may follow a rewrite of either set.

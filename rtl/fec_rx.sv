@@ -116,7 +116,8 @@ module fec_rx (
   // chains are stitched after placement
   assign scan_out = '0;
 
-  // Only the sequencer, the input stage and the output valid register see the raw reset.
+  // Only the sequencer, the input stage and the output valid register see the raw reset. The copy leaves reset
+  // one cycle after them, so the sequencer sees it disabled while either reset is low.
   always_ff @(posedge clk_flit) begin
     rst_flit_q_n <= rst_flit_n;
   end
@@ -164,7 +165,7 @@ module fec_rx (
     .rst_n        (rst_flit_n),
     .flit_in_valid(flit_in_valid),
     .flit_in_data (flit_in_data),
-    .cfg_enable   (cfg_enable),
+    .cfg_enable   (cfg_enable && rst_flit_q_n),
     .cfg_format   (cfg_format),
     .cfg_crc_set  (cfg_crc_set),
     .cfg_lo       (cfg_lo),

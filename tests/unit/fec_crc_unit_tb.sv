@@ -9,6 +9,7 @@ class crc_flit;
   int           first_cycle;
   bit           done;
   bit           unchecked;
+  bit           error;
 
   function logic [7:0] get(int i);
     return beat[i / 16][8 * (i % 16) +: 8];
@@ -363,6 +364,12 @@ module fec_crc_unit_tb #(
   int reload_longest = 0;
   int dut_reload_rise = -1;
 
+  // Reload state of the device, one entry a cycle
+  logic       reloading_history [MAX_CYCLES];
+  logic       set_valid_history [MAX_CYCLES];
+  logic [1:0] bank_valid_history [MAX_CYCLES];
+  logic       loaded_history [MAX_CYCLES];
+
   function automatic bit model_usable(bit set);
     if (MATRIX_SETS == 1)
       return m_valid[0] && m_loaded == set;
@@ -421,6 +428,10 @@ module fec_crc_unit_tb #(
 
     for (int s = 0; s < 2; s++)
       usable_history[cycle][s] = model_usable(1'(s));
+    reloading_history[cycle] = reloading;
+    set_valid_history[cycle] = set_valid;
+    bank_valid_history[cycle] = 2'(u_dut.bank_valid);
+    loaded_history[cycle] = loaded_set;
 
     // outputs of this cycle
     if (checking) begin
@@ -458,6 +469,7 @@ module fec_crc_unit_tb #(
         end
         flits[id].done = 1'b1;
         flits[id].unchecked = verdict_unchecked;
+        flits[id].error = verdict_error;
         phase_flits[set]++;
         if (verdict_unchecked) begin
           phase_unchecked[set]++;
@@ -683,6 +695,33 @@ module fec_crc_unit_tb #(
     end
   endtask
 
+  // Reload state from a trigger through a restart to the end of the restarted reload
+  task automatic check_restart(string name, int trigger, int restart, bit old_set, bit new_set);
+    int high;
+    int finish;
+    logic [1:0] loaded_bank;
+    finish = restart + RELOAD_CYCLES;
+    high = 0;
+    while (restart + 1 + high < MAX_CYCLES && reloading_history[restart + 1 + high] === 1'b1)
+      high++;
+    expect_true(high == RELOAD_CYCLES,
+                $sformatf("%s: reloading high %0d cycles after the restart, expected %0d", name, high, RELOAD_CYCLES));
+    for (int c = trigger + 1; c <= finish; c++) begin
+      if (reloading_history[c] !== 1'b1 || set_valid_history[c] !== 1'b0 || bank_valid_history[c] !== 2'b00
+          || loaded_history[c] !== old_set) begin
+        $display("ERROR: %s: cycle %0d (restart + %0d) reloading %b set_valid %b bank_valid %b loaded_set %b",
+                 name, c, c - restart, reloading_history[c], set_valid_history[c], bank_valid_history[c],
+                 loaded_history[c]);
+        errors++;
+        break;
+      end
+    end
+    loaded_bank = MATRIX_SETS == 1 ? 2'b01 : 2'b01 << new_set;
+    expect_true(reloading_history[finish + 1] === 1'b0 && set_valid_history[finish + 1] === 1'b1
+                && bank_valid_history[finish + 1] === loaded_bank && loaded_history[finish + 1] === new_set,
+                $sformatf("%s: set %0d loaded in the cycle after the restarted reload", name, new_set));
+  endtask
+
   task automatic report_phase(string name);
     $display("%s: set 0: %3d flits %3d passed %3d failed %2d unchecked | set 1: %3d flits %3d passed %3d failed %2d unchecked",
              name, phase_flits[0], phase_passed[0], phase_failed[0], phase_unchecked[0],
@@ -855,6 +894,42 @@ module fec_crc_unit_tb #(
     wait_idle();
     report_phase("reset in a reload");
     expect_true(phase_unchecked[1] == 0 && phase_passed[1] > 0, "set 1 checked after the reload");
+
+    // Restart while row 98 of the running reload is issued (trigger + 99) or fetched (trigger + 100), and one
+    // cycle either side. The rows in flight still land, and their write of row 98 must not end the restarted
+    // reload.
+    for (int offset = 98; offset <= 101; offset++) begin
+      for (int other = 0; other < 2; other++) begin
+        string name;
+        bit    new_set;
+        bit    old_set;
+        bit    first_set;
+        int    trigger;
+        int    restart;
+        int    during;
+        int    later;
+        new_set = 1'(offset + other);
+        old_set = !new_set;
+        first_set = other == 0 ? new_set : old_set;
+        name = $sformatf("restart at trigger + %0d, set %0d then set %0d", offset, first_set, new_set);
+        clear_phase();
+        add_rise(cycle + 5, old_set);
+        wait_idle();
+        trigger = cycle + 5;
+        restart = trigger + offset;
+        add_rise(trigger, first_set);
+        add_rise(restart, new_set);
+        during = add_flit_at(int'(new_set), crc_set::PASS, trigger + 104);
+        later = add_flit_at(int'(new_set), crc_set::PASS, restart + RELOAD_CYCLES + 1);
+        wait_idle();
+        report_phase(name);
+        check_restart(name, trigger, restart, old_set, new_set);
+        expect_true(flits[during].done && flits[during].unchecked,
+                    $sformatf("%s: flit inside the restarted reload is unchecked", name));
+        expect_true(flits[later].done && !flits[later].unchecked && !flits[later].error,
+                    $sformatf("%s: flit after the restarted reload checks clean against set %0d", name, new_set));
+      end
+    end
 
     // Every verdict arrived
     for (int n = 0; n < flit_count; n++)
