@@ -35,8 +35,8 @@ except = [
   "u_registers.u_flit_registers.error_flit*",
   "u_registers.u_flit_registers.response_data*",
   "u_registers.u_ahb_slave.state*",
-  "u_registers.u_flit_registers.crc_errors[7]*",
-  "u_registers.u_request_sync.meta*",
+  "u_registers.u_flit_registers.unchecked[27]*",
+  "u_registers.u_flit_registers.flits[25]*",
 ]
 reason = "stepping D's first-error log: its added flops, the flops whose cone the change changes, and the two flops whose scan input now comes from the log's chain segments"
 
