@@ -55,7 +55,21 @@ puts [slack_figures "after reverts"]
 place_and_route $before $tree_nets $output_dir
 retime
 puts [slack_figures "after routing"]
-set changed [revert_failures $changed $setup_guard_ps $hold_guard_ps $hold_before $output_dir {swap}]
+
+# Swaps go back first, since they keep the wires. A path that is still late with no swap left on
+# it takes back its downsized cells, whose nets are then routed again.
+set changed [revert_failures $changed $setup_guard_ps $hold_guard_ps $hold_before $output_dir {swap} 0]
+set routed [snapshot]
+global_route -start_incremental
+set changed [revert_failures $changed $setup_guard_ps $hold_guard_ps $hold_before $output_dir {swap downsize}]
+if {[llength [touched_instances $routed]]} {
+  place_and_route $routed $tree_nets $output_dir
+  retime
+  puts [slack_figures "after routing again"]
+  set changed [revert_failures $changed $setup_guard_ps $hold_guard_ps $hold_before $output_dir {swap}]
+} else {
+  global_route -end_incremental
+}
 puts "changes kept after routing: [dict size $changed]"
 
 puts [slack_header]

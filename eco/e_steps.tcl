@@ -194,7 +194,7 @@ proc changed_on_limits {changed file kinds} {
 # with a fifth to spare; on a hold path or a failing limit every change on it goes back. After
 # routing only swaps go back, since they keep the wires: a failure that no swap can mend stops
 # the round.
-proc revert_failures {changed setup_guard hold_guard hold_before output_dir kinds} {
+proc revert_failures {changed setup_guard hold_guard hold_before output_dir kinds {strict 1}} {
   for {set pass 1} {$pass <= 8} {incr pass} {
     retime
     set undo {}
@@ -223,7 +223,7 @@ proc revert_failures {changed setup_guard hold_guard hold_before output_dir kind
     set undo [lsort -unique $undo]
     puts "revert pass $pass ([join $kinds {, }]): [llength $undo] changes to undo ($late late endpoints, $early new hold endpoints, $failing pins over a limit)"
     if {![llength $undo]} {
-      if {$late || $early || $failing} {
+      if {$strict && ($late || $early || $failing)} {
         error "$late late endpoints, $early new hold endpoints and $failing pins over a limit that no [join $kinds { or }] can mend"
       }
       return $changed
