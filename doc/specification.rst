@@ -664,7 +664,7 @@ item                   target
 =====================  ===============================================================================
 sign-off               SIGNOFF PASS at 0.8929 ns at SS with 5% OCV, hold met at SS and FF, with
                        stepping B's limits
-workload power         below stepping B's 81.0 mW (``signoff-b1``)
+workload power         below stepping B's 80.8 mW (``signoff-b2``)
 recovery               the saving in workload power and in leakage, each at least 80% of the estimate
                        derived from stepping B's power split in the physical design notes
 ECO limits             stepping B's, counted over the rounds of B and E against the base

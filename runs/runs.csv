@@ -80,3 +80,23 @@ layout-merged-g400,2026-12-22,499cc4f with FEC_SCAN_ORDER=gating and FEC_SCAN_WI
 layout-merged-2,2026-12-22,working tree at 499cc4f (flow/merged.mk with windows of 400),GDS,892.9,49.7,0.0,9.8,0,0,10197,make layout-merged with the gating order; DEF md5 03dcad1f and final netlist md5 8d92485a identical to layout-merged-g400; 2017 hold buffers against 8588 in layout-merged-1 (which ended global route with 2 edges one track over and not none); checks-merged all pass
 signoff-merged2,2026-12-22,working tree at e511b72 (flow/merged.mk with windows of 400),sign-off of fec_rx_merged (whole; recorded),892.9,55.0,0.0,9.4,0,0,10197,SIGNOFF PASS with 28 checks on layout-merged-2; hold +30.0 at SS; IR 1.15% and 1.28%; 65.1 mW; skew 27.1 ps; mutants 30 of 30 and 20 of 20; hand-off check within 1.2 ps
 release-1.6,2026-12-22,cfe7770 with the base netlist and the two patched netlists and the merged derivative's netlist,make signoff from a clean checkout (nine levels),930.2 / 892.9 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9 / 892.9,74.9 / 45.3 / 8.0 / 10.6 / 10.6 / 30.7 / 55.9 / 55.9 / 55.0,0.0,6.7 / 4.9 / 9.9 / 10.2 / 9.4,0,0,10734 / 10711 / 10762 / 10320 / 10534 / 10197,60 steps passed in 149 min 34 s (order: base B E C D compact compact_s compact_m merged; hold and area by distinct layout): the seven levels of release 1.5 with DEFs identical to that release's; fec_rx_e and fec_rx_merged with DEFs and netlists identical to the ones signoff-e1 and signoff-merged2 judged; SIGNOFF PASS for all nine with their record checks; power split leakage and idle figures as in the integration notes
+synth-3,2026-12-23,working tree equal to d47acd7,synthesis,930.2,,,,,,16549,the mended RTL: 47188 cells (47178 by sign-off's count) against 47959 with the same 15374 registers and about 1600 fewer XOR and XNOR cells; every instance renumbered; equivalence with the RTL proved
+layout-7,2026-12-23,working tree equal to d47acd7 (synth-3),GDS,930.2,56.5,0.0,,0,0,10651,make layout with the unchanged flow; the flow's own timer; no gcell edge over at the end of global route; router violations none; 8819 hold buffers (8183 on chain links; 586 on flit inputs); scan pins up to 53.8 um from their chain ends
+eco-2,2026-12-23,working tree equal to d47acd7,stepping-B round 1 on layout-7,892.9,,,,,0,10651,no change needed (0 cells touched)
+eco-c2,2026-12-23,working tree equal to d47acd7,stepping-C round 1 on eco-2,833.3,,,,,0,10651,one SLVT swap; CRC state loop +4.2 and products +3.6 ps in the round's timer; 0.002% of instances since the base
+eco-d2,2026-12-23,working tree equal to d47acd7,stepping-D round 1 on eco-c2,833.3,3.6,0.0,7.8,,0,10680,the patched RTL's new netlist: 422 cells added and 172 removed with one SLVT swap for setup; no hold repair needed; 596 changes (0.968%) since the base; log segments after crc_errors[7] and response_data[19]
+eco-e2-attempt,2026-12-23,working tree equal to d47acd7,stepping-E round 1 on eco-2 (failed),892.9,-16.0,-75.9,6.5,,,,plan of 3076 changes (estimate 0.2564 mW and 5.61 uW); +2.2 ps after reverts before routing and -16.0 ps after routing; swap reverts left one late path with only downsized cells and the round stopped
+eco-e2,2026-12-23,working tree equal to 423bcf7,stepping-E round 1 on eco-2,892.9,2.0,0.0,6.6,,0,10636,after routing swaps go back first and then the downsizes of a path still late (7) which are routed again; 2907 changes kept (2180 downsizes and 727 swaps; 247 cells moved by 1.404 um at most); 4.724% since the base; SLVT 0.80%
+layout-compact-5,2026-12-23,working tree equal to d47acd7 (synth-3),GDS,892.9,55.6,0.0,,1,0,10240,make layout-compact; the flow's own timer; one gcell edge one track over at the end of global route cleared by the router; 2588 hold buffers (449 on flit inputs)
+layout-compact-s-2,2026-12-23,working tree equal to d47acd7 (synth-3),GDS,892.9,17.4,0.0,,0,0,10319,make layout-compact-s; the flow's own timer; 79 spare clusters (948 gates); spares 0.949% of the routed cell area and 0.993% of the placed one; no gcell edge over at the end of global route
+compact-m-2,2026-12-23,working tree equal to 7abd48c,metal-only round on layout-compact-s-2,892.9,17.1,0.0,9.6,,0,10319,new plan for the renumbered netlist: 52 spares and 231 changed nets; router 15 violations to none; cells pins and outline as in layout-compact-s-2; equivalence with the saturating RTL proved; twelve layers V1 to M7
+layout-merged-3,2026-12-23,working tree equal to d47acd7,GDS,892.9,34.1,0.0,,1,0,10364,make layout-merged; the flow's own timer; one gcell edge one track over at the end of global route cleared by the router; 1943 hold buffers (1419 on chain links)
+signoff-10,2026-12-23,working tree equal to d47acd7 (layout-7),sign-off of fec_rx (whole; recorded),930.2,97.7,0.0,7.8,0,0,10651,SIGNOFF PASS with 28 checks; hold +31.7 at SS; IR 2.25% and 2.20% at a macro clock tap; 78.64 mW; skew 31.6 ps; mutants 30 of 30 and 20 of 20; coverage 99.8% and 98.6%
+signoff-b2,2026-12-23,working tree equal to d47acd7 (eco-2),sign-off of fec_rx_b (whole; recorded),892.9,61.4,0.0,7.8,0,0,10651,SIGNOFF PASS with 29 checks; IR 2.33% and 2.28%; 80.75 mW
+signoff-c2,2026-12-23,working tree equal to d47acd7 (eco-c2),sign-off of fec_rx_c (whole; recorded),833.3,9.8,0.0,7.8,0,0,10651,SIGNOFF PASS with 29 checks; IR 2.49% and 2.44%; 84.57 mW
+signoff-d3,2026-12-23,working tree equal to f834c04 (eco-d2),sign-off of fec_rx_d (whole; recorded),833.3,9.8,0.0,7.8,0,0,10680,SIGNOFF PASS with 29 checks; frozen table with unchecked[27] and flits[25]; IR 2.49% and 2.44%; 84.62 mW
+signoff-e2,2026-12-23,423bcf7 (eco-e2),sign-off of fec_rx_e (whole; recorded),892.9,10.8,0.0,7.7,0,0,10636,SIGNOFF PASS with 29 checks; hold +31.2 at SS; 80.56 mW against stepping B's 80.75 (0.1896 mW saved: 74.0% of the estimate; recovery check fails); leakage 5.24 uW less (93.4%)
+signoff-compact2,2026-12-23,423bcf7 (layout-compact-5),sign-off of fec_rx_compact (whole; recorded),892.9,60.8,0.0,9.8,0,0,10240,SIGNOFF PASS with 28 checks; hold +21.7 at SS; IR 2.02% and 1.90%; 80.87 mW; skew 27.0 ps
+signoff-compact-s2,2026-12-23,423bcf7 (layout-compact-s-2),sign-off of fec_rx_compact_s (whole; recorded),892.9,22.2,0.0,9.1,0,0,10319,SIGNOFF PASS with 28 checks; hold +28.4 at SS; IR 2.02% and 1.90%; 80.61 mW; skew 25.2 ps
+signoff-compact-m2,2026-12-23,423bcf7 (compact-m-2),sign-off of fec_rx_compact_m (whole; recorded),892.9,21.9,0.0,9.1,0,0,10319,SIGNOFF PASS with 29 checks; frozen against layout-compact-s-2; 80.62 mW; hand-off check of shift mode at SS 5.2 ps off sign-off (tolerance 3)
+signoff-merged3,2026-12-23,423bcf7 (layout-merged-3),sign-off of fec_rx_merged (whole; recorded),892.9,41.1,0.0,8.7,0,0,10364,SIGNOFF PASS with 28 checks; hold +34.5 at SS; IR 1.15% and 1.28%; 65.33 mW; skew 27.7 ps

@@ -437,3 +437,41 @@ clock skew, SS (ps)         21.8                27.1
 Mutants (30 of 30 and 20 of 20) and coverage are unchanged, since the RTL and
 bench are. The power and drop figures rest on the assumed macro powers and the
 typical-only views and are estimates.
+
+The nine levels on the mended RTL
+---------------------------------
+
+After the mend of the flit reset and the reload restart (run record "Flit
+reset and reload restart: the mended RTL in every level"), each level had a
+whole run of its own, on eight jobs, with ``--record``, up to three at a time. Each
+replaced its level's rows in runs/signoff.csv. All nine ended in SIGNOFF PASS,
+with the same checks as before: 28 for the base and the three derivatives
+without ``[frozen]``, 29 for the others.
+
+==========================  ==================  ==================  ==========  ==========  =========
+level                       run, layout         setup SS (ps)       hold FF     power (mW)  IR VDD
+                                                                    (ps)
+==========================  ==================  ==================  ==========  ==========  =========
+``fec_rx``                  signoff-10,         +74.9 to +97.7      +7.8        78.64       2.25%
+                            layout-7
+``fec_rx_b``                signoff-b2, eco-2   +45.3 to +61.4      +7.8        80.75       2.33%
+``fec_rx_c``                signoff-c2, eco-c2  +10.6 to +9.8       +7.8        84.57       2.49%
+``fec_rx_d``                signoff-d3, eco-d2  +10.6 to +9.8       +7.8        84.62       2.49%
+``fec_rx_e``                signoff-e2, eco-e2  +8.0 to +10.8       +7.7        80.56       2.49%
+``fec_rx_compact``          signoff-compact2    +30.7 to +60.8      +9.8        80.87       2.02%
+``fec_rx_compact_s``        signoff-compact-s2  +55.9 to +22.2      +9.1        80.61       2.02%
+``fec_rx_compact_m``        signoff-compact-m2  +55.9 to +21.9      +9.1        80.62       2.02%
+``fec_rx_merged``           signoff-merged3     +55.0 to +41.1      +8.7        65.33       1.15%
+==========================  ==================  ==================  ==========  ==========  =========
+
+The setup column gives the level's last recorded run and then the new one.
+Hold at FF was +6.7 ps in the first four levels and is +7.8 ps, on the same
+scan link between two rows of the CRC matrix in all of them
+(+7.7 ps in stepping E). The merged derivative's +8.7 ps is in shift mode, from
+``scan_in[15]`` into the fabric side's staging register. The static drop of the levels
+built on ``layout-7`` rose from 1.7 to 1.9% to 2.2 to 2.5%, with its worst
+point at a macro clock tap beside the regfile column (88.3, 75.3 um), within
+the 3% limit. Mutants (30 of 30 and 20 of 20 on every level) and coverage
+(99.8% of lines, 98.6% of branches) are unchanged. The power and drop figures
+rest on the specification's macro powers and the typical-only views and are
+estimates. The verdict lines are in runs/signoff_final_excerpt.txt.
