@@ -134,8 +134,8 @@ Which of them pass is stated in the README.
        only 5% of instances.
      - minor
      - Up to 30% SLVT in the base, spent on paths that bind at 1.12 GHz.
-     - SLVT share measured on each revision (``make vt-share``); the base
-       only so far, since stepping B is not built yet
+     - SLVT share measured on each revision (``make vt-share``): 1.54% in
+       the base and steppings B to D, 0.80% in stepping E
    * - R17
      - A flit reset between the parts of a 256-bit word left a word with
        zeroed parts.
@@ -154,7 +154,8 @@ Which of them pass is stated in the README.
      - serious
      - The fabric side inverts a reset acknowledge while it sees not-ready,
        and the flit side stays not ready until it has seen that change.
-     - bench ``test=flit_reset``; register unit test
+     - bench ``test=flit_reset``; register unit test; port-level flit reset
+       test (``make unit-reset``)
    * - R20
      - A matrix write while disabled waited for the engine to go idle, which
        never happens when the link stops in mid-flit, so the bus hung.
@@ -167,7 +168,7 @@ Which of them pass is stated in the README.
        so good flits failed the old CRC.
      - serious
      - A reload starts on every change of the enable from 0 to 1.
-     - bench ``test=reload``; CRC unit test
+     - bench ``test=reload``; CRC unit test, with restarts at T+98 to T+101
    * - R22
      - At the x2 line rate beat 15 arrives 16.8 cycles after beat 0, so six
        added stages would break the 46-cycle bound.
@@ -194,7 +195,8 @@ Which of them pass is stated in the README.
        a region at the edge, and the chains are stitched after the final
        global placement so that their ends lie under their scan pins.
      - floorplan check (pin rows, scan pins within 60 um of their chain
-       ends); register-to-pin report; runs ``layout-5`` and ``layout-6``
+       ends); register-to-pin report; run ``layout-7`` (scan pins at most
+       53.8 um from their chain ends)
    * - H3
      - Global routing ended one track over the derated capacity on M6 at the
        regfile column's pin edge, because the shared write data of each half
@@ -205,8 +207,9 @@ Which of them pass is stated in the README.
        between the halves for M2 and M4, the column stands against the north
        edge so that the channel meets the sequencer, and a second 2 um
        keep-out beside the pin edge leaves M3 and M5 free for the write data.
-     - global route of run ``layout-6`` (no overflow; ``layout-5``, with the
-       first step only, ended 4 edges over)
+     - global route of run ``layout-7`` (no overflow at the end of global
+       route or after its incremental routes; ``layout-5``, with the first
+       step only, ended 4 edges over)
    * - H4
      - The hand-off SDC sourced the sign-off command's helper and read
        environment variables, which chip integration cannot do.
@@ -214,7 +217,10 @@ Which of them pass is stated in the README.
      - Each mode's SDC is written from the routed database with the tree
        built, with numeric delays and reference pins.
      - ``make handoff-check``: no unconstrained endpoint and slack within
-       3 ps of sign-off's in a clean timing session
+       3 ps of sign-off's in a clean timing session, on every level except
+       ``fec_rx_compact_m`` in shift mode at SS, where sign-off picks another
+       reference register and the setup slack is 5.2 ps lower (integration
+       notes, section "Checking the views")
    * - H5
      - Two mutants survived as unobservable with no better test: a delay-buffer
        read enable stuck at 1 (default draw), whose extra reads cost power
@@ -307,8 +313,9 @@ Which of them pass is stated in the README.
      - The steps include slew and capacitance repair before detailed routing
        and setup repair (threshold swaps first) after it, both limited to what
        the change broke, with stepping B's guard bands of 2 ps and 3 ps.
-     - stepping-D round 1 (``runs/eco_d1.rst``); sign-off ``electrical`` and
-       ``slack`` of ``fec_rx_d``
+     - stepping-D round 1 (``runs/eco_d1.rst``) and round 1 of ``eco-d2``
+       on the current stepping C; sign-off ``electrical`` and ``slack`` of
+       ``signoff-d3`` (+9.8 ps setup at SS)
    * - D8
      - "New registers join the existing chains" read plainly puts all 35 in one
        link, a chain of 1,026 flops against 991, over the 2% balance that the
@@ -351,7 +358,7 @@ Which of them pass is stated in the README.
        fits, with each output lane's register region shrunk to match.
        Both rows are tabled in the physical design notes.
      - floorplan check row ``pin row flit output`` and port wires on the
-       compact (``make checks-compact``); ``signoff-compact1``
+       compact (``make checks-compact``); ``signoff-compact2``
    * - CP3
      - Thirteen bands of 100 M7 tracks reserve 1,300 of the compact die's
        3,915 (33.2%), under a third, and the floorplan check's tolerance of
@@ -373,10 +380,11 @@ Which of them pass is stated in the README.
        It found 95% of the hold buffers on scan links between clock gates,
        so the chains are ordered by gating group. The density, repair
        settings and hold margin stayed at the base's values, and the budgets
-       are in the physical design notes. Five gcell edges stayed one track
-       over at global route, which the router cleared.
+       are in the physical design notes. On ``layout-compact-5`` one gcell
+       edge stays one track over at the end of global route, which the router
+       clears.
      - ``layout-compact-1`` to ``layout-compact-4`` and their run records;
-       the run table
+       ``layout-compact-5``; the run table
    * - CP5
      - The early drop analysis charges each regfile 1.5 mW against the about
        7.6 mW that sign-off charges, and one base layout failed at 3.63% for
@@ -385,7 +393,8 @@ Which of them pass is stated in the README.
      - The grid was judged by sign-off's power and drop checks on the first
        routed compact database. It passed with the base's pitches (2.02% and
        1.90%), so it was not changed.
-     - ``signoff-compact-ir1`` (``--only power,ir``); ``signoff-compact1``
+     - ``signoff-compact-ir1`` (``--only power,ir``); ``signoff-compact2``
+       (2.02% and 1.90%)
    * - CP6
      - The 131 flit input pins at the base's 0.288 um need 37.44 um, against
        23.36 um between the syndrome pairs' keep-outs. At 0.144 um with the
@@ -400,9 +409,10 @@ Which of them pass is stated in the README.
    * - M1
      - The counters have no enable net to gate. Each bit is
        ``en . next + hold . q``, with one toggle-enable net and one hold net
-       per counter (CORRECTED bit 0: ``AO32`` with ``en`` from the ``AND3``
-       ``_053776_``, 34 loads, and ``hold`` from the ``AND3`` ``_053778_``, 32
-       loads). Gating only ``en`` at 0xFFFF_FFFF leaves ``hold`` at 0, so the
+       per counter (in the netlist of ``layout-compact-s-1``, CORRECTED bit
+       0: ``AO32`` with ``en`` from the ``AND3`` ``_053776_``, 34 loads, and
+       ``hold`` from the ``AND3`` ``_053778_``, 32 loads; the mended netlist
+       has the same form behind other gates, named in eco/m_plan.tcl). Gating only ``en`` at 0xFFFF_FFFF leaves ``hold`` at 0, so the
        counter reads 0. Gating the flag's register changes the port, and
        ORing all-ones onto ``hold`` makes a saturated counter survive a clear.
        UNCHECKED's hold net also qualifies the CRC_ERRORS increment, so
@@ -416,7 +426,7 @@ Which of them pass is stated in the README.
        patched netlist's cones against the base's.
      - equivalence of ``fec_rx_compact_m``'s final netlist with the patched
        RTL (``make equiv-compact-m``; sign-off ``equiv`` of
-       ``signoff-compact-m1``); two broken plans, toggle enable only and no
+       ``signoff-compact-m2``); two broken plans, toggle enable only and no
        split, which equivalence did not prove; the proof's ``own_next``
        property for each counter (``make formal``)
    * - M2
@@ -427,14 +437,15 @@ Which of them pass is stated in the README.
        slowest path (+64 ps in the compact).
      - serious
      - ``NAND4xp75`` and ``NOR4xp75``, one of each per cluster, with clusters
-       on a 5 um lattice beside the counters (17 clusters there, 80 in all).
+       on a 5 um lattice beside the counters (16 clusters there and 79 in
+       all on ``layout-compact-s-2``).
        The detect is parallel, the low sixteen bits are taken behind their
        QN inverters so that the ripple chain's first stage carries no extra
        load, and the change was mapped onto the mask set as a trial before it
        was taken as final.
      - the trial in ``runs/layout_compact_s_1.rst`` (worst counter path
        +1.6, -48.7 and +51.9 ps in three assignments); sign-off ``slack`` of
-       ``signoff-compact-m1``
+       ``signoff-compact-m2`` (+21.9 ps setup at SS)
    * - M3
      - A bench test by deposit cannot run. The bench may not reach inside the
        design, every run must pass on both netlists (where the counter bits
@@ -448,7 +459,7 @@ Which of them pass is stated in the README.
        listed with its proof.
      - ``make formal`` (``formal-saturate``, seen failing on the released
        block and on four broken copies); equivalence; the mutant draw of
-       ``signoff-compact-m1``
+       ``signoff-compact-m2`` (50 of 50 caught)
    * - M4
      - A spare flop fails the floorplan check's all-flops-scan rule, a scan
        flop off the chains fails the chain rule, and using either needs a new
@@ -473,9 +484,10 @@ Which of them pass is stated in the README.
        changed nets are routed, and their wiring is spliced into the start
        DEF, whose cells, pins and outline are checked equal. Hold and skew
        come from sign-off.
-     - ``signoff-compact-s1``; ``signoff-compact-m1`` (``frozen`` with
-       ``base_layers``, clock tree, pins and outline kept); the mask list in
-       ``runs/compact_m_1.rst``
+     - ``signoff-compact-s2``; ``signoff-compact-m2`` (``frozen`` with
+       ``base_layers``, clock tree, pins and outline kept); the mask list of
+       ``compact-m-2`` (``make mask-list-compact-m``, twelve layers from V1
+       to M7)
    * - MG1
      - The released testbench counts the reads that the 64x64 model logs and
        wants four per output beat at ``{slot[1:0], beat}``, five edges
@@ -491,7 +503,8 @@ Which of them pass is stated in the README.
        from that section without the RTL.
      - ``make bench-merged`` (ten runs, two reads per beat out in each); the
        check failing on an RTL copy that reads one macro on even beats;
-       the bench and mutant draw of ``signoff-merged1``
+       the bench and mutant draw of ``signoff-merged3`` (ten runs pass, 50
+       of 50 mutants caught)
    * - MG2
      - The released scripts name the base's masters and counts. The macro
        script stops with "Expected 4 fakeregfile_64x64, found 0", the pin
@@ -509,7 +522,7 @@ Which of them pass is stated in the README.
      - the base's and the compact's floorplan and placement DEFs and the
        floorplan check's output on all seven released levels compared equal;
        release 1.5's rebuild of the seven released levels; the derivative's
-       floorplan check and ``signoff-merged1``, whose derate lines name the
+       floorplan check and ``signoff-merged3``, whose derate lines name the
        three masters in both modes
    * - MG3
      - The pin script starts the scan window of chains 2 to 14 at the CRC
@@ -554,10 +567,11 @@ Which of them pass is stated in the README.
      - The chains are ordered by gating group in windows of 400 flops
        (``FEC_SCAN_ORDER``, ``FEC_SCAN_WINDOW``), chosen in a trial over
        windows of 200 (five gcell edges one track over at the end of global
-       route) and 100 (2,821 hold buffers). ``layout-merged-2`` has 2,017
-       hold buffers, 1,361 on chain links, no global-route overflow and
-       488 um2 less cell area.
-     - the hold-buffer count by class on both layouts and the trial in
-       ``runs/layout_merged_2.rst``; ``make checks-merged`` on
-       ``layout-merged-2``; ``signoff-merged2`` (SIGNOFF PASS, +55.0 ps
-       setup at SS, +9.4 ps hold at FF)
+       route) and 100 (2,821 hold buffers). ``layout-merged-3`` has 1,943
+       hold buffers, 1,419 on chain links. It ends global route with one
+       gcell edge one track over, which the router clears (no violation at
+       sign-off).
+     - the hold-buffer count by class on ``layout-merged-1`` and
+       ``layout-merged-3`` and the trial in ``runs/layout_merged_2.rst``;
+       ``make checks-merged`` on ``layout-merged-3``; ``signoff-merged3``
+       (SIGNOFF PASS, +41.1 ps setup at SS, +8.7 ps hold at FF)

@@ -35,7 +35,7 @@ stepping C     1.2 GHz       as stepping B, for a PHY gearbox mode that runs the
 stepping D     1.2 GHz       as stepping C, where firmware correlates FEC failures with
                              the PHY's lane margining and reads the first-error log
 stepping E     1.12 GHz      in place of stepping B, with the same abstract, pins and
-                             timing budgets and 0.22 mW less power (section Power)
+                             timing budgets and 0.19 mW less power (section Power)
 compact        1.12 GHz      in the next I/O die's smaller engine slice, on the same
                              condition as stepping B
 compact_s      1.12 GHz      as the compact derivative, the mask set with spare cells,
@@ -204,7 +204,7 @@ The compact derivative (level ``fec_rx_compact``) is the base block laid out
 again in a smaller die for the next I/O die's engine slice, with the same
 function, netlist, ports, registers and programming, and the same timing
 budgets as fractions of the period. Like stepping B it is signed off at
-892.9 ps (1.12 GHz), in the sign-off run ``signoff-compact1``. The rest of this
+892.9 ps (1.12 GHz), in the sign-off run ``signoff-compact2``. The rest of this
 note holds for it as written, apart from the outline, pins, M7 bands and
 supply pins given here.
 
@@ -244,7 +244,7 @@ north   M5     4.944 um  ``scan_in[2]``, ``scan_out[2]``,            x 121.740  
 
 For example, ``flit_out_data[64]`` is pin 64 of the east row, at
 y = 5.196 + 64 x 0.864 = 60.492 um, and ``flit_in_data[64]`` is at
-y = 53.292 + 64 x 0.144 = 62.508 um. In the final DEF of ``layout-compact-4``
+y = 53.292 + 64 x 0.144 = 62.508 um. In the final DEF of ``layout-compact-5``
 the shape of ``flit_out_data[64]`` is centred at (250.518, 60.492) um, half its
 0.084 um depth in from the east edge, and the other 389 signal pins lie at the
 places of the table as well. The south edge has no pins.
@@ -267,12 +267,12 @@ Spare cells and the metal-only change
 -------------------------------------
 
 ``fec_rx_compact_s`` is the compact derivative laid out again with spare
-gates, signed off at 892.9 ps in ``signoff-compact-s1``. To the integrator it
+gates, signed off at 892.9 ps in ``signoff-compact-s2``. To the integrator it
 is the compact derivative: the same function, registers, outline, pins, M7
-bands, supply pins and timing budgets. It holds 80 spare clusters of twelve
+bands, supply pins and timing budgets. It holds 79 spare clusters of twelve
 gates (two ``INVx1``, ``BUFx2``, two ``NAND2xp5``, two ``NOR2xp33``,
 ``NAND4xp75``, ``NOR4xp75``, ``AOI22xp5``, ``XOR2xp5`` and ``AO22x1``) with a
-tie-high and a tie-low cell each, 99.1 um2 in all (0.94% of the cell area).
+tie-high and a tie-low cell each, 97.9 um2 in all (0.95% of the cell area).
 The clusters stand on a 20 um grid over the free rows, on a 10 um grid beside
 the register block, sequencer and output flags, and on a 5 um grid beside the
 flit-side counters. There is no spare flop, so a fix that needs new state takes
@@ -282,7 +282,7 @@ a full mask set.
 interface*, section "Register map") by reconnecting 52 of the spares in metal and
 vias. Every cell, fill and tie included, keeps its master and place, and the
 pins, outline and clock tree are those of ``fec_rx_compact_s``, which the
-sign-off run ``signoff-compact-m1`` holds with its frozen table. A comparison
+sign-off run ``signoff-compact-m2`` holds with its frozen table. A comparison
 of the two GDS files, layer by layer (``make mask-list-compact-m``), gives the
 masks that the change needs:
 
@@ -307,18 +307,19 @@ others      base layers       no
 ==========  ================  ======================================
 
 The change therefore takes the twelve metal and via masks from V1 to M7 and
-none of the base layers, M1, or the supply layers V7 to M9. The 232 nets that
-the change touches were routed again whole, and some of them, the four event
-nets from the output flags to the register block among them, run on M5 to M7.
+none of the base layers, M1, or the supply layers V7 to M9. The 231 nets that
+the change touches were routed again whole, and 53 of them run partly on M5
+to M7.
 
 Derivative with merged memories
 -------------------------------
 
 ``fec_rx_merged`` has the base's ports, registers, programming and timing
 budgets as fractions of the period, and is signed off at 892.9 ps (1.12 GHz)
-in the sign-off run ``signoff-merged2`` (layout ``layout-merged-2``). Software and the link layer see no
-difference from the base. The rest of this note holds for it as written,
-apart from the macros, outline, pins, M7 bands and supply pins given here.
+in the sign-off run ``signoff-merged3`` (layout ``layout-merged-3``). Software
+and the link layer see no difference from the base. The rest of this note
+holds for it as written, apart from the macros, outline, pins, M7 bands and
+supply pins given here.
 
 =======================  =====  ==================================================  ==========
 macro                    count  instances                                           power (mW)
@@ -383,25 +384,25 @@ sustained workload of the bench unless it says idle, at the typical corner
 one engine (mW)                        ``fec_rx``      ``fec_rx_b``    ``fec_rx_e``
 =====================================  ==============  ==============  ==============
 flit clock                             0.9302 ns       0.8929 ns       0.8929 ns
-workload, total                        78.91 *         81.04 *         80.82 *
+workload, total                        78.64 *         80.75 *         80.56 *
   macros, fixed powers                 22.60 *         22.60 *         22.60 *
-  macros, Liberty views                42.02 *         43.70 *         43.69 *
-  standard cells                       14.29           14.74           14.52
-idle, total                            69.28 *         71.15 *         71.15 *
+  macros, Liberty views                42.02 *         43.71 *         43.70 *
+  standard cells                       14.02           14.45           14.27
+idle, total                            69.02 *         70.88 *         70.88 *
   macros (fixed powers and Liberty)    64.37 *         66.07 *         66.07 *
-  standard cells                       4.90            5.09            5.08
-leakage, TT (0.70 V, 25 C)             1.318 *         1.318 *         1.313 *
-leakage, SS (0.63 V, 100 C)            1.584 *         1.584 *         1.553 *
-leakage, FF (0.77 V, 0 C)              1.308 *         1.308 *         1.304 *
-  of it standard cells, SS             0.295           0.295           0.264
+  standard cells                       4.64            4.82            4.81
+leakage, TT (0.70 V, 25 C)             1.319 *         1.319 *         1.314 *
+leakage, SS (0.63 V, 100 C)            1.587 *         1.587 *         1.557 *
+leakage, FF (0.77 V, 0 C)              1.308 *         1.308 *         1.305 *
+  of it standard cells, SS             0.298           0.298           0.268
 =====================================  ==============  ==============  ==============
 
 ======================================  ==============  ==============  ==============
 eight engines (mW)                      ``fec_rx``      ``fec_rx_b``    ``fec_rx_e``
 ======================================  ==============  ==============  ==============
-workload                                631.3 *         648.3 *         646.5 *
-idle                                    554.2 *         569.2 *         569.2 *
-leakage, TT / SS / FF                   10.5 / 12.7 /   10.5 / 12.7 /   10.5 / 12.4 /
+workload                                629.1 *         646.0 *         644.5 *
+idle                                    552.1 *         567.1 *         567.0 *
+leakage, TT / SS / FF                   10.6 / 12.7 /   10.6 / 12.7 /   10.5 / 12.5 /
                                         10.5 *          10.5 *          10.4 *
 ======================================  ==============  ==============  ==============
 
@@ -413,32 +414,32 @@ accessed or not, so they are the same at idle as at work. The macros' leakage
 (1.289 mW) comes from the typical views at every corner. The standard cells'
 figures rest on the kit's Liberty alone.
 
-At work, sign-off splits stepping B's 81.04 mW as follows (stepping E beside
+At work, sign-off splits stepping B's 80.75 mW as follows (stepping E beside
 it):
 
 ===================================  ======  ==============  ==============
 group (mW)                           cells   ``fec_rx_b``    ``fec_rx_e``
 ===================================  ======  ==============  ==============
-clock-tree buffers (LVT)             1,081   2.431           2.431
+clock-tree buffers (LVT)             1,043   2.152           2.152
 clock gates                          103     0.042           0.042
-flops                                15,374  3.755           3.745
-hold buffers                         8,860   0.242           0.228
-other logic                          36,706  8.267           8.078
-macros, Liberty views                10      43.702 *        43.691 *
+flops                                15,374  3.745           3.743
+hold buffers                         8,819   0.321           0.287
+other logic                          36,190  8.188           8.041
+macros, Liberty views                10      43.705 *        43.698 *
 macros, fixed powers                 10      22.600 *        22.600 *
-internal / switching / leakage               50.44 / 6.68 /  50.30 / 6.61 /
-                                             1.318           1.313
+internal / switching / leakage               50.05 / 6.79 /  49.88 / 6.77 /
+                                             1.319           1.314
 ===================================  ======  ==============  ==============
 
-By threshold flavour, the standard cells of stepping B draw 10.59 mW in RVT,
-3.30 mW in LVT (2.43 of it the clock tree) and 0.85 mW in SLVT, and those of
-stepping E 10.96, 3.31 and 0.26 mW. Stepping E's rounds moved logic from SLVT
+By threshold flavour, the standard cells of stepping B draw 10.45 mW in RVT,
+3.12 mW in LVT (2.15 of it the clock tree) and 0.88 mW in SLVT, and those of
+stepping E 10.80, 3.18 and 0.29 mW. Stepping E's rounds moved logic from SLVT
 and LVT to RVT and to smaller drives, so its RVT figure rose while the total
 fell (physical design notes, section Stepping-E power-recovery rounds).
 
 At idle, both clocks run at their signed-off periods with a format loaded and
 no valid beat. Almost all of the standard cells' idle power is the clock tree
-(2.36 mW in stepping B) and the flops' clock pins (2.71 mW). The kit's SRAM
+(2.09 mW in stepping B) and the flops' clock pins (2.70 mW). The kit's SRAM
 views charge a read energy on every clock edge whatever the enables, so the
 macros draw nearly their working power at idle, and no clock gating in the
 block can lower that figure. Sign-off measures the workload only, so the idle
@@ -460,12 +461,8 @@ into ``build/power_idle/LEVEL``, for ``fec_rx``, ``fec_rx_b`` and
 ``fec_rx_e``. The split fails on an instance whose master it cannot class, on
 a missing column or figure, and when its groups do not add up to sign-off's
 figures (``make power-split-selftest`` shows each failure on a bad input).
-The figures above are from the sign-off folders of ``signoff-9``'s and
-``signoff-b1``'s layouts as release 1.5 rebuilt them (``fec_rx`` and
-``fec_rx_b``) and of ``signoff-e1`` (``fec_rx_e``). Release 1.6's ``make signoff``
-from a clean checkout (commit cfe7770) gave the same figures for all three
-levels (run record "make signoff from a clean checkout", section Release
-1.6).
+The figures above are from the sign-off folders of ``signoff-10``
+(``fec_rx``), ``signoff-b2`` (``fec_rx_b``) and ``signoff-e2`` (``fec_rx_e``).
 
 Hand-off views
 --------------
@@ -548,33 +545,33 @@ path reach is not counted. These are the first flop of each scan chain in the
 functional mode (16) and the register inputs that only functional inputs
 reach in shift (130).
 
-Against the reports of the whole sign-off runs ``signoff-9`` (base),
-``signoff-b1`` (stepping B), ``signoff-c1`` (stepping C) and ``signoff-d2``
+Against the reports of the whole sign-off runs ``signoff-10`` (base),
+``signoff-b2`` (stepping B), ``signoff-c2`` (stepping C) and ``signoff-d3``
 (stepping D), every session passed with no unconstrained endpoint:
 
 ========  ======  ======  ===============  ===============  ==============  ==============
 revision  mode    corner  setup (ps)       setup at         hold (ps)       hold at
                                            sign-off (ps)                    sign-off (ps)
 ========  ======  ======  ===============  ===============  ==============  ==============
-base      func    SS      73.6             74.9             25.5            25.5
-base      func    FF      301.2            301.5            6.7             6.7
-base      shift   SS      6903.2           6904.5           25.5            25.5
-base      shift   FF      7063.7           7064.0           6.7             6.7
-b         func    SS      45.3             45.3             25.5            25.5
-b         func    FF      279.8            280.1            6.7             6.7
-b         shift   SS      6903.2           6904.5           25.5            25.5
-b         shift   FF      7063.7           7064.0           6.7             6.7
-c         func    SS      10.6             10.6             25.5            25.5
-c         func    FF      246.1            246.4            6.7             6.7
-c         shift   SS      6903.2           6904.5           25.5            25.5
-c         shift   FF      7063.7           7064.0           6.7             6.7
-d         func    SS      10.6             10.6             25.5            25.5
-d         func    FF      246.5            246.3            6.7             6.7
-d         shift   SS      6906.7           6906.1           25.5            25.5
-d         shift   FF      7064.8           7064.6           6.7             6.7
+base      func    SS      97.7             97.7             31.7            31.7
+base      func    FF      306.9            306.8            7.8             7.8
+base      shift   SS      6867.4           6867.1           31.7            31.7
+base      shift   FF      7053.4           7053.3           7.8             7.8
+b         func    SS      61.4             61.4             31.7            31.7
+b         func    FF      285.5            285.4            7.8             7.8
+b         shift   SS      6867.4           6867.1           31.7            31.7
+b         shift   FF      7053.4           7053.3           7.8             7.8
+c         func    SS      9.8              9.8              31.7            31.7
+c         func    FF      251.7            251.6            7.8             7.8
+c         shift   SS      6867.4           6867.1           31.7            31.7
+c         shift   FF      7053.4           7053.3           7.8             7.8
+d         func    SS      9.8              9.8              31.7            31.6
+d         func    FF      251.6            252.6            7.8             7.8
+d         shift   SS      6866.8           6867.5           31.7            31.6
+d         shift   FF      7053.3           7054.3           7.8             7.8
 ========  ======  ======  ===============  ===============  ==============  ==============
 
-The gaps of up to 1.3 ps come from the reference pin, which sign-off picks for
+The gaps of up to 1.0 ps come from the reference pin, which sign-off picks for
 each corner alone. The check was seen to fail on bad copies of the
 functional SDC. Without ``clk_fab`` it found 504 unclocked register pins and
 2,203 unconstrained endpoints, without the output delays of ten flit outputs
@@ -587,18 +584,18 @@ steppings C and D the 833.3 ps one. The views were built by
 those runs judged.
 
 The compact derivative's views are checked in the same way and with the same
-tolerance, against the report of its whole sign-off run ``signoff-compact1``.
-``make handoff-compact`` built them from ``layout-compact-4``, and every
+tolerance, against the report of its whole sign-off run ``signoff-compact2``.
+``make handoff-compact`` built them from ``layout-compact-5``, and every
 session passed with no unconstrained endpoint:
 
 ========  ======  ======  ===============  ===============  ==============  ==============
 revision  mode    corner  setup (ps)       setup at         hold (ps)       hold at
                                            sign-off (ps)                    sign-off (ps)
 ========  ======  ======  ===============  ===============  ==============  ==============
-compact   func    SS      30.7             30.7             26.4            26.4
-compact   func    FF      281.3            281.5            9.9             9.9
-compact   shift   SS      6906.2           6906.3           26.4            26.4
-compact   shift   FF      7062.3           7062.4           9.9             9.9
+compact   func    SS      60.8             60.8             21.7            21.7
+compact   func    FF      273.4            272.9            9.8             9.8
+compact   shift   SS      6919.9           6918.6           21.7            21.7
+compact   shift   FF      7064.2           7063.6           9.8             9.8
 ========  ======  ======  ===============  ===============  ==============  ==============
 
 As for the base, 16 endpoints in the functional mode and 130 in shift are
@@ -607,38 +604,53 @@ reached only by ports under a full false path and are not counted.
 ``make handoff-compact-s`` and ``make handoff-compact-m`` build the views of
 ``fec_rx_compact_s`` and ``fec_rx_compact_m`` into ``build/handoff/compact_s``
 and ``build/handoff/compact_m``, with the same files as the other revisions,
-and check them against ``signoff-compact-s1`` and ``signoff-compact-m1``
-with the same tolerance. Every session passed with no unconstrained endpoint:
+and check them against ``signoff-compact-s2`` and ``signoff-compact-m2``
+with the same tolerance. No session has an unconstrained endpoint, and every
+session passed except the shift mode of ``fec_rx_compact_m`` at SS:
 
 ==========  ======  ======  ===============  ===============  ==============  ==============
 revision    mode    corner  setup (ps)       setup at         hold (ps)       hold at
                                              sign-off (ps)                    sign-off (ps)
 ==========  ======  ======  ===============  ===============  ==============  ==============
-compact_s   func    SS      55.9             55.9             32.6            32.6
-compact_s   func    FF      274.0            273.9            10.2            10.2
-compact_s   shift   SS      6894.4           6893.1           32.6            32.6
-compact_s   shift   FF      7058.0           7058.0           10.2            10.2
-compact_m   func    SS      55.9             55.9             32.6            32.6
-compact_m   func    FF      274.0            273.7            10.2            10.2
-compact_m   shift   SS      6894.4           6892.5           32.6            32.6
-compact_m   shift   FF      7058.0           7057.8           10.2            10.2
+compact_s   func    SS      22.2             22.2             28.4            28.4
+compact_s   func    FF      278.5            279.0            9.1             9.1
+compact_s   shift   SS      6910.4           6910.4           28.4            28.4
+compact_s   shift   FF      7062.4           7062.9           9.1             9.1
+compact_m   func    SS      21.9             21.9             28.4            28.4
+compact_m   func    FF      278.5            278.4            9.1             9.1
+compact_m   shift   SS      6910.4           6915.6           28.4            28.4
+compact_m   shift   FF      7062.4           7062.3           9.1             9.1
 ==========  ======  ======  ===============  ===============  ==============  ==============
 
+In that session the hand-off SDC gives 5.2 ps less setup slack than sign-off,
+over the tolerance of 3 ps, so ``make handoff-compact-m`` stops with an error.
+The worst path runs from ``scan_in[1]`` to ``out_unchecked``, and the gap
+comes from the reference pin of the port delays. The hand-off SDC is written
+with both corners loaded and names the clock pin of
+``u_crc.g_bank[0].u_matrix.g_row[44].row_q[49]``, as for ``fec_rx_compact_s``.
+Sign-off, with one corner in each session, picks
+``u_registers.u_flit_registers.response_data[26]`` for ``fec_rx_compact_m``,
+whose clock arrives 5.2 ps earlier at SS. Both files give the port the same
+delay, so the two slacks differ by that arrival alone, and the hand-off figure
+is the lower one. This is a known miss of the check. It fails whenever the two
+reference registers' clocks arrive more than the tolerance apart, although
+the constraints are otherwise the same.
+
 ``make handoff-merged`` checks the views of ``fec_rx_merged`` against
-``signoff-merged2``, and ``make handoff-e`` those of ``fec_rx_e`` against
-``signoff-e1``, in the same way. Every session passed with no unconstrained
+``signoff-merged3``, and ``make handoff-e`` those of ``fec_rx_e`` against
+``signoff-e2``, in the same way. Every session passed with no unconstrained
 endpoint:
 
 ==========  ======  ======  ===============  ===============  ==============  ==============
 revision    mode    corner  setup (ps)       setup at         hold (ps)       hold at
                                              sign-off (ps)                    sign-off (ps)
 ==========  ======  ======  ===============  ===============  ==============  ==============
-merged      func    SS      53.8             55.0             30.0            30.0
-merged      func    FF      283.6            283.9            9.4             9.4
-merged      shift   SS      6874.2           6875.4           30.0            30.0
-merged      shift   FF      7048.7           7049.0           9.4             9.4
-e           func    SS      8.0              8.0              25.8            25.8
-e           func    FF      281.6            282.0            4.4             4.9
-e           shift   SS      6903.8           6906.0           25.8            25.8
-e           shift   FF      7064.0           7064.4           7.1             7.1
+merged      func    SS      41.1             41.1             34.5            34.5
+merged      func    FF      268.2            267.8            10.7            10.7
+merged      shift   SS      6915.3           6915.3           34.5            34.5
+merged      shift   FF      7065.1           7064.6           8.7             8.7
+e           func    SS      10.8             10.8             31.2            31.2
+e           func    FF      283.7            284.1            7.4             7.7
+e           shift   SS      6867.7           6867.8           31.2            31.2
+e           shift   FF      7053.5           7054.0           7.7             7.7
 ==========  ======  ======  ===============  ===============  ==============  ==============
