@@ -57,7 +57,7 @@ The macro script finds the SRAMs by their master. The syndrome and CRC SRAMs
 are placed in name order, and the regfiles by half and then by bank. Every
 fakeram and fakeregfile has its signal pins on the west edge of its LEF (M4),
 so the orientation MY turns them to face east. The positions below are those
-of ``layout-6``:
+of ``layout-7``:
 
 ==========================  ======  ==================  =========  ===========================
 macro                       orient  lower left (um)     pins face  place
@@ -189,9 +189,9 @@ repair has to buffer across the whole die.
 
 ``scripts/port_registers.py`` reports the register behind each flit pin, the
 distance from pin to register and, on a routed DEF, the wire between them. It
-fails when a flit port reaches no register. On ``layout-6`` the farthest
-register lies 11.8 um from its pin (``flit_out_data[0]``), the median is
-7.2 um, and the 263 flit ports have 3,711 um of routed wire in all.
+fails when a flit port reaches no register. On ``layout-7`` the farthest
+register lies 12.5 um from its pin (``flit_out_data[0]``), the median is
+7.0 um, and the 263 flit ports have 4,149 um of routed wire in all.
 
 Layers and the reserved M7 bands
 --------------------------------
@@ -238,14 +238,18 @@ no routing. The run record of the IR fix gives the drop before and after.
 
 Static drop at sign-off, on the workload's instance powers with the
 specification's macro powers added, fed at the M9 pins, at the typical corner
-(0.7 V), from the whole sign-off run ``signoff-8`` on ``layout-6``:
+(0.7 V), from the whole sign-off run ``signoff-10`` on ``layout-7``:
 
-======  =========  ======  =====  ========================================
+======  =========  ======  =====  ==================================================
 rail    drop (mV)  drop    limit  worst place
-======  =========  ======  =====  ========================================
-VDD     12.2       1.74%   3%     regfile bank 0, half 0, top of the column
-VSS     11.8       1.69%   3%     regfile bank 0, half 0, top of the column
-======  =========  ======  =====  ========================================
+======  =========  ======  =====  ==================================================
+VDD     15.7       2.25%   3%     clock tap of regfile bank 1, half 0, (88.29, 75.33)
+VSS     15.4       2.20%   3%     clock tap of syndrome SRAM 2, (88.29, 76.14)
+======  =========  ======  =====  ==================================================
+
+Both places are BUFx12 macro clock taps (see Clock tree), which stand side
+by side west of the regfile column, level with its channel between the
+halves.
 
 Every SRAM and register-file figure, in timing and in power, rests on
 typical-only views and is an estimate (timing reads them with a 10% derate).
@@ -256,13 +260,13 @@ above the first estimate of 42.6 mW for the block.
 The early drop analysis runs at the first placement with the specification's
 SRAM powers (22.6 mW in all) and 20 mW of logic spread over the cells by area,
 fed at the M9 pins, at the slow corner (0.63 V). From ``make place`` of
-``layout-6``:
+``layout-7``:
 
 ======  =========  ======  =====  ========================================
 rail    drop (mV)  drop    limit  worst place
 ======  =========  ======  =====  ========================================
 VDD     5.25       0.83%   3%     syndrome SRAM 2, in the south-west corner
-VSS     5.16       0.82%   3%     regfile bank 0, half 0, top of the column
+VSS     5.17       0.82%   3%     regfile bank 0, half 0, top of the column
 ======  =========  ======  =====  ========================================
 
 M8 and M9 have no resistance in the platform, so the early analysis gives them
@@ -315,9 +319,9 @@ strip, which gives 58.8 um. The pairs of chains 2 to 6, whose strips lie
 under the CRC SRAMs, have the largest distances, and chains 11 to 13 come
 next, as the CRC array thins out towards the north-east corner. A first bound
 of 50 um, a quarter strip over the depth, failed on ``layout-5`` at 54.5 um
-(``scan_out[2]``) and 50.5 um (``scan_in[5]``). On the legal placement of
-``layout-6`` the farthest scan port lies 51.9 um from its chain end, and the
-mean over the 32 ports is 26.8 um.
+(``scan_out[2]``) and 50.5 um (``scan_in[5]``). On ``layout-7`` the farthest
+scan port lies 53.8 um from its chain end, and the mean over the 32 ports is
+23.7 um.
 
 SDFH has only the output QN, and SI of each flop takes QN of the one before it.
 Each stage therefore inverts. A flop at position ``i`` (0 at ``scan_in``) holds
@@ -349,40 +353,43 @@ files of the floorplan (``build/pnr/2_floorplan.def``), of global placement
 placement, the grid, the density and the estimated congestion
 (``fec_rx_*.png``), all from global placement.
 
-At global placement of ``layout-6`` the standard cells take 9,851 um2 and the
-macros 8,565 um2, which is 47.4% of the core (47.8% with the well taps).
+At global placement of ``layout-7`` the standard cells take 9,761 um2 and the
+macros 8,565 um2, which is 47.2% of the core (47.5% with the well taps).
 Setup at the slow corner with ideal clocks, OCV and the clock uncertainty, by
 layout:
 
-===============  ===============  ===============  ===============
-clock            layout-4         layout-5         layout-6
-                 WNS / TNS (ps)   WNS / TNS (ps)   WNS / TNS (ps)
-===============  ===============  ===============  ===============
-930.2 ps (base)  -68.2 / -143.4   -48.7 / -112.0   -4.3 / -5.8
-892.9 ps         -104.5 / -396.7  -85.0 / -283.0   -40.6 / -239.1
-===============  ===============  ===============  ===============
+===============  ===============  ===============  ===============  ===============
+clock            layout-4         layout-5         layout-6         layout-7
+                 WNS / TNS (ps)   WNS / TNS (ps)   WNS / TNS (ps)   WNS / TNS (ps)
+===============  ===============  ===============  ===============  ===============
+930.2 ps (base)  -68.2 / -143.4   -48.7 / -112.0   -4.3 / -5.8      0 (+41.4) / 0
+892.9 ps         -104.5 / -396.7  -85.0 / -283.0   -40.6 / -239.1   0 (+5.1) / 0
+===============  ===============  ===============  ===============  ===============
 
 The worst paths run into the CRC unit, through XOR trees that synthesis
 builds partly from full adders (FAx1, sum output). Where such a cell drives a
-long wire, it is left for the repair after placement. In ``layout-6`` the
-worst path at 892.9 ps is the CRC state update (``state_q[0]`` to
-``state_q[3]``), on which one FAx1 drives 6.7 fF and takes 262 ps alone. The
-next are the CRC1 products from the delay buffer's beat registers. The repair
-after the clock tree closes these paths (see below).
+long wire, it is left for the repair after placement. ``layout-4`` to
+``layout-6`` were made from an earlier netlist. On the netlist of
+``layout-7`` both clocks are met at global placement. The worst path at
+892.9 ps (+5.1 ps) is the CRC state update (``state_q[35]`` to
+``state_q[36]``), whose two FAx1 sum stages take 103 and 122 ps. The next is
+the UNCHECKED counter's increment (``unchecked[2]`` to ``unchecked[31]``,
++12.8 ps). The repair after the clock tree sizes these paths again (see
+below).
 
 .. figure:: images/fec_rx_density.png
    :width: 600
 
    Placement density at global placement (share of the free area in each
-   bin), from ``layout-6``.
+   bin), from ``layout-7``.
 
-The CRC array takes the area east of the regfile column. In ``layout-6``
-99.1% of its registers lie there, and they are 91.3% of the registers there
-(95.8% in ``layout-4``, before the pin plan). It fills the east at 45-56% of
+The CRC array takes the area east of the regfile column. In ``layout-7``
+99.2% of its registers lie there, and they are 91.0% of the registers there
+(95.8% in ``layout-4``, before the pin plan). It fills the east at 40-56% of
 the free area, and thins out along the east edge and in the north-east
 corner. A global route of the placement finds
-43 gcell edges one track over capacity, all on the gcell boundary at
-x 98.6 um beside the regfile pin edge (y 39.3 to 133.9 um). The global route
+52 gcell edges over capacity, by 55 tracks in all, between x 98.0 and 98.6 um
+beside the regfile pin edge (y 39.9 to 105.5 um). The global route
 after the clock tree clears them (see Routing).
 
 The density was chosen from a sweep on an earlier netlist of the same RTL
@@ -413,18 +420,18 @@ The leaves aim at a slew of 55 ps at the slow corner, which keeps the typical
 slew at the clock pins well under the kit's 60 ps. For the estimates the clock
 wires are taken as M5, where most of the tree runs.
 
-The tree of ``layout-6``, from the tree builder's report:
+The tree of ``layout-7``, from the tree builder's report:
 
 ========  =======  ============  ======  =====================
 clock     buffers  leaf drivers  levels  wire at the tree (um)
 ========  =======  ============  ======  =====================
-clk_flit  1,045    912           6 to 8  43,357
-clk_fab   26       20            4       798
+clk_flit  1,015    893           6 to 7  43,304
+clk_fab   18       14            4       784
 ========  =======  ============  ======  =====================
 
 The ten macro tap buffers (see below) come on top of these. The gated
-branches are balanced against the free ones. In ``layout-6`` the builder
-reaches a clock gate 147 ps before the last register of ``clk_flit``, which is
+branches are balanced against the free ones. In ``layout-7`` the builder
+reaches a clock gate 165 ps before the last register of ``clk_flit``, which is
 the delay of the gate and the sub-tree that it drives.
 
 Macro clock taps
@@ -441,22 +448,24 @@ delay, then with the delay that the first choice measured, wire to the macro
 included. A tree net hung straight onto a macro 70 um away left the macro
 170 ps late, since the long wire loaded a small tree buffer.
 
-The leads on the routed design of ``layout-6``, against the registers' mean
-arrival (351.4 ps slow, 210.5 ps fast):
+The leads on the routed design of ``layout-7``, against the registers' mean
+arrival (357.0 ps slow, 206.0 ps fast):
 
 ======================  =========  =========
 macros                  slow (ps)  fast (ps)
 ======================  =========  =========
-syndrome SRAMs          38 to 97   9 to 42
-delay-buffer regfiles   36 to 73   12 to 35
-CRC SRAMs               39 to 44   10 to 15
+syndrome SRAMs          53 to 61   15 to 23
+delay-buffer regfiles   28 to 59   -6 to 27
+CRC SRAMs               82 to 88   44 to 44
 ======================  =========  =========
 
 The placement estimate of the tree step prices the long tap wires higher than
-extraction does, so the routed leads came out up to 41 ps larger than chosen
-(``build/pnr/macro_clock_taps.txt`` holds the choice and its estimate).
-Every macro is early at both corners, and hold repair covers the rest of the
-50 ps. The early clock costs setup only on the paths into the macros, which
+extraction does, so most routed leads came out larger than chosen, by up to
+46 ps (``build/pnr/macro_clock_taps.txt`` holds the choice and its estimate).
+Every macro is early at the slow corner. At the fast corner regfile bank 0,
+half 0 comes 6.4 ps after the registers' mean arrival (its tap was chosen
+52.6 ps late on the estimate), and hold repair covers its inputs as for the
+others. The early clock costs setup only on the paths into the macros, which
 have room.
 
 Repair after the tree
@@ -482,10 +491,10 @@ The repair aims at the stepping-B clock (892.9 ps), not the base clock, so
 that the base keeps that margin in hand for the ECO rounds of stepping B,
 which may not touch the tree. The make target passes the period to the tree
 step alone, and the later steps read the constraints that it wrote. Setup
-repair at the tree of ``layout-6`` resizes 16,114 cells, 11,462 of them by
+repair at the tree of ``layout-7`` resizes 12,278 cells, 7,888 of them by
 threshold. The repair sizes every cell for slack and area at this step, so
-most of them lie on paths that met. SLVT ends at 1.4% of the logic cells of
-the routed design (879 of 62,124).
+most of them lie on paths that met. SLVT ends at 1.5% of the logic cells of
+the routed design (947 of 61,529).
 
 Routing
 -------
@@ -493,30 +502,30 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7, with the platform's
 adjustment of 0.25 on every layer. The reserved M7 bands are routing
 obstructions, so the router takes a third of the M7 tracks out of its
-resources before it starts. In ``layout-6``, global routing starts with 31,487
-tracks over capacity on 3,974 gcell edges and ends, after five rounds, with no
-gcell edge over the adjusted capacity. Its tightest place lies at the south
-end of the north syndrome channel, (52.4, 91.2) to (54.7, 93.5) um, at 92% of
-what detailed routing can fill. The layouts before ended one track over on M6
-beside the regfile pin edge (one edge in ``layout-4``, four in ``layout-5``),
-which the regfile column's order, channel, north place and pin-edge keep-out
-have cleared. After another hold repair on the global routes, detailed routing
-is clean after six iterations (2,531, 770, 281, 55, 21 and 0 violations). The
+resources before it starts. In ``layout-7``, global routing starts with 31,885
+tracks over capacity on 3,681 gcell edges and ends, after five rounds, with no
+gcell edge over the adjusted capacity. Its tightest place lies over the pin
+side of regfile bank 0, half 1, (95.8, 58.1) to (98.0, 60.4) um, at 92% of
+what detailed routing can fill. ``layout-4`` and ``layout-5`` ended one track
+over on M6 beside the regfile pin edge (one edge and four edges), which the
+regfile column's order, channel, north place and pin-edge keep-out have
+cleared. After another hold repair on the global routes, detailed routing
+is clean after six iterations (2,571, 818, 299, 61, 27 and 0 violations). The
 kit has no antenna rules, and the antenna repair that runs after both routing
 steps finds nothing.
 
-Signal wire by layer on the routed design of ``layout-6`` (445,139 um in all,
-518,007 vias):
+Signal wire by layer on the routed design of ``layout-7`` (454,065 um in all,
+520,384 vias):
 
 =====  =========  =====
 layer  wire (um)  share
 =====  =========  =====
-M2     61,887     13.9%
-M3     96,149     21.6%
-M4     110,801    24.9%
-M5     76,206     17.1%
-M6     70,919     15.9%
-M7     29,176     6.6%
+M2     61,807     13.6%
+M3     94,073     20.7%
+M4     113,142    24.9%
+M5     77,861     17.1%
+M6     76,224     16.8%
+M7     30,959     6.8%
 =====  =========  =====
 
 ``make route-report`` checks the final DEF: no signal wire or via above M7,
@@ -528,13 +537,13 @@ cells go in after detailed routing, and the GDS is merged from the flow's DEF
 
 .. figure:: images/fec_rx_layout.png
 
-   The routed block of ``layout-6``, from ``make layout-image``: macros in
+   The routed block of ``layout-7``, from ``make layout-image``: macros in
    green, signal wiring up to M7, supply left out.
 
 Figures by stage
 ----------------
 
-Figures of ``layout-6``, from ``make clock-report`` at each stage. Slack is
+Figures of ``layout-7``, from ``make clock-report`` at each stage. Slack is
 from the committed constraints at both clocks, with propagated clocks, the 5%
 derates and the clock uncertainty. The clock tree stage uses placement
 estimates, the global route stage estimates from the global routes, and the
@@ -544,40 +553,40 @@ midway between early and late arrival.
 =======================================  ===========  ============  ========
 figure                                   clock tree   global route  final
 =======================================  ===========  ============  ========
-setup WNS at 930.2 ps, slow (ps)         +59.5        +56.4         +70.3
-setup WNS at 892.9 ps, slow (ps)         +23.2        +23.5         +42.0
-hold WNS, slow (ps)                      +23.6        +30.8         +25.8
-hold WNS, fast (ps)                      +6.7         +10.9         +6.8
-hold WNS in shift mode, fast (ps)        +8.9         +10.9         +6.8
-clk_flit insertion, slow (ps)            368.8        383.1         351.4
-clk_flit insertion, fast (ps)            222.5        235.2         210.5
-clk_flit skew at flops, slow (ps)        33.0         35.1          33.4
-clk_flit skew at flops, fast (ps)        29.6         32.8          28.8
-port registers from the mean, fast (ps)  15.2         19.6          16.0
-standard cells (um2, no taps)            10,554       10,734        10,734
-hold buffers                             6,866        8,860         8,860
+setup WNS at 930.2 ps, slow (ps)         +58.4        +74.0         +92.8
+setup WNS at 892.9 ps, slow (ps)         +22.1        +37.7         +56.5
+hold WNS, slow (ps)                      +20.9        +33.3         +31.0
+hold WNS, fast (ps)                      +6.9         +11.4         +7.8
+hold WNS in shift mode, fast (ps)        +9.1         +11.4         +7.8
+clk_flit insertion, slow (ps)            381.2        397.8         357.0
+clk_flit insertion, fast (ps)            221.1        234.4         206.0
+clk_flit skew at flops, slow (ps)        31.2         39.4          30.7
+clk_flit skew at flops, fast (ps)        34.5         38.9          30.2
+port registers from the mean, fast (ps)  25.9         22.4          18.9
+standard cells (um2, no taps)            10,487       10,651        10,651
+hold buffers                             6,933        8,819         8,819
 gcell overflow, router violations        --           0             0
 =======================================  ===========  ============  ========
 
 No setup or hold path fails at either corner, so TNS is zero throughout.
-``clk_fab`` has 201 ps of insertion and 3.0 ps of skew at the slow corner.
-The standard cells grew 9% from the legal placement (9,853 um2) to the routed
-design, mostly by the clock buffers and the 8,860 hold buffers. The two
-layouts before, on the same netlist, ended as follows:
+``clk_fab`` has 215 ps of insertion and 2.8 ps of skew at the slow corner.
+The standard cells grew 9% from the legal placement (9,764 um2) to the routed
+design, mostly by the clock buffers and the 8,819 hold buffers. The three
+layouts before, on the earlier netlist, ended as follows:
 
-=======================================  ========  ========  ========
-final figure                             layout-4  layout-5  layout-6
-=======================================  ========  ========  ========
-setup WNS at 930.2 ps, slow (ps)         +51.4     +57.6     +70.3
-setup WNS at 892.9 ps, slow (ps)         +15.1     +21.3     +42.0
-hold WNS, fast (ps)                      +9.1      +8.3      +6.8
-clk_flit skew at flops, slow (ps)        24.5      31.1      33.4
-hold buffers                             6,501     8,810     8,860
-=======================================  ========  ========  ========
+=======================================  ========  ========  ========  ========
+final figure                             layout-4  layout-5  layout-6  layout-7
+=======================================  ========  ========  ========  ========
+setup WNS at 930.2 ps, slow (ps)         +51.4     +57.6     +70.3     +92.8
+setup WNS at 892.9 ps, slow (ps)         +15.1     +21.3     +42.0     +56.5
+hold WNS, fast (ps)                      +9.1      +8.3      +6.8      +7.8
+clk_flit skew at flops, slow (ps)        24.5      31.1      33.4      30.7
+hold buffers                             6,501     8,810     8,860     8,819
+=======================================  ========  ========  ========  ========
 
-The skew at the flops has grown by 9 ps since ``layout-4`` and the hold
-margin at the fast corner has shrunk by 2.3 ps, while the setup margin at the
-stepping-B clock has nearly tripled.
+The setup margin at the stepping-B clock has grown from +15.1 ps in
+``layout-4`` to +56.5 ps, while the hold margin at the fast corner stays
+within 1.3 ps of +8 ps and the skew at the flops within 9 ps.
 
 Checks
 ------
@@ -670,7 +679,7 @@ rebuilds stepping B as released. The shared steps of a stepping-C round are in
   the new ones. The repair command works on every endpoint under its margin,
   so the step stops with an error if any endpoint was under the band before the
   round, instead of repairing more than the round broke. On stepping B's
-  database none was (fast hold +6.8 ps in the round's timer). The stop was
+  database none was (fast hold +7.8 ps in the round's timer). The stop was
   seen to fire on a copy of round 1 that listed the endpoints under 10 ps
   before the edits and held them to 12 ps after: it counted 289 endpoints
   between the two as broken and stopped the round, since 43 endpoints were
@@ -698,9 +707,10 @@ their XOR and full-adder trees, with about 1.5% of it in wire.
 
 Round 1 therefore swaps the slowest RVT and LVT cells of every path under the
 setup guard band to SLVT, and upsizes and buffers only what the swaps leave.
-On stepping B's database the first pass of swaps took four full adders
-(``FAx1``) of the loop and the products to SLVT, after which no endpoint was
-under the guard band, so no cell was resized, added or moved, nothing was
+On stepping B's database one endpoint was under the guard band, the
+CRC_ERRORS counter's top bit (``crc_errors[31]``, -1.1 ps). The first pass of
+swaps took one LVT ``OR2`` of its increment to SLVT, after which no endpoint
+was under the guard band, so no cell was resized, added or moved, nothing was
 placed or routed again, and no hold endpoint was broken. The round's record is
 ``runs/eco_c1.rst``.
 
@@ -719,8 +729,8 @@ structure differs with an SMT solver (``z3``), since synthesis reshapes logic
 far from the change. The names in the plan follow sorted order, so a round
 repeats exactly: two runs gave the same DEF.
 
-Round 1 builds the log's 35 flops as scan flops and the cones of 69 registers
-(379 cells), removes the 182 cells of the old cones that no longer drive
+Round 1 builds the log's 35 flops as scan flops and the cones of 34 registers
+(380 cells), removes the 172 cells of the old cones that no longer drive
 anything, and places every new cell at the mean of its nets' pins before the
 detailed placer legalizes it with every other cell locked. The fill within
 10 um of each target is taken out first and put back at the end. Each new flop
@@ -733,8 +743,10 @@ connected after placement, so that the nearest leaf is the nearest to where
 the flop ended up.
 
 The flop after each segment gets its scan input from a log flop, and stepping
-D's frozen table names these two flops. The round places the segments the same
-way every time, but a change of the round means checking that table again.
+D's frozen table names these two flops (``unchecked[27]`` after the segment
+in chain 1 and ``flits[25]`` after the one in chain 0 in ``eco-d2``). The round
+places the segments the same way every time, but a change of the round or of
+the layout means checking that table again.
 
 The round routes in two passes. The new nets and every net that gained or
 lost a pin lose their wires, the incremental global route routes them, slew
@@ -742,7 +754,7 @@ and capacitance are repaired on its estimate, and the detailed router routes
 them. The timer then extracts the routed change and repairs setup and hold
 only on endpoints that the change pushed under the guard bands. Repairs are
 judged on the extracted wires, because the global route's estimate read the
-untouched CRC loop 7.5 ps worse than extraction. When a repair changes a cell,
+untouched CRC loop 6.6 ps worse than extraction. When a repair changes a cell,
 the detailed router runs again, because the incremental session takes the
 wires off every net whose pins changed, a swapped cell's too.
 
@@ -765,19 +777,19 @@ Stepping E takes power out of stepping B at the same 892.9 ps. Its rounds are
 ``eco/e_round_N.tcl`` with the steps of ``eco/e_steps.tcl``, and ``make eco-e``
 runs them into ``build/eco_e/round_N/`` from ``build/eco/final``, under
 stepping B's ECO limits. Stepping B's own rounds touched nothing, so the whole
-5% of the base (3,106 instances) is stepping E's.
+5% of the base (3,076 instances) is stepping E's.
 
 Where stepping B's power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off puts stepping B at 81.0 mW on the sustained workload (``signoff-b1``).
+Sign-off puts stepping B at 80.8 mW on the sustained workload (``signoff-b2``).
 Of that, 66.3 mW are the macros: 43.7 mW from their Liberty views and 22.6 mW
-of the specification's fixed macro powers. The standard cells draw 14.7 mW,
-of which the clock tree takes 2.4, the flops 3.8, the hold buffers 0.24 and
-the other logic 8.3. Leakage at the typical corner is 1.32 mW, and 1.29 mW of
-it is the macros'. The 29 uW of the standard cells come in almost equal parts
-from 57,491 RVT cells (9.2 uW), 3,754 LVT cells (11.2 uW, two thirds of it the
-clock tree's) and 879 SLVT cells (8.9 uW). The full split, with leakage at
+of the specification's fixed macro powers. The standard cells draw 14.4 mW,
+of which the clock tree takes 2.2, the flops 3.8, the hold buffers 0.32 and
+the other logic 8.2. Leakage at the typical corner is 1.32 mW, and 1.29 mW of
+it is the macros'. The 30 uW of the standard cells come in almost equal parts
+from 56,547 RVT cells (9.0 uW), 4,035 LVT cells (11.4 uW, two thirds of it the
+clock tree's) and 947 SLVT cells (9.4 uW). The full split, with leakage at
 every corner, is in the integration notes (section Power).
 
 So the macros and the clock tree, which a round may not touch, hold most of
@@ -808,47 +820,47 @@ LVT, LVT to RVT) or the next smaller drive of the same function and flavour:
 
 The changes are ranked by the power they save, and the cap goes to the
 largest first. The clock tree and clock gates, the registers, the macros and
-the 7,952 cells on the CRC state loop (the cells that both the state
+the 7,862 cells on the CRC state loop (the cells that both the state
 registers' outputs reach and their inputs come from) are left out. The
 registers stay as in steppings B and C, because a flop of another threshold
 loads the frozen tree differently and moves its clock-to-output at both
 corners; they are almost all RVT already. So are
-1,048 cells that no path of the functional mode crosses, because the round
+1,055 cells that no path of the functional mode crosses, because the round
 times that mode only: the LVT scan-enable tree (692 buffers), 256 tie cells at
 the register files' unused pins, and scan-path buffers.
 
 ====================================  ======  ===============  ==============
 recoverable, in the cap               cells   workload (mW)    leakage (uW)
 ====================================  ======  ===============  ==============
-SLVT to RVT, other logic              476     0.059            4.909
-LVT to RVT, other logic               528     0.026            0.500
-smaller drive, RVT other logic        1,590   0.124            0.038
-smaller drive, LVT other logic        285     0.027            0.098
-smaller drive, SLVT other logic       38      0.003            0.124
-smaller drive, RVT hold buffers       189     0.012            0.003
-estimate (3,106 changes)                      **0.2515**       **5.672**
-left by the cap                       10,789  0.119            2.661
+SLVT to RVT, other logic              466     0.060            5.071
+LVT to RVT, other logic               315     0.017            0.306
+smaller drive, RVT other logic        1,577   0.127            0.031
+smaller drive, LVT other logic        271     0.023            0.086
+smaller drive, SLVT other logic       35      0.003            0.112
+smaller drive, RVT hold buffers       412     0.027            0.007
+estimate (3,076 changes)                      **0.2564**       **5.613**
+left by the cap                       10,740  0.135            3.294
 ====================================  ======  ===============  ==============
 
 ================================================  ======  ===============  ==============
 not recoverable                                   cells   power (mW)       leakage (uW)
 ================================================  ======  ===============  ==============
-macros                                            10      43.70            1,289.0
-clock tree (LVT) and clock gates                  1,184   2.47             7.53
-registers                                         15,374  3.75             5.13
-CRC state loop                                    7,952   1.78             2.37
-no functional path (scan enable, ties)            1,048   0.004            1.94
-no change keeps the guard band or saves power     22,671  3.02             2.38
+macros                                            10      43.71            1,289.0
+clock tree (LVT) and clock gates                  1,146   2.19             7.44
+registers                                         15,374  3.75             5.09
+CRC state loop                                    7,862   1.76             2.54
+no functional path (scan enable, ties)            1,055   0.004            1.94
+no change keeps the guard band or saves power     22,276  2.91             2.33
 ================================================  ======  ===============  ==============
 
-The estimate, 0.2515 mW of workload power and 5.67 uW of leakage at TT, is
+The estimate, 0.2564 mW of workload power and 5.61 uW of leakage at TT, is
 stepping E's target (specification, section Stepping E). It rests on the
 SRAMs' typical-only views and on the specification's macro powers only where
 a net drives or loads a macro, since the macros themselves are not changed.
 The switching share of a downsized cell's driver is left out where the driver
 has several outputs (a full adder, a macro), so the estimate is short there.
-Without the cap the same changes would give 0.37 mW and 8.3 uW: the cap
-leaves out mostly RVT downsizes of a few nanowatts each, and 229 SLVT swaps
+Without the cap the same changes would give 0.39 mW and 8.9 uW: the cap
+leaves out mostly RVT downsizes of a few nanowatts each, and 279 SLVT swaps
 of cells that switch little.
 
 Round 1
@@ -870,40 +882,42 @@ first, as in steppings B and C. Swaps keep the footprint and pins; a downsized
 cell keeps its place, the legalizer moves it only where its narrower footprint
 must sit on other sites, the fill around it is put back and its nets are
 routed again in an incremental global and detailed route. After routing the
-timer extracts again and only swaps go back, since they leave the wires as
-they are, and the round stops if a failure remains that no swap can mend.
+timer extracts again and swaps go back first, since they leave the wires as
+they are. A path that is still late with no swap left to put back takes back
+its downsized cells, which are legalized and routed again like the first
+changes. The round stops if a failure remains after that.
 
-On stepping B's database the plan's 3,106 changes left 64 setup endpoints
-under the guard band and four pins over their slew limit. Seven passes of
-reverts put 104 changes back whole and stepped 199 SLVT swaps back to LVT;
-after routing, four more passes put 6 swaps back and stepped 17 to LVT. The
-round kept 2,996 changes (4.82% of the base): 2,052 smaller drives and 944
-threshold swaps, with 153 cells shifted by the legalizer by 1.35 um at most
-and 4,244 nets routed again, without a router violation. Its record is
-``runs/eco_e1.rst``, and its sign-off run ``signoff-e1`` (stepping B's figures
-from ``signoff-b1``):
+On stepping B's database the plan's 3,076 changes left 64 setup endpoints
+under the guard band and three pins over their slew limit. Seven passes of
+reverts put 152 changes back whole and stepped 185 SLVT swaps back to LVT.
+The routed change read -16.0 ps at SS, and three passes put 10 swaps back
+and stepped 11 to LVT. One path was then still late with no swap left, so
+7 downsizes went back and their 15 nets were routed again. The round kept
+2,907 changes (4.72% of the base): 2,180 smaller drives and 727 threshold
+swaps, with 247 cells shifted by the legalizer by 1.40 um at most and 4,228
+nets routed again, without a router violation. Its record is the run record
+"Flit reset and reload restart: the mended RTL in every level" (section
+Stepping E's round), and its sign-off run ``signoff-e2`` (stepping B's figures
+from ``signoff-b2``):
 
 ========================================  ==============  ==============  ==============
 figure                                    stepping B      stepping E      saved
 ========================================  ==============  ==============  ==============
-workload power                            81.038 mW       80.815 mW       0.223 mW (88.7%
+workload power                            80.754 mW       80.564 mW       0.190 mW (74.0%
                                                                           of the estimate)
-leakage, TT                               1.3183 mW       1.3130 mW       5.34 uW (94.2%)
-leakage, SS (standard cells)              0.2953 mW       0.2643 mW       31.0 uW
-SLVT cells                                879 (1.41%)     409 (0.66%)
-setup, SS                                 +45.3 ps        +8.0 ps
-hold, FF / SS                             +6.7 / +25.5    +4.9 / +25.8
+leakage, TT                               1.3188 mW       1.3136 mW       5.24 uW (93.4%)
+SLVT cells                                947 (1.54%)     490 (0.80%)
+setup, SS                                 +61.4 ps        +10.8 ps
+hold, FF / SS                             +7.8 / +31.7    +7.7 / +31.2
                                           ps              ps
 ========================================  ==============  ==============  ==============
 
-Both savings clear the 80% target, and ``make recovery-check`` holds them to
-it (it fails when given stepping B on both sides). Setup at SS fell to +8.0 ps
-on the CRC products and +8.8 ps on the state loop. The loop's own cells were
-not changed, but the paths into it from ``product_first_q`` and the product
-registers were, and so were the products' XOR trees outside the loop. Hold at
-FF fell to +4.9 ps on the flit outputs' reset path, because downsized loads
-elsewhere on the reset net speed up its drivers; the round's timer read it at
-+3.4 ps, above the 3 ps band.
+The leakage saving clears the 80% target, but the workload saving does not:
+``scripts/recovery_check.py``, which ``make recovery-check`` runs (it fails
+when given stepping B on both sides), fails ``signoff-e2`` at 74.0% of the
+estimate. Setup at SS fell to +10.8 ps on the CRC products (``beat_data[124]``
+to ``product_q[2]``). Hold at FF is +7.7 ps on a scan link of the CRC matrix,
+0.1 ps under stepping B's worst.
 
 Compact derivative
 ------------------
@@ -913,12 +927,12 @@ smaller 2:1 die and signed off at the stepping-B clock (892.9 ps), with the
 targets of the specification, section "Compact derivative". It runs the base's
 scripts with the settings of ``flow/compact.mk``, and ``make layout-compact``
 builds it in ``build/compact/``. Unless another run is named, figures come
-from ``layout-compact-4``, the routed layout, and from the whole sign-off run
-``signoff-compact1`` on it, which ended in SIGNOFF PASS.
+from ``layout-compact-5``, the routed layout, and from the whole sign-off run
+``signoff-compact2`` on it, which ended in SIGNOFF PASS.
 
 .. figure:: images/fec_rx_compact_layout.png
 
-   The routed block of ``layout-compact-4``, from ``make layout-compact``:
+   The routed block of ``layout-compact-5``, from ``make layout-compact``:
    macros in green, signal wiring up to M7, supply left out.
 
 Floorplan
@@ -928,9 +942,9 @@ The outline keeps the base's rules. The largest 2:1 die within the
 specification's 31,400 um2 has a core height of 56 steps of 2.16 um
 (120.96 um) and a core width of 2 x 120.96 + 4.32 = 246.24 um, so with the
 2.16 um margin the die is 250.56 x 125.28 um (31,390 um2), 22.8% less than the
-base. At the floorplan the scan-swapped cells (9,417 um2) and the macros
-(8,565 um2) take 60.4% of the 29,785 um2 core, where the base started at
-46.3%. The floorplan check holds this within one point of 60.3%, the figure
+base. At the floorplan the scan-swapped cells (9,318 um2) and the macros
+(8,565 um2) take 60.0% of the 29,785 um2 core, where the base starts at
+46.1%. The floorplan check holds this within one point of 60.3%, the figure
 that the base's count of 17,955.5 um2 gives on this core.
 
 The data flow and the macro order from west to east are the base's. The
@@ -1068,13 +1082,13 @@ Power grid
 The grid keeps the base's layers, widths and pitches, including the regfile
 grid of M5 pairs at 2.16 um (see Power grid above). The early drop analysis
 could not decide whether this is enough. It ranks places, but it charges each
-regfile the specification's 1.5 mW where sign-off charges about 7.6 mW at
+regfile the specification's 1.5 mW where sign-off charges about 7.7 mW at
 892.9 ps, and the regfile column is where the base once failed IR at 3.63%
-(``signoff-2`` on ``layout-3``). The grid was therefore judged by sign-off's
-power and IR checks on the first routed database,
-``signoff run signoff/fec_rx_compact.toml --only power,ir`` on
-``layout-compact-4`` (run ``signoff-compact-ir1``). At 80.8 mW the static
-drop, with ideal supplies at the M9 pins, is:
+(``signoff-2`` on ``layout-3``). The grid is therefore judged by sign-off's
+power and IR checks, which
+``signoff run signoff/fec_rx_compact.toml --only power,ir`` runs alone on a
+routed database. In ``signoff-compact2``, at 80.9 mW, the static drop, with
+ideal supplies at the M9 pins, is:
 
 ======  =========  ======  =====  ========================================
 rail    drop (mV)  drop    limit  worst place
@@ -1093,37 +1107,39 @@ Clock tree
 The trees keep the base's builder settings, macro clock taps that aim 50 ps
 ahead of the registers' mean arrival, and port registers near the mean.
 Insertion and skew come from the flow's report on extracted wires, which both
-modes share. The port-register figure is sign-off's largest distance of a flit
-port register from the mean arrival (limit 44.6 ps).
+modes share. The port-register figure is sign-off's largest distance of a port
+register from the mean arrival. Its limits are 44.6 ps for ``clk_flit`` and
+125 ps for ``clk_fab`` in the functional mode, and 500 ps in the shift mode.
 
 ========  ======  =======================  ============  ==========  ============
 clock     corner  insertion min / mean /   skew (ps)     port regs,  port regs,
                   max (ps)                               func (ps)   shift (ps)
 ========  ======  =======================  ============  ==========  ============
-clk_flit  SS      365.1 / 383.7 / 396.2    31.1          15.8        15.9
-clk_flit  TT      not measured             not measured  11.3        9.6
-clk_flit  FF      209.1 / 219.5 / 231.1    22.0          11.9        9.8
-clk_fab   SS      188.0 / 189.4 / 190.3    2.3           1.2         not recorded
-clk_fab   TT      not measured             not measured  1.3         not recorded
-clk_fab   FF      103.9 / 105.4 / 106.3    2.5           1.5         not recorded
+clk_flit  SS      340.4 / 352.1 / 368.7    28.3          10.3        8.7
+clk_flit  TT      not measured             not measured  7.6         10.1
+clk_flit  FF      198.7 / 206.5 / 218.9    20.2          9.4         12.0
+clk_fab   SS      183.6 / 185.1 / 186.2    2.7           1.5         0.4
+clk_fab   TT      not measured             not measured  2.0         0.8
+clk_fab   FF      102.3 / 104.6 / 105.9    3.6           2.3         1.0
 ========  ======  =======================  ============  ==========  ============
 
-The macro clocks lead the registers' mean arrival by:
+Sign-off's own clock check measures 27.0 ps of ``clk_flit`` skew at SS on the
+same tree. The macro clocks lead the registers' mean arrival by:
 
 ===========================  ============  ===========
 macros                       SS (ps)       FF (ps)
 ===========================  ============  ===========
-syndrome SRAM 0 / 1          70.3 / 45.4   30.9 / 15.8
-syndrome SRAM 2 / 3          46.1 / 49.1   21.9 / 24.6
-regfile bank 0 / 1, half 0   83.6 / 108.7  27.7 / 55.3
-regfile bank 0 / 1, half 1   80.3 / 56.9   47.1 / 24.6
-CRC SRAM, high / low half    18.7 / 56.1   2.6 / 26.4
+syndrome SRAM 0 / 1          37.4 / 64.4   10.5 / 30.6
+syndrome SRAM 2 / 3          48.2 / 54.4   22.1 / 28.3
+regfile bank 0 / 1, half 0   88.1 / 71.6   36.6 / 44.5
+regfile bank 0 / 1, half 1   64.6 / 90.9   35.3 / 47.7
+CRC SRAM, high / low half    59.6 / 62.6   30.3 / 33.6
 ===========================  ============  ===========
 
-All macros are early at both corners, but the high CRC SRAM is a weak spot
-that remains open. Its tap came out only 2.6 ps ahead at FF, where its inputs
-want about 50 ps of hold, so hold repair put 319 buffers on them. A wider
-search for the tap (160 um instead of 100 um) picked the same tree net.
+All macros are early at both corners, the least at FF being syndrome SRAM 0
+(10.5 ps). Hold repair puts 29 buffers on macro inputs, 22 of them at regfile
+bank 0, half 0 and 7 at the CRC SRAMs, and 118 on the CRC SRAMs' write data
+ahead of the inverters that drive it (see Closure).
 
 Scan
 ~~~~
@@ -1144,21 +1160,21 @@ on top, while the 4,401 links within one leaf got none. Replayed on the
 trial's placement, windows of 200 cut the links between groups to 1,348 for
 38.0 mm of chain wire (1,826 links with 100, 49.3 mm of wire with 400).
 
-All 32 scan ports lie within 52.1 um of the flop at their chain end (mean
-11.6 um, limit 60 um), and ``scan_en`` keeps its tree with leaves of 24 flops.
+All 32 scan ports lie within 51.7 um of the flop at their chain end (mean
+10.1 um, limit 60 um), and ``scan_en`` keeps its tree with leaves of 24 flops.
 
 Closure
 ~~~~~~~
 
-At 60.3% the free rows fill to about 51% at legal placement (35% in the base),
+At 60.3% the free rows fill to about 51% at legal placement (34% in the base),
 and the base's placements overflowed at target densities of 0.60 and up. A
 trial therefore came first (``layout-compact-0`` and ``layout-compact-1``),
 which took the compact plan through global route with the base's flow
 settings. Its second attempt legalized and met timing (first row of the table
-below), and its cell area grew 15.2% against the base's 13.8%. We kept the
-target density of 0.55, the base's repair settings and its 10 ps hold margin,
-because a margin change acts on all classes alike and the chain links had a
-separate cause.
+below), and its cell area grew 15.2% against the 13.8% of the base at the
+time (``layout-6``). We kept the target density of 0.55, the base's repair
+settings and its 10 ps hold margin, because a margin change acts on all
+classes alike and the chain links had a separate cause.
 The budgets set from the trial are:
 
 * cell area at global route at most 12% over the scan netlist (the trial's
@@ -1176,111 +1192,113 @@ run                    change                  hold      cell area  overflow    
 ``layout-compact-1``   base settings (trial)   9,422     +15.2%     3, then 1    +18.3     +10.0
 ``layout-compact-2``   chains by gating group  2,079     +9.2%      20, then 17  +24.9     +10.6
 ``layout-compact-3``   channel 6.99 um         2,196     +9.5%      5, then 5    +26.2     +10.8
+``layout-compact-5``   current netlist         2,588     +9.8%      2, then 1    +42.0     +10.4
 =====================  ======================  ========  =========  ===========  ========  ========
 
 Overflow is counted after global route and after the repairs on it.
-``layout-compact-4`` is ``layout-compact-3`` taken on to the end, with the same
-figures. The chain order moved overflow onto M6 at the column, and the wider
-channel took most of it off again. The five edges left are each one track
-over, two on M6 at the column's west face at y 66.7 um and three on M3 at the
-foot of syndrome SRAM 1 (x 53.6 to 55.9 um, y 75.8 um), where the trial had
-its last edge.
+``layout-compact-5`` runs the settings of ``layout-compact-3`` on the current
+netlist. The chain order moved overflow onto M6 at the column, and the wider
+channel took most of it off again. In ``layout-compact-5`` the one edge left
+is one track over at the column's west face (x 90.6 to 91.2 um, y 73.5 um).
 
-The overflow budget was not met. Detailed routing of ``layout-compact-4`` was
-started with these five one-track edges still over, against the rule that it
-starts only with none. The channel change took the count from 20 to 5, and
-two experiments with soft keep-outs over the mouths of the syndrome channels,
-5 and 10 um deep (``layout-compact-m5`` and ``-m10``), left 2 and 6 edges,
-so none of them removed it. The floorplan check also counted their tap cells
-as cells in a keep-out, so neither was taken. The router finished with no
-violation, and sign-off's DRC, which runs the deck on 68 of the die's 338
-windows, found none beyond the 40,777 markers in the 14 rules that stock
-blocks break too. The cell-area and setup budgets were
-met.
+The overflow budget is not met. Detailed routing of ``layout-compact-5``
+starts with this edge still over, against the rule that it starts only with
+none. On ``layout-compact-3`` the channel change took the count from 20 to 5,
+and two experiments with soft keep-outs over the mouths of the syndrome
+channels, 5 and 10 um deep (``layout-compact-m5`` and ``-m10``), left 2 and 6
+edges, so none of them removed it. The floorplan check also counted their tap
+cells as cells in a keep-out, so neither was taken. The router finishes with
+no violation, and sign-off's DRC, which runs the deck on 68 of the die's 338
+windows, finds none beyond the 40,771 markers in the 14 rules that stock
+blocks break too. The cell-area and setup budgets are met.
 
-The hold buffers of ``layout-compact-4`` by what they pad
-(``scripts/hold_buffers.py``), against ``layout-6`` as rebuilt:
+The hold buffers of ``layout-compact-5`` by what they pad
+(``scripts/hold_buffers.py``), against ``layout-7``:
 
 =====================  ==========  ======  ======================================================
 class                  derivative  base    cause
 =====================  ==========  ======  ======================================================
-chain links            1,367       8,244   chain order, links between gating groups
-flit input ports       501         567     the specification's 0 ps minimum input budget, input
+chain links            1,980       8,183   chain order, links between gating groups
+flit input ports       449         586     the specification's 0 ps minimum input budget, input
                                            registers near the mean arrival
-macro inputs, other    324         40      in the derivative 321 at the CRC SRAMs (319 at the
-                                           high half), from the late tap
-register inputs        4           9       functional paths
+macro inputs           29          29      in the derivative 22 at regfile bank 0, half 0 and 7
+                                           at the CRC SRAMs
+register inputs        12          2       functional paths
+other                  118         19      in the derivative the CRC SRAMs' write data, ahead of
+                                           the inverters that drive it
 =====================  ==========  ======  ======================================================
 
 .. figure:: images/fec_rx_compact_density.png
    :width: 600
 
    Placement density at global placement (share of the free area in each
-   bin), from ``layout-compact-4``.
+   bin), from ``layout-compact-5``.
 
 Comparison with the base
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Base figures are from ``layout-6`` (as rebuilt) unless the cell names
-``signoff-9`` (930.2 ps), ``eco-0`` or ``signoff-b1`` (892.9 ps, same
-database). The first round is ``layout-compact-1``, which stopped after global
-route, and the last is ``layout-compact-4`` unless the cell names a run.
+Base figures are from ``layout-7`` unless the cell names ``signoff-10``
+(930.2 ps) or ``signoff-b2`` (892.9 ps, stepping B on the same database). The
+first round is ``layout-compact-1``, which stopped after global route, and the
+last is ``layout-compact-5`` unless the cell names a run.
 
 =============================  =======================  =======================  ==========================
 figure                         base                     first round              last round
 =============================  =======================  =======================  ==========================
 die area (um2)                 40,647                   31,390                   31,390
 core area (um2)                38,818                   29,785                   29,785
-utilization, floorplan         46.3%                    60.4%                    60.4%
-cells and macros, final        49.7% (signoff-9)        not routed               63.4% (signoff-compact1)
-standard cells, scan netlist   9,548 um2                9,518 um2                9,518 um2
-standard cells, global route   10,865 um2               10,967 um2               10,421 um2
-standard cells, final          10,734 um2 (signoff-9)   not routed               10,320 um2 (signoff-compact1)
-hold buffers                   8,860                    9,422                    2,196
-resized cells                  16,114                   7,966                    8,199
-overflow after global route    1 edge                   3 edges                  5 edges
-overflow after the repairs     none                     1 edge                   5 edges
+utilization, floorplan         46.1%                    60.4%                    60.0%
+cells and macros, final        49.8% (signoff-10)       not routed               63.5% (signoff-compact2)
+standard cells, scan netlist   9,449 um2                9,518 um2                9,419 um2
+standard cells, global route   10,782 um2               10,967 um2               10,341 um2
+standard cells, final          10,651 um2 (signoff-10)  not routed               10,240 um2 (signoff-compact2)
+hold buffers                   8,819                    9,422                    2,588
+resized cells                  12,278                   7,966                    9,519
+overflow after global route    none                     3 edges                  2 edges
+overflow after the repairs     none                     1 edge                   1 edge
 router violations              0                        not routed               0
-signal wire M2 (um)            61,887                   not routed               52,719
-signal wire M3 (um)            96,149                   not routed               108,297
-signal wire M4 (um)            110,801                  not routed               97,647
-signal wire M5 (um)            76,206                   not routed               92,791
-signal wire M6 (um)            70,919                   not routed               72,161
-signal wire M7 (um)            29,176                   not routed               33,330
-signal wire, all (um)          445,139                  not routed               456,945
-setup at SS, 892.9 ps          +45.3 ps (signoff-b1)    +18.3 ps (global route)  +30.7 ps (signoff-compact1)
-hold at FF                     +6.7 ps (eco-0)          +10.0 ps (global route)  +9.9 ps (signoff-compact1)
-hold at SS                     +25.5 ps (eco-0)         not recorded             +26.4 ps (signoff-compact1)
-clk_flit skew, SS / FF         33.4 / 28.8 ps           not routed               31.1 / 22.0 ps
-power at 892.9 ps              81.0 mW (signoff-b1)     not routed               80.8 mW (signoff-compact1)
-IR drop, VDD / VSS             1.80% / 1.74%            not routed               2.02% / 1.90%
-                               (signoff-b1)                                      (signoff-compact-ir1)
-SLVT share                     1.41%                    not measured             1.36%, 758 cells
+signal wire M2 (um)            61,807                   not routed               53,479
+signal wire M3 (um)            94,073                   not routed               103,295
+signal wire M4 (um)            113,142                  not routed               98,351
+signal wire M5 (um)            77,861                   not routed               87,336
+signal wire M6 (um)            76,224                   not routed               75,016
+signal wire M7 (um)            30,959                   not routed               32,994
+signal wire, all (um)          454,065                  not routed               450,470
+setup at SS, 892.9 ps          +61.4 ps (signoff-b2)    +18.3 ps (global route)  +60.8 ps (signoff-compact2)
+hold at FF                     +7.8 ps (signoff-b2)     +10.0 ps (global route)  +9.8 ps (signoff-compact2)
+hold at SS                     +31.7 ps (signoff-b2)    not recorded             +21.7 ps (signoff-compact2)
+clk_flit skew, SS / FF         30.7 / 30.2 ps           not routed               28.3 / 20.2 ps
+power at 892.9 ps              80.8 mW (signoff-b2)     not routed               80.9 mW (signoff-compact2)
+IR drop, VDD / VSS             2.33% / 2.28%            not routed               2.02% / 1.90%
+                               (signoff-b2)                                      (signoff-compact2)
+SLVT share                     1.54%, 947 cells         not measured             1.73%, 963 cells
 =============================  =======================  =======================  ==========================
 
 The resized cells are those of the setup repair after the clock tree. The
-final utilization counts the standard cells and macros over the core without
-the well taps (63.7% with them on the derivative). Worst slack by path class
-in the functional mode at 892.9 ps, from ``eco-0`` for the base (hold at SS
-from ``b-slack``, sign-off's slack check alone on the stepping-B database as
-rebuilt) and ``signoff-compact1`` for the derivative, in ps:
+standard cells of the scan netlist and at global route include the well taps,
+and the final ones do not. The final utilization is sign-off's, which counts
+the standard cells, the well taps and the macros over the core (63.1% without
+the taps on the derivative). Worst slack by path class in the functional mode
+at 892.9 ps, from ``signoff-b2`` for the base and ``signoff-compact2`` for the
+derivative, in ps:
 
 ==================  ========  ==========  ========  ==========  ============  ==========
 class               setup SS  setup SS    hold FF   hold FF     hold SS       hold SS
                     base      derivative  base      derivative  base          derivative
 ==================  ========  ==========  ========  ==========  ============  ==========
-CRC state loop      +45.3     +69.6       +11.6     +16.0       +40.2         +55.5
-CRC products        +61.4     +74.7       +14.8     +17.4       +44.3         +59.4
-SRAM reads          +242.7    +228.3      +157.6    +145.7      +112.3        +101.5
-syndrome to patch   +93.0     +30.7       +11.5     +12.1       +48.9         +45.1
-flit ports          +53.5     +84.4       +17.9     +31.0       +59.4         +90.9
-other               +72.2     +64.1       +6.7      +9.9        +25.5         +26.4
+CRC state loop      +69.9     +80.8       +13.4     +19.7       +43.3         +52.0
+CRC products        +67.4     +68.0       +9.7      +17.3       +37.9         +51.2
+SRAM reads          +252.2    +228.8      +133.0    +140.2      +80.0         +101.5
+syndrome to patch   +97.4     +90.3       +13.7     +16.1       +52.3         +52.9
+flit ports          +77.3     +96.8       +29.6     +24.8       +84.3         +93.4
+other               +61.4     +60.8       +7.8      +9.8        +31.7         +21.7
 ==================  ========  ==========  ========  ==========  ============  ==========
 
-The SRAM read figures rest on typical-only SRAM views and are estimates. The
-syndrome-to-patch path lost 62 ps against the base and is now the worst setup
-path (``loc1_log_s1[0]`` to ``loc2_position[6]``), while the CRC loop and
-products gained 24 and 13 ps.
+The SRAM read figures rest on typical-only SRAM views and are estimates. In
+both blocks the worst setup path is the CRC_ERRORS counter's increment
+(``crc_errors[1]`` to ``crc_errors[31]``, class other), 0.6 ps lower in the
+derivative. The CRC state loop gained 11 ps and the syndrome-to-patch path
+lost 7 ps.
 
 Spare cells and the metal-only change
 -------------------------------------
@@ -1291,13 +1309,13 @@ gates, so that a late fix can be made in metal and vias alone.
 0xFFFF_FFFF (specification, section "Compact derivative"), made on
 ``fec_rx_compact_s``'s routed layout by reconnecting spares. Both are signed
 off with the compact's limits at 892.9 ps. Figures come from the routed
-layout ``layout-compact-s-1``, the round ``compact-m-1`` and the whole
-sign-off runs ``signoff-compact-s1`` and ``signoff-compact-m1``, all of
-which are in the run table.
+layout ``layout-compact-s-2``, the round ``compact-m-2`` and the whole
+sign-off runs ``signoff-compact-s2`` and ``signoff-compact-m2``, all of which
+are in the run table.
 
 .. figure:: images/fec_rx_compact_s_layout.png
 
-   The routed block of ``layout-compact-s-1``, from ``make layout-compact-s``:
+   The routed block of ``layout-compact-s-2``, from ``make layout-compact-s``:
    macros in green, signal wiring up to M7, supply left out.
 
 Spare kit
@@ -1305,22 +1323,22 @@ Spare kit
 
 The kit follows the block's own logic mix, which is mostly two-input gates,
 AND-OR and XOR trees and inverters. Each cluster holds twelve gates and two
-tie cells, all LVT, and ``layout-compact-s-1`` has 80 clusters:
+tie cells, all LVT, and ``layout-compact-s-2`` has 79 clusters:
 
 ==================  =======  =====  ===============================================
 cell                cluster  total  use
 ==================  =======  =====  ===============================================
-``INVx1``           2        160    polarity, a missing inverted input
-``BUFx2``           1        80     a repeater for a long new net
-``NAND2xp5``        2        160    general logic
-``NOR2xp33``        2        160    general logic
-``NAND4xp75``       1        80     wide AND terms, such as an all-ones detect
-``NOR4xp75``        1        80     wide OR terms
-``AOI22xp5``        1        80     gating a term with its inverse in one stage
-``XOR2xp5``         1        80     parity and compare
-``AO22x1``          1        80     a multiplexer or a qualified enable
-``TIEHIx1``         1        80     drives the NAND inputs
-``TIELOx1``         1        80     drives every other input
+``INVx1``           2        158    polarity, a missing inverted input
+``BUFx2``           1        79     a repeater for a long new net
+``NAND2xp5``        2        158    general logic
+``NOR2xp33``        2        158    general logic
+``NAND4xp75``       1        79     wide AND terms, such as an all-ones detect
+``NOR4xp75``        1        79     wide OR terms
+``AOI22xp5``        1        79     gating a term with its inverse in one stage
+``XOR2xp5``         1        79     parity and compare
+``AO22x1``          1        79     a multiplexer or a qualified enable
+``TIEHIx1``         1        79     drives the NAND inputs
+``TIELOx1``         1        79     drives every other input
 ==================  =======  =====  ===============================================
 
 The four-input gates are the xp75 drive because the xp25 ones reach the
@@ -1359,23 +1377,23 @@ forty of them beside the counters, and one four-input gate of each kind per
 cluster gives that only at the 5 um pitch.
 
 =================================  ===========
-figure (``layout-compact-s-1``)    value
+figure (``layout-compact-s-2``)    value
 =================================  ===========
 clusters on the 20 um grid         46
 clusters beside control registers  17
-clusters beside the counters       17
-spare gates                        960
-tie cells                          160
-spare area, ties included          99.1 um2
-share of the standard-cell area    0.94%
+clusters beside the counters       16
+spare gates                        948
+tie cells                          158
+spare area, ties included          97.9 um2
+share of the standard-cell area    0.949%
 =================================  ===========
 
-The share is counted against the 10,534 um2 of standard cells without fill,
+The share is counted against the 10,319 um2 of standard cells without fill,
 taps or macros, and the floorplan check holds it under 1%. The check in CI
-reads the placed design, where the same spares are 0.996% of the cell area
-(0.94% routed), so a larger kit would fail there first. Clusters do not
-count against the floorplan's starting utilization, which stays the
-compact's 60.3%, since they are added after the floorplan.
+reads the placed design, where the same spares are 0.993% of the cell area,
+so a larger kit would fail there first. Clusters do not count against the
+floorplan's starting utilization, which is the compact's 60.0%, since they
+are added after the floorplan.
 
 The floorplan and scan check (``make checks-compact-s``) adds six rows for a
 level with spares: every cluster holds the whole kit, the spare area is under
@@ -1387,26 +1405,28 @@ spare is on a chain. Each row was seen to fail on an edited copy of the DEF.
 Mask set against the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``layout-compact-s-1`` runs the compact's settings unchanged apart from the
-spare stage. Global routing ended with four gcell edges one track over (the
-compact: five), and the router cleared them with no violation.
+``layout-compact-s-2`` runs the compact's settings unchanged apart from the
+spare stage. Its global route ends with two gcell edges over, as the
+compact's does, and the repairs on the global routes clear both, so detailed
+routing starts with none. The compact keeps one edge one track over, which
+the router clears with no violation.
 
-Figures of the layouts come from ``layout-compact-4`` and
-``layout-compact-s-1``, and the rest from ``signoff-compact1`` and
-``signoff-compact-s1``:
+Figures of the layouts come from ``layout-compact-5`` and
+``layout-compact-s-2``, and the rest from ``signoff-compact2`` and
+``signoff-compact-s2``:
 
 =============================  ==========================  ==========================
 figure                         compact                     with spares
 =============================  ==========================  ==========================
-cell area                      10,320 um2                  10,534 um2
-final utilization              63.7%                       64.5%
-global route overflow          5 edges, one track each     4 edges, one track each
-hold buffers                   2,196                       2,450
-setup at SS, 892.9 ps          +30.7 ps                    +55.9 ps
-hold at FF / SS                +9.9 / +26.4 ps             +10.2 / +32.6 ps
-``clk_flit`` skew at SS        31.2 ps                     19.1 ps
+cell area                      10,240 um2                  10,319 um2
+cells and macros, final        63.5%                       63.7%
+global route overflow          1 edge, one track           none
+hold buffers                   2,588                       2,343
+setup at SS, 892.9 ps          +60.8 ps                    +22.2 ps
+hold at FF / SS                +9.8 / +21.7 ps             +9.1 / +28.4 ps
+``clk_flit`` skew at SS        27.0 ps                     25.2 ps
 IR drop, VDD / VSS             2.02% / 1.90%               2.02% / 1.90%
-power                          80.8 mW                     81.1 mW
+power                          80.9 mW                     80.6 mW
 router violations              0                           0
 =============================  ==========================  ==========================
 
@@ -1416,21 +1436,20 @@ By path class in the functional mode, from the two sign-off runs, in ps:
 class               setup SS  setup SS  hold FF   hold FF   hold SS   hold SS
                     compact   spares    compact   spares    compact   spares
 ==================  ========  ========  ========  ========  ========  ========
-CRC state loop      +69.6     +55.9     +16.0     +10.2     +55.5     +41.4
-CRC products        +74.7     +66.4     +17.4     +17.7     +59.4     +53.7
-SRAM reads          +228.3    +246.4    +145.7    +143.8    +101.5    +94.5
-syndrome to patch   +30.7     +86.1     +12.1     +15.8     +45.1     +45.3
-flit ports          +84.4     +100.8    +31.0     +31.6     +90.9     +94.1
-error counters      +64.1     +64.1     +19.6     +20.3     +51.6     +51.1
-other               +74.6     +97.0     +9.9      +11.3     +26.4     +32.6
+CRC state loop      +80.8     +75.6     +19.7     +21.7     +52.0     +65.9
+CRC products        +68.0     +47.4     +17.3     +16.8     +51.2     +57.5
+SRAM reads          +228.8    +232.8    +140.2    +137.8    +101.5    +84.3
+syndrome to patch   +90.3     +67.9     +16.1     +16.7     +52.9     +51.6
+flit ports          +96.8     +92.2     +24.8     +29.1     +93.4     +96.7
+error counters      +60.8     +55.6     +18.3     +19.3     +48.6     +49.5
+other               +71.1     +22.2     +9.8      +9.1      +21.7     +28.4
 ==================  ========  ========  ========  ========  ========  ========
 
-The spares take 99 um2 of the free rows and did not hurt the placement: the
-syndrome-to-patch path, the compact's worst, came out 55 ps better, and the
-CRC state loop, now the worst, is 14 ps down but above the compact's worst.
-Of the 214 um2 of extra cell area, 99 um2 are the spares and the rest is
-repair, most of it 254 more hold buffers on chain links. SRAM read figures rest on typical-only SRAM views and
-are estimates.
+Against the compact, the worst setup path moved to the FLITS counter's
+increment (``flits[1]`` to ``flits[31]``, class other), at +22.2 ps, which is
+38.6 ps under the compact's worst (the CRC_ERRORS increment, +60.8 ps). The
+layout with spares has 245 fewer hold buffers and 79 um2 more cell area. SRAM
+read figures rest on typical-only SRAM views and are estimates.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
@@ -1451,8 +1470,10 @@ the round keeps as ``cones.txt``). Per counter:
   and the two halves), after the clear and reset terms, which stay in the
   gates as they were;
 * for CRC_ERRORS, the toggle enable's qualifier moves from UNCHECKED's hold to
-  a spare ``NOR4`` of the clear, the reset and the unchecked flag, and the hold
-  takes a ``NAND2`` of the qualified CRC flag and the inverted unchecked flag.
+  a spare ``NOR4`` of the clear, the reset and the unchecked flag, and the
+  CRC flag input (B2) of the hold's ``AO221``, which reads the unchecked flag
+  from its flop, moves onto the qualified CRC flag. Without this pin move the
+  equivalence proof ends undecided.
 
 The low bits are taken behind their inverters because a flop's QN starts the
 incrementer's ripple chain, and a spare's wire on it lands on the counter's
@@ -1463,7 +1484,7 @@ checks each named gate's master before it moves anything.
 The round works in a scratch session read from the DEF. The router moves
 neighbouring wires in an ECO whatever their wire type or ``dont_touch``, so the
 round holds every net that the change does not touch as special wiring, shape
-for shape (58,193 nets, 1,026,532 shapes). The 232 changed nets lose their
+for shape (57,039 nets, 994,473 shapes). The 231 changed nets lose their
 wiring and are routed again, and ``scripts/splice_def.py`` puts their entries
 into the start DEF, whose other nets keep their text. The patched DEF is then
 read into a new database, and the round fails unless its die, components and
@@ -1471,26 +1492,26 @@ pins are the start's, byte for byte.
 
 .. figure:: images/fec_rx_compact_m_change.png
 
-   The syndrome channel and the register block of ``compact-m-1``, from
+   The syndrome channel and the register block of ``compact-m-2``, from
    ``make m-image``: the 52 spares in use and the gates whose pins moved in
-   green. The two cells on the right are the unchecked flag's inverter and
-   CRC_ERRORS's ``AO22``, which the round placed near the two flags' drivers.
+   green. The cell on the right is the unchecked flag's inverter, which the
+   round placed near the flag's driver.
 
 ===============================  =========================================
-figure (``compact-m-1``)         value
+figure (``compact-m-2``)         value
 ===============================  =========================================
 spares used                      52: 21 ``NOR4``, 20 ``NAND4``, 5 inverters,
-                                 3 ``AO22``, 2 ``AOI22``, 1 ``NAND2``
-spares left                      908, at least 59 of every kind
+                                 3 ``AO22``, 3 ``AOI22``
+spares left                      896, at least 58 of every kind
 pins of existing gates moved     9
-spare pins connected             190 inputs, 52 outputs
-nets routed again                232: 52 new, 43 tie nets, 137 others
-farthest spare from its place    30.3 um (an ``AO22``)
-router violations                0 after three passes
-round time                       6 s, and about a minute to GDS
+spare pins connected             192 inputs, 52 outputs
+nets routed again                231: 52 new, 42 tie nets, 137 others
+farthest spare from its place    26.2 um (``spare_35_ao22``)
+router violations                15 at the first pass, none after three
+round time                       19 s, and 31 s more for the GDS
 ===============================  =========================================
 
-The whole sign-off run ``signoff-compact-m1`` passed with ``[frozen]``
+The whole sign-off run ``signoff-compact-m2`` passed with ``[frozen]``
 holding ``base_layers``, the clock tree, pins, pin order, outline and ports to
 ``fec_rx_compact_s``. The changed paths all end at the four error counters.
 Their class moved as follows, from the two sign-off runs, in ps:
@@ -1498,27 +1519,36 @@ Their class moved as follows, from the two sign-off runs, in ps:
 ==================  ==================  ==================
 figure              fec_rx_compact_s    fec_rx_compact_m
 ==================  ==================  ==================
-setup at SS         +64.1               +57.3
-hold at FF          +20.3               +21.3
-hold at SS          +51.1               +55.0
-setup at FF         +430.4              +421.7
+setup at SS         +55.6               +50.3
+hold at FF          +19.3               +19.3
+hold at SS          +49.5               +49.5
+setup at FF         +429.3              +427.3
 ==================  ==================  ==================
 
-The class's worst setup path is the CRC_ERRORS incrementer from bit 1, whose
-QN (bit 1 has no QN inverter) now also feeds a first-level ``NOR4``. The
-round's own timer puts the worst path through a used spare at +67.9 ps setup
-at SS (``out_unchecked`` through the unchecked flag's inverter and ``AOI22``
-into CRC_ERRORS's hold), and at +102.5 ps hold at FF. The block's worst paths
-are those of ``fec_rx_compact_s`` (+55.9 ps setup, +10.2 ps hold at FF).
+The class's worst setup path is the CRC_ERRORS increment from bit 1
+(``crc_errors[1]`` to ``crc_errors[31]``) in both, and bit 1 is one of the
+bits whose QN inverter now also drives a first-level ``NAND4``. The round
+runs no timer, so the change's paths are timed by the sign-off run alone. The
+block's worst paths are the same as in ``fec_rx_compact_s``: the FLITS
+increment at +21.9 ps setup at SS (0.3 ps under ``fec_rx_compact_s``) and a
+scan link in the CRC matrix at +9.1 ps hold at FF.
+
+The hand-off check of ``fec_rx_compact_m`` fails in the shift mode at SS,
+where the hand-off views' setup slack lies 5.2 ps from sign-off's, over the
+check's 3 ps. The port delays count from the register whose clock arrives
+nearest the mean. The hand-off SDC is written with both corners loaded and
+picks a different reference register from sign-off's, which loads one corner
+a session. The other hand-off checks of the level pass.
 
 A layer-by-layer comparison of the two GDS files (``make mask-list-compact-m``)
-finds V1 to M7 changed, twelve masks, and M1, the base layers and the supply
-layers V7 to M9 unchanged (the integration notes give the table). The changed
-nets were routed whole, and seven of them had run on M5 to M7 before. Two
+finds twelve masks changed (V1 to V6 and M2 to M7), and M1, the base layers
+and the supply layers V7 to M9 unchanged (the integration notes give the
+table). M1 has 52 shapes more, but their XOR against the start is empty. The
+changed nets are routed whole, and nine of them ran on M5 to M7 before. Two
 ways to keep the upper masks were tried and not kept:
 
 * routing the changed nets on M2 to M4 only still changes M5 to M7, because
-  the old wiring of those seven nets goes;
+  the old wiring of those nets goes;
 * keeping each changed net's wiring, trimming only the branches to the pins it
   lost and reaching its new pins through a tap net to its nearest kept pin,
   left 444 violations in the final DEF (the router's check over the register
@@ -1535,10 +1565,11 @@ Derivative with merged memories
 ``fec_rx_merged`` is the block on seven macros: the four syndrome SRAMs of
 the base, the delay buffer in two ``fakeregfile_128x64`` and the CRC sets in
 one ``fakeram_256x128`` (*Todiramphus-FEC specification*, section "Derivative
-with merged memories"). It has a netlist of its own (47,212 cells against the
-base's 47,949, since the bank select and its register are gone) and a layout
-of its own, made by the base's scripts and flow from its own configuration
-(``flow/merged.mk``) and signed off at 892.9 ps. The scripts find the
+with merged memories"). It has a netlist of its own (47,848 cells by
+sign-off's count against the base's 47,178, and 15,373 registers, one fewer,
+since the bank select register is gone) and a layout of its own, made by the
+base's scripts and flow from its own configuration (``flow/merged.mk``) and
+signed off at 892.9 ps. The scripts find the
 macros, counts, the CRC memory's arrangement, the derate's masters, the
 regfile straps and the macro powers in settings of the configuration, with
 the base's values as defaults, and the released levels rebuild unchanged
@@ -1547,8 +1578,9 @@ from them.
 Outline
 ~~~~~~~
 
-The outline script counts 8,187.2 um2 of cells, 1,120.7 um2 for the scan swap
-of 15,373 flops and 8,190.7 um2 of macros, 17,498.5 um2 in all, so the core
+The outline is sized from the derivative's first synthesis. There the outline
+script counts 8,187.2 um2 of cells, 1,120.7 um2 for the scan swap of 15,373
+flops and 8,190.7 um2 of macros, 17,498.5 um2 in all, so the core
 should have 38,040 um2 at 46%. The core height moves in steps of 2.16 um and
 the width is twice the height plus 4.32 um, which gives two candidates near
 that area:
@@ -1564,7 +1596,8 @@ core height      core (um)              die (um)            die (um2)    utiliza
 The script takes the core whose utilization is closest to 46%, which is the
 lower one, 0.51 points over the target against 0.92 points under it for the
 base's core. The die is 280.80 x 140.40 um, 3.0% smaller than the base's, and
-the floorplan check holds the utilization to 46.51%.
+the floorplan check holds the utilization within one point of 46.51%. On the
+current netlist it reads 46.74% (9,396 um2 of cells after the scan swap).
 
 Reserved M7 bands
 ~~~~~~~~~~~~~~~~~
@@ -1633,8 +1666,8 @@ closed the AHB row's window. With one CRC SRAM inside the array, both windows
 now start from the column: the AHB row is centred in the FEC_AHB_ROOM of
 20 um east of it, as before, and the 13 scan strips run from the end of that
 room (119.24 um) to the core's east edge at 6.096 um a pin. The scan ports
-then stand over their strips wherever the CRC SRAM goes, the farthest 51.8 um
-from the flop at its chain's end in ``layout-merged-2`` against the check's
+then stand over their strips wherever the CRC SRAM goes, the farthest 45.3 um
+from the flop at its chain's end in ``layout-merged-3`` against the check's
 60 um.
 
 ======  =====  ========  ============================================  ============
@@ -1675,9 +1708,10 @@ block, VDD / VSS (of 0.7 V)        1.80% / 1.74%       1.15% / 1.28%
 The register files drop less although each draws twice the power. We expect
 the cause to be the column's place, centred in the core rather than against
 the north edge with the densest logic beside it, but that was not analysed
-further. The grid was left as it is. ``signoff-merged2``, on the layout with
-the chains by gating group below, reads 8.07 and 8.97 mV at the same register
-file. All these figures rest on the assumed macro powers and are estimates.
+further. The grid was left as it is. ``signoff-merged3``, on the layout with
+the chains by gating group below, reads the same 8.06 and 8.96 mV at the same
+register file. All these figures rest on the assumed macro powers and are
+estimates.
 
 The flow from the floorplan on is the base's, with the same early macro clock
 taps, repair and routing settings. Only the order of the scan chains differs,
@@ -1696,40 +1730,40 @@ pads almost every such link. A link between flops on one leaf needs nothing.
 The first layout (``layout-merged-1``) kept the base's order by location. Its
 6,833 hold buffers after the tree looked like the base's 6,866, but repair at
 global route added 1,755 more, and 94% of all 8,588 padded chain links. The
-layout was therefore made again with the gating order, at three window
-sizes (``runs/layout_merged_2.rst``), and the window of 400 was kept as
-``layout-merged-2``. Its hold buffers by what they pad
-(``scripts/hold_buffers.py``):
+layout was therefore made again with the gating order, at three window sizes
+(``runs/layout_merged_2.rst``). Windows of 200 flops, the compact's setting,
+left 2,199 hold buffers but five gcell edges one track over on M6 above the
+north register file at the end of global route, where ``layout-merged-1`` had
+two. Windows of 100 left 2,821 and the least wire (450,574 um). Windows of 400
+left the fewest hold buffers (2,017) and no overflow, with 488 um2 less cell
+area and 8.9 mm (1.9%) more signal wire than ``layout-merged-1``, so they were
+kept. The router finished every one of these layouts with no violation.
+
+On the current netlist, ``layout-merged-3`` ends global route with one gcell
+edge one track over beside the regfile column's pin edge (x 98.6 to 99.2 um,
+y 52.4 um), which the router clears with no violation. Its hold buffers by
+what they pad (``scripts/hold_buffers.py``), against the first layout:
 
 =====================  ===================  ===================  ==================================
-class                  ``layout-merged-1``  ``layout-merged-2``  cause
+class                  ``layout-merged-1``  ``layout-merged-3``  cause
                        (by location)        (by gating group)
 =====================  ===================  ===================  ==================================
-chain links            8,103                1,361                links between gating groups
-                                                                 (9,567 and 1,129 of the 15,357)
-flit input ports       454                  639                  the 0 ps minimum input budget
-macro inputs           27                   12                   SRAM data and address
-register inputs        1                    3                    functional paths
-other                  3                    2
-all                    8,588                2,017
+chain links            8,103                1,419                links between gating groups
+                                                                 (9,567 and 1,209 of the 15,357)
+flit input ports       454                  442                  the 0 ps minimum input budget
+macro inputs           27                   69                   macro address and data pins
+register inputs        1                    7                    functional paths
+other                  3                    6
+all                    8,588                1,943
 =====================  ===================  ===================  ==================================
-
-The cell area fell by 488 um2 and the signal wire grew by 8.9 mm, 1.9%.
-Windows of 200 flops, the compact's setting, left 2,199 hold buffers but five
-gcell edges one track over on M6 above the north register file at the end
-of global route. Windows of 100 left 2,821 and the least wire (450,574 um).
-The window of 400 has the fewest hold buffers and no overflow. Note that
-``layout-merged-1`` had two such edges at the same place, not none as first
-recorded. The router finished every one of these layouts with no violation.
 
 Comparison with stepping B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stepping B is the base database at the same clock. Its figures are from
-``signoff-b1`` on the database as rebuilt in release 1.4, the derivative's
-from ``signoff-merged2`` on ``layout-merged-2``, unless the row names another
-run. Figures marked (e) rest on the macros' typical-only views and are
-estimates.
+``signoff-b2``, the derivative's from ``signoff-merged3`` on
+``layout-merged-3``, unless the row names another run. Figures marked (e)
+rest on the macros' typical-only views and are estimates.
 
 ==================================  =====================  =====================
 figure                              stepping B             fec_rx_merged
@@ -1737,22 +1771,22 @@ figure                              stepping B             fec_rx_merged
 macros                              10, 8,565.2 um2        7, 8,190.7 um2
 die area                            40,646.7 um2           39,424.3 um2
 core area                           38,817.8 um2           37,623.4 um2
-utilization, floorplan              46.3% (``layout-6``)   46.51%
-cells and macros, final             50.05%                 49.21%
-standard cells, final               10,733.7 um2           10,197.2 um2
-hold buffers                        8,860                  2,017
-overflow after global route         1 edge (``layout-6``)  none
-signal wire                         445,139 um             466,792 um
-  on M4 / M6                        110,801 / 70,919 um    108,680 / 76,948 um
-setup at SS, 892.9 ps               +45.3 ps               +55.0 ps
-hold at FF                          +6.7 ps                +9.4 ps
-hold at SS                          +25.5 ps               +30.0 ps
-clock skew                          33.9 ps                27.1 ps
-IR drop, VDD / VSS (e)              1.80% / 1.74%          1.15% / 1.28%
-power, all (e)                      81.0 mW                65.1 mW
+utilization, floorplan              46.07% (``layout-7``)  46.74%
+cells and macros, final             49.84%                 49.66%
+standard cells, final               10,650.9 um2           10,364.3 um2
+hold buffers                        8,819                  1,943
+overflow after global route         none (``layout-7``)    1 edge, one track
+signal wire                         454,065 um             482,878 um
+  on M4 / M6                        113,142 / 76,224 um    109,041 / 81,670 um
+setup at SS, 892.9 ps               +61.4 ps               +41.1 ps
+hold at FF                          +7.8 ps                +8.7 ps (shift mode)
+hold at SS                          +31.7 ps               +34.5 ps
+clock skew                          31.6 ps                27.7 ps
+IR drop, VDD / VSS (e)              2.33% / 2.28%          1.15% / 1.28%
+power, all (e)                      80.8 mW                65.3 mW
   macros (e)                        66.3 mW                50.8 mW
-  logic (all less macros) (e)       14.7 mW                14.2 mW
-workload energy (e)                 902.8 nJ               725.0 nJ
+  logic (all less macros) (e)       14.4 mW                14.5 mW
+workload energy (e)                 899.6 nJ               727.9 nJ
 ==================================  =====================  =====================
 
 The new macros' energy views equal the old ones per access, so the power
@@ -1764,15 +1798,21 @@ instead of two. Worst slack by path class in the functional mode at 892.9 ps, in
 class               setup SS  setup SS  hold FF   hold FF   hold SS   hold SS
                     B         merged    B         merged    B         merged
 ==================  ========  ========  ========  ========  ========  ========
-CRC state loop      +45.3     +79.4     +11.6     +14.9     +40.2     +46.9
-CRC products        +61.4     +73.2     +14.8     +19.0     +44.3     +60.6
-SRAM reads (e)      +242.7    +240.6    +157.6    +125.3    +112.3    +69.4
-syndrome to patch   +93.0     +104.7    +11.5     +13.5     +48.9     +38.6
-flit ports          +53.5     +55.0     +17.9     +38.6     +59.4     +109.4
-other               +72.2     +93.5     +6.7      +9.4      +25.5     +30.0
+CRC state loop      +69.9     +52.3     +13.4     +21.1     +43.3     +65.3
+CRC products        +67.4     +41.1     +9.7      +20.9     +37.9     +67.4
+SRAM reads (e)      +252.2    +261.8    +133.0    +132.2    +80.0     +80.4
+syndrome to patch   +97.4     +88.3     +13.7     +13.4     +52.3     +49.6
+flit ports          +77.3     +85.0     +29.6     +23.4     +84.3     +86.4
+other               +61.4     +99.4     +7.8      +10.7     +31.7     +34.5
 ==================  ========  ========  ========  ========  ========  ========
 
-The worst setup path is now the flit input valid into the sequencer's beat
-counter (+55.0 ps), a port path whose budget is the same in both, and the
-CRC state loop gained 34 ps. The worst hold path at FF is a scan link between
-two rows of the CRC matrix (+9.4 ps), 2.7 ps over stepping B's worst.
+The worst setup path is now in the CRC products (``beat_mask_q[3]`` to
+``product_q[5]``, +41.1 ps), 26.3 ps under stepping B's worst product path,
+and the CRC state loop lost 17.6 ps. Stepping B's worst is the CRC_ERRORS
+increment (class other, +61.4 ps), which has +99.4 ps in the derivative. The
+worst hold
+path at FF is in the shift mode, from ``scan_in[15]`` into the fabric side's
+staging register (+8.7 ps), 0.9 ps over stepping B's worst, a scan link
+between two rows of the CRC matrix (+7.8 ps). In the functional mode the
+derivative's worst hold at FF is a scan link between two registers of the
+syndrome read data (+10.7 ps).
