@@ -159,7 +159,12 @@ What failed or was not checked
   80%. Its leakage saving, 5.24 uW, is 93.4% of the estimate. Internal
   power fell by 0.174 mW and switching by 0.010 mW. Before routing the
   reverts put 152 changes back whole and stepped 185 SLVT swaps back to LVT,
-  against 104 and 199 in ``eco-e1``. The shortfall was not traced further.
+  against 104 and 199 in ``eco-e1``. By group, the power split gives
+  0.034 mW saved in the hold buffers (estimate 0.027 mW) and 0.147 mW in
+  the other logic (estimate 0.230 mW), nearly all of it internal power, with
+  0.004 mW of switching. Why the other logic falls short was not traced
+  further, and the 169 changes of the cap that the reverts freed were not
+  used.
 * The hand-off check of ``fec_rx_compact_m`` fails in shift mode at SS: the
   hand-off SDC's setup slack is 6,910.4 ps against sign-off's 6,915.6 ps, a
   gap of 5.2 ps over the check's 3 ps, on ``scan_in[1]`` into
