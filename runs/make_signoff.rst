@@ -522,3 +522,73 @@ The GDS files of stepping E (75,752,486 bytes) and of the merged derivative
 (73,739,806 bytes) were not compared with the ones ``signoff-e1`` and
 ``signoff-merged2`` read, because those were not kept; their DEFs and
 netlists, from which the GDS is streamed, are identical.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 4d04d90, which carries the mended RTL (a beat 0 in the
+first cycle after a one-cycle flit reset is not taken, and a restarted reload
+runs whole) into all nine levels, each built again from it (run record "Flit
+reset and reload restart: the mended RTL in every level"). The commits after
+4d04d90 change records and documents only.
+
+Run ``release-1.7`` is the 60 steps of ``make signoff`` from a fresh clone of
+commit 4d04d90, with ``build/`` linked to a new, empty folder outside the
+checkout. ``make signoff`` ran the first 24 steps in order, through
+``idle-power-fec_rx_e``, in 120 minutes, on a machine shared with other
+runs for its first hour. To finish within the session, it was then stopped
+at the start of ``eco-c`` and the other 36 steps ran with
+``scripts/run_steps.sh`` in three chains side by side on the same build
+folder, each in the order of ``make signoff``: steppings C and D; the mask
+set and the metal-only change; the merged derivative and then the compact
+derivative. The two later chains wrote their own checks into folders of
+their own (``CHECKS_DIR``), since the own checks of every level share one.
+The chains took 106 minutes (the longest), so the release took 3 hours 48 minutes from the clone to the last step in all, and
+ended with::
+
+  58 passed, 2 failed
+
+The two failed steps are the known misses of this release: ``checks-e``,
+whose recovery check finds stepping E's power saving at 74.0% of its estimate
+(the specification asks for 80%), and ``handoff-compact-m``, whose hand-off
+check finds the shift mode at SS 5.2 ps off sign-off (tolerance 3 ps). Both
+failed the same way on the builds that the sign-off runs judged (run record
+"Flit reset and reload restart: the mended RTL in every level"). Because
+``checks-e`` stops at the recovery check, its self-test did not run in this
+step; ``make recovery-check-selftest`` on the same build passes.
+
+All nine levels came out with the DEFs that the sign-off runs of the mended
+RTL judged:
+
+====================  ==========  ==========================
+level                 DEF md5     as judged by
+====================  ==========  ==========================
+fec_rx                d04b7465    ``signoff-10``
+fec_rx_b              4b820b3e    ``signoff-b2``
+fec_rx_c              5226ace9    ``signoff-c2``
+fec_rx_d              32008281    ``signoff-d3``
+fec_rx_e              b6507f75    ``signoff-e2``
+fec_rx_compact        32e28a24    ``signoff-compact2``
+fec_rx_compact_s      bec238de    ``signoff-compact-s2``
+fec_rx_compact_m      cf01b478    ``signoff-compact-m2``
+fec_rx_merged         1d25d2c4    ``signoff-merged3``
+====================  ==========  ==========================
+
+Step times, in seconds: synth 16, equiv-synth 20, layout 367, signoff-base 1794, checks-base 49, handoff-base 284, eco 45, equiv-eco 6, eco-check 7, signoff-b 1506, checks-b 42, handoff-b 330, eco-e 167, equiv-eco-e 9, eco-check-e 14, signoff-e 1812, checks-e 57, handoff-e 365, leakage-fec_rx 53, leakage-fec_rx_b 58, leakage-fec_rx_e 50, idle-power-fec_rx 21, idle-power-fec_rx_b 32, idle-power-fec_rx_e 28, eco-c 56, equiv-eco-c 7, eco-check-c 13, signoff-c 2356, checks-c 64, handoff-c 287, synth-d 37, eco-d 134, equiv-eco-d 23, eco-check-d 10, signoff-d 2637, checks-d 55, handoff-d 342, layout-compact 659, equiv-place-compact 30, signoff-compact 2086, checks-compact 69, handoff-compact 264, layout-compact-s 368, equiv-place-compact-s 17, signoff-compact-s 2127, checks-compact-s 79, handoff-compact-s 294, synth-m 33, eco-compact-m 96, equiv-compact-m 22, mask-list-compact-m 153, signoff-compact-m 2327, checks-compact-m 77, handoff-compact-m 344, synth-merged 34, bench-merged 84, layout-merged 396, signoff-merged 2296, checks-merged 101, handoff-merged 340.
+
+The sign-off verdict lines::
+
+  SIGNOFF PASS fec_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_e: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_compact_m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS fec_rx_merged: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All nine record checks compared every figure with runs/signoff.csv (17 of 17
+items each) and passed. The power split, leakage and idle figures are those
+of the integration notes to the last digit given there, and the layout
+pictures in the clone were unchanged after the run.

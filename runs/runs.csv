@@ -100,3 +100,4 @@ signoff-compact2,2026-12-23,423bcf7 (layout-compact-5),sign-off of fec_rx_compac
 signoff-compact-s2,2026-12-23,423bcf7 (layout-compact-s-2),sign-off of fec_rx_compact_s (whole; recorded),892.9,22.2,0.0,9.1,0,0,10319,SIGNOFF PASS with 28 checks; hold +28.4 at SS; IR 2.02% and 1.90%; 80.61 mW; skew 25.2 ps
 signoff-compact-m2,2026-12-23,423bcf7 (compact-m-2),sign-off of fec_rx_compact_m (whole; recorded),892.9,21.9,0.0,9.1,0,0,10319,SIGNOFF PASS with 29 checks; frozen against layout-compact-s-2; 80.62 mW; hand-off check of shift mode at SS 5.2 ps off sign-off (tolerance 3)
 signoff-merged3,2026-12-23,423bcf7 (layout-merged-3),sign-off of fec_rx_merged (whole; recorded),892.9,41.1,0.0,8.7,0,0,10364,SIGNOFF PASS with 28 checks; hold +34.5 at SS; IR 1.15% and 1.28%; 65.33 mW; skew 27.7 ps
+release-1.7,2026-12-23,4d04d90 with the mended RTL in all nine levels,make signoff from a clean checkout (nine levels),930.2 / 892.9 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9 / 892.9,97.7 / 61.4 / 10.8 / 9.8 / 9.8 / 60.8 / 22.2 / 21.9 / 41.1,0.0,7.8 / 7.7 / 9.8 / 9.1 / 8.7,0,0,10651 / 10636 / 10680 / 10240 / 10319 / 10364,60 steps: the first 24 by make signoff and the other 36 in three parallel chains of run_steps.sh on the same build (3 h 48 min in all); 58 passed and 2 failed (checks-e: recovery 74.0% under 80%; handoff-compact-m: shift SS 5.2 ps off sign-off); DEFs identical to the ones the nine sign-off runs judged; SIGNOFF PASS for all nine with their record checks (17 of 17); power leakage and idle figures as in the integration notes
