@@ -486,20 +486,24 @@ configuration, which ``make handoff-merged`` passes, builds
 ``fec_rx_merged`` into ``build/handoff/merged``. All these folders hold the
 same set of files, under the same names.
 
-===========================  ===============================================================
-file                         content
-===========================  ===============================================================
-``fec_rx.gds``               layout
-``fec_rx.lef``               abstract, every used layer blocked whole except M7, which is
-                             open over the reserved bands (15, or 13 in the compact
-                             derivative and its levels)
-``fec_rx.v``                 final netlist, with the filler, decap and tap instances
-``fec_rx.spef``              parasitics, for every corner
-``fec_rx_slow.lib``          timing model at SS, and likewise ``_typical`` (TT) and
-                             ``_fast`` (FF)
-``fec_rx_func.sdc``          constraints of the functional mode
-``fec_rx_shift.sdc``         constraints of the scan shift mode
-===========================  ===============================================================
+============================  ==============================================================
+file                          content
+============================  ==============================================================
+``fec_rx.gds``                layout
+``fec_rx.lef``                abstract, every used layer blocked whole except M7, which is
+                              open over the reserved bands (15, or 13 in the compact
+                              derivative and its levels)
+``fec_rx.v``                  final netlist, with the filler, decap and tap instances
+``fec_rx.spef``               parasitics, for every corner
+``fec_rx_slow.lib``           timing model at SS, and likewise ``_typical`` (TT) and
+                              ``_fast`` (FF)
+``fec_rx_func_slow.sdc``      constraints of the functional mode at SS
+``fec_rx_func_typical.sdc``   constraints of the functional mode at TT
+``fec_rx_func_fast.sdc``      constraints of the functional mode at FF
+``fec_rx_shift_slow.sdc``     constraints of the scan shift mode at SS
+``fec_rx_shift_typical.sdc``  constraints of the scan shift mode at TT
+``fec_rx_shift_fast.sdc``     constraints of the scan shift mode at FF
+============================  ==============================================================
 
 The SPEF is extracted from the DEF with the kit's rules and the platform's via
 resistances, in the same way as at sign-off. The kit has one set of extraction
@@ -513,13 +517,19 @@ typical-only estimates, so every figure on a macro path carries a 10% derate.
 
 The SDCs are plain constraints. They source no file and read no environment
 variable, and every exception names the ports and pins it covers. Times are in
-ps and capacitances in fF. They are written back from the routed database
-after the mode's constraints have been read with the clock tree built. Our
-port budgets count from the mean clock arrival at the block's registers, which
-the written file expresses as a reference pin. Every input and output delay
-names the clock pin of one register (``-reference_pin``), the one whose
-arrival lies nearest the mean at both the slow and the fast corner. The
-constraints therefore hold only for the flat netlist with propagated clocks.
+ps and capacitances in fF. Each is written back from the routed database
+after the mode's constraints have been read with the clock tree built, in a
+session with only its own corner loaded. Our port budgets count from the mean
+clock arrival at the block's registers, which the written file expresses as a
+reference pin. Every input and output delay names the clock pin of one
+register (``-reference_pin``), the one whose arrival lies nearest the mean at
+the file's corner, by the rule that sign-off applies with that corner loaded
+alone. One corner is loaded a session, because with several loaded the pick
+mixes the corners. The three files of a mode differ only in these pins, and
+the chip's timing reads the file of the corner it times
+(``fec_rx_func_slow.sdc`` at SS, for example). The driving cells name no
+library, so they are taken from the libraries of that session. The
+constraints hold only for the flat netlist with propagated clocks.
 In steppings B and E and the compact derivative the flit clock period is 892.9 ps,
 and the flit port delays follow it (357.16 ps at the flit inputs, for
 example); in stepping C it is 833.3 ps (333.32 ps at the flit inputs), as in
@@ -534,16 +544,19 @@ libraries without that condition, and the chip's timing must do the same.
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
-``make handoff-check`` reads each mode's SDC with the netlist and the SPEF in
-a bare OpenSTA session, one for each mode at SS and at FF, with nothing else
-loaded. A session fails on any finding of OpenSTA's ``check_timing`` (an
-unclocked register, a port without a delay, a loop or an unconstrained
-endpoint), or when its worst setup or hold slack lies more than 3 ps
-(``HANDOFF_TOLERANCE_PS``) from the figure of the same mode and corner in the
-revision's sign-off report. An endpoint that only ports under a full false
-path reach is not counted. These are the first flop of each scan chain in the
-functional mode (16) and the register inputs that only functional inputs
-reach in shift (130).
+``make handoff-check`` reads each mode's slow SDC at SS and its fast SDC at FF
+with the netlist and the SPEF in a bare OpenSTA session, one for each mode
+and corner, with nothing else loaded. A session fails on any finding of
+OpenSTA's ``check_timing`` (an unclocked register, a port without a delay, a
+loop or an unconstrained endpoint), or when its worst setup or hold slack lies
+more than 3 ps (``HANDOFF_TOLERANCE_PS``) from the figure of the same mode and
+corner in the revision's sign-off report. An endpoint that only ports under a
+full false path reach is not counted. These are the first flop of each scan
+chain in the functional mode (16) and the register inputs that only functional
+inputs reach in shift (130). ``HANDOFF_CHECK_SDC`` names another folder of
+SDCs, and ``HANDOFF_CHECK_CORNERS=TT`` checks the typical files against
+sign-off's TT figures in the same way. On the levels below, stepping E aside,
+all 16 TT sessions passed, with gaps of up to 1.6 ps.
 
 Against the reports of the whole sign-off runs ``signoff-10`` (base),
 ``signoff-b2`` (stepping B), ``signoff-c2`` (stepping C) and ``signoff-d3``
@@ -554,31 +567,40 @@ revision  mode    corner  setup (ps)       setup at         hold (ps)       hold
                                            sign-off (ps)                    sign-off (ps)
 ========  ======  ======  ===============  ===============  ==============  ==============
 base      func    SS      97.7             97.7             31.7            31.7
-base      func    FF      306.9            306.8            7.8             7.8
-base      shift   SS      6867.4           6867.1           31.7            31.7
-base      shift   FF      7053.4           7053.3           7.8             7.8
+base      func    FF      306.8            306.8            7.8             7.8
+base      shift   SS      6867.5           6867.1           31.7            31.7
+base      shift   FF      7053.3           7053.3           7.8             7.8
 b         func    SS      61.4             61.4             31.7            31.7
-b         func    FF      285.5            285.4            7.8             7.8
-b         shift   SS      6867.4           6867.1           31.7            31.7
-b         shift   FF      7053.4           7053.3           7.8             7.8
+b         func    FF      285.4            285.4            7.8             7.8
+b         shift   SS      6867.5           6867.1           31.7            31.7
+b         shift   FF      7053.3           7053.3           7.8             7.8
 c         func    SS      9.8              9.8              31.7            31.7
 c         func    FF      251.7            251.6            7.8             7.8
-c         shift   SS      6867.4           6867.1           31.7            31.7
-c         shift   FF      7053.4           7053.3           7.8             7.8
+c         shift   SS      6867.5           6867.1           31.7            31.7
+c         shift   FF      7053.3           7053.3           7.8             7.8
 d         func    SS      9.8              9.8              31.7            31.6
-d         func    FF      251.6            252.6            7.8             7.8
-d         shift   SS      6866.8           6867.5           31.7            31.6
-d         shift   FF      7053.3           7054.3           7.8             7.8
+d         func    FF      251.7            252.6            7.8             7.8
+d         shift   SS      6867.4           6867.5           31.7            31.6
+d         shift   FF      7053.4           7054.3           7.8             7.8
 ========  ======  ======  ===============  ===============  ==============  ==============
 
-The gaps of up to 1.0 ps come from the reference pin, which sign-off picks for
-each corner alone. The check was seen to fail on bad copies of the
-functional SDC. Without ``clk_fab`` it found 504 unclocked register pins and
-2,203 unconstrained endpoints, without the output delays of ten flit outputs
-it found those 10 endpoints, and with the flit period 10 ps longer it found a
-setup gap of 10.0 ps.
+The gaps of up to 0.9 ps come from the reference pin. Many registers lie
+within hundredths of a ps of the mean, so sign-off's session of a corner,
+with its own libraries and parasitics, often settles on another register than
+the hand-off session does. Such registers can differ by several ps in their
+late arrival, from which setup on a port path counts. In ``fec_rx_compact_m``
+at SS, for example, the 30 registers nearest the mean lie within 0.01 ps of
+it, and their late arrivals span 5.4 ps. A gap over the tolerance therefore
+calls first for a look at the two reference registers, which the hand-off SDC
+and sign-off's effective SDC of that mode and corner name.
 
-The functional SDC of stepping B has the 892.9 ps flit period, and those of
+The check was seen to fail on bad copies of the functional SDC. Without
+``clk_fab`` it found 504 unclocked register pins and 2,203 unconstrained
+endpoints, without the output delays of ten flit outputs it found those 10
+endpoints, and with the flit period 10 ps longer it found a setup gap of
+10.0 ps.
+
+The functional SDCs of stepping B have the 892.9 ps flit period, and those of
 steppings C and D the 833.3 ps one. The views were built by
 ``make handoff-base handoff-b handoff-c handoff-d`` from the layouts that
 those runs judged.
@@ -593,9 +615,9 @@ revision  mode    corner  setup (ps)       setup at         hold (ps)       hold
                                            sign-off (ps)                    sign-off (ps)
 ========  ======  ======  ===============  ===============  ==============  ==============
 compact   func    SS      60.8             60.8             21.7            21.7
-compact   func    FF      273.4            272.9            9.8             9.8
+compact   func    FF      272.9            272.9            9.8             9.8
 compact   shift   SS      6919.9           6918.6           21.7            21.7
-compact   shift   FF      7064.2           7063.6           9.8             9.8
+compact   shift   FF      7063.7           7063.6           9.8             9.8
 ========  ======  ======  ===============  ===============  ==============  ==============
 
 As for the base, 16 endpoints in the functional mode and 130 in shift are
@@ -605,8 +627,7 @@ reached only by ports under a full false path and are not counted.
 ``fec_rx_compact_s`` and ``fec_rx_compact_m`` into ``build/handoff/compact_s``
 and ``build/handoff/compact_m``, with the same files as the other revisions,
 and check them against ``signoff-compact-s2`` and ``signoff-compact-m2``
-with the same tolerance. No session has an unconstrained endpoint, and every
-session passed except the shift mode of ``fec_rx_compact_m`` at SS:
+with the same tolerance. Every session passed with no unconstrained endpoint:
 
 ==========  ======  ======  ===============  ===============  ==============  ==============
 revision    mode    corner  setup (ps)       setup at         hold (ps)       hold at
@@ -614,27 +635,13 @@ revision    mode    corner  setup (ps)       setup at         hold (ps)       ho
 ==========  ======  ======  ===============  ===============  ==============  ==============
 compact_s   func    SS      22.2             22.2             28.4            28.4
 compact_s   func    FF      278.5            279.0            9.1             9.1
-compact_s   shift   SS      6910.4           6910.4           28.4            28.4
+compact_s   shift   SS      6911.1           6910.4           28.4            28.4
 compact_s   shift   FF      7062.4           7062.9           9.1             9.1
 compact_m   func    SS      21.9             21.9             28.4            28.4
-compact_m   func    FF      278.5            278.4            9.1             9.1
-compact_m   shift   SS      6910.4           6915.6           28.4            28.4
-compact_m   shift   FF      7062.4           7062.3           9.1             9.1
+compact_m   func    FF      278.8            278.4            9.1             9.1
+compact_m   shift   SS      6915.7           6915.6           28.4            28.4
+compact_m   shift   FF      7062.7           7062.3           9.1             9.1
 ==========  ======  ======  ===============  ===============  ==============  ==============
-
-In that session the hand-off SDC gives 5.2 ps less setup slack than sign-off,
-over the tolerance of 3 ps, so ``make handoff-compact-m`` stops with an error.
-The worst path runs from ``scan_in[1]`` to ``out_unchecked``, and the gap
-comes from the reference pin of the port delays. The hand-off SDC is written
-with both corners loaded and names the clock pin of
-``u_crc.g_bank[0].u_matrix.g_row[44].row_q[49]``, as for ``fec_rx_compact_s``.
-Sign-off, with one corner in each session, picks
-``u_registers.u_flit_registers.response_data[26]`` for ``fec_rx_compact_m``,
-whose clock arrives 5.2 ps earlier at SS. Both files give the port the same
-delay, so the two slacks differ by that arrival alone, and the hand-off figure
-is the lower one. This is a known miss of the check. It fails whenever the two
-reference registers' clocks arrive more than the tolerance apart, although
-the constraints are otherwise the same.
 
 ``make handoff-merged`` checks the views of ``fec_rx_merged`` against
 ``signoff-merged3``, and ``make handoff-e`` those of ``fec_rx_e`` against
@@ -646,9 +653,9 @@ revision    mode    corner  setup (ps)       setup at         hold (ps)       ho
                                              sign-off (ps)                    sign-off (ps)
 ==========  ======  ======  ===============  ===============  ==============  ==============
 merged      func    SS      41.1             41.1             34.5            34.5
-merged      func    FF      268.2            267.8            10.7            10.7
+merged      func    FF      267.7            267.8            10.7            10.7
 merged      shift   SS      6915.3           6915.3           34.5            34.5
-merged      shift   FF      7065.1           7064.6           8.7             8.7
+merged      shift   FF      7064.6           7064.6           8.6             8.7
 e           func    SS      10.8             10.8             31.2            31.2
 e           func    FF      283.7            284.1            7.4             7.7
 e           shift   SS      6867.7           6867.8           31.2            31.2
