@@ -36,8 +36,10 @@ ECO_OUTPUTS     := 6_final.odb 6_final.def 6_final.gds 6_final.v
 ECO_ROUND_FILES := $(if $(filter d,$(ECO_STEPPING)),scan_chains.txt added_flops.txt)
 
 # Stepping E's plan: the rounds' timer tables stepping B's database, and the plan ranks one change
-# a logic cell by the power that it saves in stepping B's sign-off power table
+# a logic cell by the power that it saves in stepping B's sign-off power table, with the pin
+# activity of the same run
 ECO_POWER_TABLE ?= $(BUILD)/signoff/fec_rx_b/power/instances.tsv
+ECO_ACTIVITY    ?= $(BUILD)/signoff/fec_rx_b/activity/activity.tcl
 ECO_START_DEF   ?= $(BUILD)/eco/final/6_final.def
 ECO_LIB_DIR      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_TT_LIBS      = $(sort $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_*VT_TT_nldm_2[12]*.lib*))
@@ -63,6 +65,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 eco-plan-e:
 	@test -f $(ECO_START_ODB) || { echo "No stepping-B database at $(ECO_START_ODB)"; exit 1; }
 	@test -f $(ECO_POWER_TABLE) || { echo "No sign-off power table of stepping B at $(ECO_POWER_TABLE): run make signoff-b"; exit 1; }
+	@test -f $(ECO_ACTIVITY) || { echo "No sign-off pin activity of stepping B at $(ECO_ACTIVITY): run make signoff-b"; exit 1; }
 	rm -rf $(ECO_DIR)/plan
 	mkdir -p $(ECO_DIR)/plan/flow/results/asap7/fec_rx/base
 	FLIT_PERIOD_PS=892.9 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -76,7 +79,7 @@ eco-plan-e:
 	  || { cat $(ECO_DIR)/plan/start_check.txt; exit 1; }
 	touched=$$(sed -n 's/^ *touched: \([0-9]*\),.*/\1/p' $(ECO_DIR)/plan/start_check.txt); \
 	  test -n "$$touched" || { echo "FAIL no touched count in $(ECO_DIR)/plan/start_check.txt"; exit 1; }; \
-	  python3 scripts/recovery_plan.py $(ECO_DIR)/plan/timing.tsv $(ECO_POWER_TABLE) \
+	  python3 scripts/recovery_plan.py $(ECO_DIR)/plan/timing.tsv $(ECO_POWER_TABLE) $(ECO_ACTIVITY) \
 	    --typical $(ECO_TT_LIBS) --slow $(ECO_SS_LIBS) --touched-before $$touched \
 	    --plan $(ECO_PLAN) --estimate $(ECO_DIR)/plan/estimate.txt
 
