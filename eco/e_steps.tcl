@@ -27,8 +27,8 @@ proc latest_arrival {pin} {
 }
 
 # Timing table of every instance for the plan: its kind, the worst setup and hold slack at its
-# outputs, the delay from its latest input to its latest output, and for each input pin the net's
-# driver and capacitance
+# outputs, the delay from its latest input to its latest output, for each input pin the net's
+# driver, capacitance and the pin's slew, and for each output pin the capacitance it drives
 proc write_timing_table {file} {
   lassign [clock_tree {clk_flit clk_fab}] tree_cells tree_nets
   set tree [dict create]
@@ -37,7 +37,7 @@ proc write_timing_table {file} {
   puts "timing table: [dict size $tree] clock-tree cells, [dict size $loop] CRC loop cells"
 
   set out [open $file w]
-  puts $out "instance\tcell\tkind\tsetup_ps\thold_ps\tstage_ps\tinputs"
+  puts $out "instance\tcell\tkind\tsetup_ps\thold_ps\tstage_ps\tinputs\toutputs"
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {[is_physical [$master getName]]} continue
@@ -60,9 +60,14 @@ proc write_timing_table {file} {
     set latest_in ""
     set latest_out ""
     set inputs {}
+    set outputs {}
     foreach pin [get_pins -of_objects [sta::find_instance $name]] {
       set arrival [latest_arrival $pin]
+      set net [get_nets -quiet -of_objects $pin]
       if {[get_property $pin direction] eq "output"} {
+        if {$net ne "" && $net ne "NULL"} {
+          lappend outputs [format "%s:%.4f" [get_property $pin lib_pin_name] [get_property $net capacitance]]
+        }
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack < $setup} { set setup $slack }
         set slack [get_property $pin slack_min]
@@ -71,18 +76,20 @@ proc write_timing_table {file} {
         continue
       }
       if {$arrival ne "" && ($latest_in eq "" || $arrival > $latest_in)} { set latest_in $arrival }
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
+      if {$net eq "" || $net eq "NULL"} continue
       set driver ""
       foreach source [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set driver [get_full_name [get_cells -of_objects $source]]
       }
-      lappend inputs [format "%s:%s:%.4f" [get_property $pin lib_pin_name] $driver [get_property $net capacitance]]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || abs($slew) > 1e20} { set slew 0 }
+      lappend inputs [format "%s:%s:%.4f:%.2f" [get_property $pin lib_pin_name] $driver \
+        [get_property $net capacitance] $slew]
     }
     set stage 0.0
     if {$latest_in ne "" && $latest_out ne ""} { set stage [expr {$latest_out - $latest_in}] }
-    puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%s" $timer_name [$master getName] $kind \
-      $setup $hold $stage [join $inputs ";"]]
+    puts $out [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%s\t%s" $timer_name [$master getName] $kind \
+      $setup $hold $stage [join $inputs ";"] [join $outputs ";"]]
   }
   close $out
 }

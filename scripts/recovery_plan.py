@@ -20,7 +20,7 @@ import sys
 CELL = re.compile(r"^(.*?)x(p?\d+(?:p\d+)?f?)_ASAP7_75t_(R|L|SL)$")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 HIGHER = {"SL": ["R", "L"], "L": ["R"], "R": []}
-TIMING_COLUMNS = ["instance", "cell", "kind", "setup_ps", "hold_ps", "stage_ps", "inputs"]
+TIMING_COLUMNS = ["instance", "cell", "kind", "setup_ps", "hold_ps", "stage_ps", "inputs", "outputs"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
@@ -40,34 +40,130 @@ def open_text(path):
     return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
 
 
-def table_mean(block):
-    values = [float(v) for table in re.findall(r"values \(([^;]*)\);", block)
-              for v in re.findall(r"-?[\d.]+(?:e-?\d+)?", table)]
+def numbers(text):
+    return [float(v) for v in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
+
+
+def parse_table(body):
+    """Index lists and value rows of one Liberty table"""
+    index_1 = re.search(r"index_1 \(\"([^\"]*)\"\)", body)
+    index_2 = re.search(r"index_2 \(\"([^\"]*)\"\)", body)
+    values = re.search(r"values \((.*?)\);", body, re.S)
+    if not values:
+        return None
+    rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", values.group(1))]
+    return {
+        "index_1": numbers(index_1.group(1)) if index_1 else [],
+        "index_2": numbers(index_2.group(1)) if index_2 else [],
+        "rows": rows,
+    }
+
+
+def table_mean(table):
+    values = [value for row in table["rows"] for value in row]
     return sum(values) / len(values) if values else 0.0
 
 
+def bracket(index, value):
+    """Neighbouring points of an index and the weight of the upper one, clamped to the table"""
+    if len(index) < 2:
+        return 0, 0, 0.0
+    value = min(max(value, index[0]), index[-1])
+    upper = 1
+    while upper < len(index) - 1 and index[upper] < value:
+        upper += 1
+    lower = upper - 1
+    span = index[upper] - index[lower]
+    return lower, upper, (value - index[lower]) / span if span > 0 else 0.0
+
+
+def table_value(table, first, second):
+    """Bilinear look-up: the first variable is the input slew, the second the output load"""
+    rows = table["rows"]
+    if not rows:
+        return 0.0
+    if len(rows) == 1:
+        row = rows[0]
+        low, high, weight = bracket(table["index_1"], first)
+        if len(row) < 2:
+            return row[0]
+        return row[low] * (1 - weight) + row[high] * weight
+    low_1, high_1, weight_1 = bracket(table["index_1"], first)
+    low_2, high_2, weight_2 = bracket(table["index_2"], second)
+
+    def along(row):
+        return row[low_2] * (1 - weight_2) + row[high_2] * weight_2
+
+    return along(rows[low_1]) * (1 - weight_1) + along(rows[high_1]) * weight_1
+
+
 def read_liberty(paths):
-    """Leakage, mean internal energy, mean delay and pin capacitances of every cell"""
+    """Leakage, internal energy and delay tables and pin capacitances of every cell, and the
+    libraries' nominal voltage"""
     cells = {}
+    voltage = None
     for path in paths:
         text = open_text(path).read()
+        nominal = re.search(r"nom_voltage : ([\d.]+)", text)
+        if nominal:
+            voltage = float(nominal.group(1))
         starts = [match for match in re.finditer(r"\n\s*cell \((\w+)\) \{", text)]
         for index, match in enumerate(starts):
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
             body = text[match.end():end]
             leakage = [float(v) for v in re.findall(r"leakage_power \(\) \{[^}]*?value : ([-\d.eE+]+)", body)]
-            internal = [table_mean(block) for block in re.findall(r"internal_power \(\) \{(.*?)\n\s{6,8}\}", body, re.S)]
-            delay = [table_mean(block) for block in re.findall(r"cell_(?:rise|fall) \(\w+\) \{(.*?)\}", body, re.S)]
             pins = {pin: float(cap) for pin, cap in
                     re.findall(r"pin \((\w+)\) \{[^{}]*?\n\s+capacitance : ([\d.eE+-]+)", body)}
+            # Tables by kind, each with the pin it belongs to and its related input pin
+            power, delay = [], []
+            pin_starts = list(re.finditer(r"\n\s*pin \((\w+)\) \{", body))
+            for pin_index, pin_match in enumerate(pin_starts):
+                pin_end = pin_starts[pin_index + 1].start() if pin_index + 1 < len(pin_starts) else len(body)
+                segment = body[pin_match.end():pin_end]
+                for table_match in re.finditer(r"(rise_power|fall_power|cell_rise|cell_fall) \(\w+\) \{(.*?)\}",
+                                               segment, re.S):
+                    related = re.findall(r"related_pin : \"(\w+)\"", segment[:table_match.start()])
+                    table = parse_table(table_match.group(2))
+                    if table is None:
+                        continue
+                    entry = (pin_match.group(1), related[-1] if related else None, table)
+                    (power if table_match.group(1).endswith("power") else delay).append(entry)
             cells[match.group(1)] = {
                 "leakage": sum(leakage) / len(leakage) if leakage else 0.0,
-                "internal": sum(internal) / len(internal) if internal else 0.0,
-                "delay": sum(delay) / len(delay) if delay else 0.0,
+                "internal": sum(table_mean(t) for _, _, t in power) / len(power) if power else 0.0,
+                "delay": sum(table_mean(t) for _, _, t in delay) / len(delay) if delay else 0.0,
+                "power_tables": power,
+                "delay_tables": delay,
                 "pins": pins,
                 "outputs": len(re.findall(r"direction : output", body)),
             }
-    return cells
+    return cells, voltage
+
+
+def at_point(tables, slews, loads):
+    """Mean of a cell's tables at the instance's own input slews and output loads. An output
+    pin's table is looked up at its related input's slew, an input pin's at its own slew."""
+    values = []
+    for pin, related, table in tables:
+        if related is None:
+            values.append(table_value(table, slews.get(pin, 0.0), 0.0))
+        else:
+            values.append(table_value(table, slews.get(related, 0.0), loads.get(pin, 0.0)))
+    return sum(values) / len(values) if values else 0.0
+
+
+def read_activity(path):
+    """Switching density of every pin, from sign-off's activity annotation"""
+    density = {}
+    pattern = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                density[match.group(1)] = float(match.group(2))
+    if not density:
+        fail(f"no pin activity in {path}")
+    return density
 
 
 def read_table(path, columns):
@@ -100,6 +196,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("timing", help="timing table of the start database (instance, setup, stage, inputs)")
     parser.add_argument("power", help="sign-off's per-instance power of the start database")
+    parser.add_argument("activity", help="sign-off's pin activity of the start database")
     parser.add_argument("--typical", nargs="+", required=True, help="typical-corner Liberty files")
     parser.add_argument("--slow", nargs="+", required=True, help="slow-corner Liberty files")
     parser.add_argument("--guard-ps", type=float, default=2.0)
@@ -109,8 +206,11 @@ def main():
     parser.add_argument("--estimate", required=True)
     args = parser.parse_args()
 
-    typical = read_liberty(args.typical)
-    slow = read_liberty(args.slow)
+    typical, voltage = read_liberty(args.typical)
+    slow, _ = read_liberty(args.slow)
+    if not voltage:
+        fail("no nominal voltage in the typical libraries")
+    density = read_activity(args.activity)
     timing = read_table(args.timing, TIMING_COLUMNS)
     power = {row["instance"]: row for row in read_table(args.power, POWER_COLUMNS)}
     families = collections.defaultdict(list)
@@ -118,11 +218,6 @@ def main():
         match = CELL.match(name)
         if match:
             families[(match.group(1), match.group(3))].append((drive(match.group(2)), name))
-
-    # Switching power of each single-output driver's net, to share out over its loads' pin
-    # capacitance. A macro's or a full adder's figure covers several nets, so they are left out.
-    switching = {name: float(row["switching_w"]) for name, row in power.items()
-                 if typical.get(row["cell"], {}).get("outputs") == 1}
 
     candidates = []
     kept = collections.defaultdict(lambda: [0, 0.0, 0.0])
@@ -158,6 +253,11 @@ def main():
             continue
         stage = max(float(row["stage_ps"]), 0.0)
         inputs = [item.split(":") for item in row["inputs"].split(";") if item]
+        slews = {pin: float(slew) for pin, _, _, slew in inputs}
+        loads = {pin: float(load) for pin, load in
+                 (item.split(":") for item in row["outputs"].split(";") if item)}
+        delay_now = at_point(slow[cell]["delay_tables"], slews, loads)
+        energy_now = at_point(typical[cell]["power_tables"], slews, loads)
         options = [("swap", cell[:-len(vt)] + target) for target in HIGHER[vt]]
         smaller = [option for option in sorted(families[(base, vt)]) if option[0] < drive(size)]
         if smaller:
@@ -169,16 +269,19 @@ def main():
                 continue
             if set(typical[target]["pins"]) != set(typical[cell]["pins"]):
                 continue
-            delta_ps = stage * (ratio(slow[target]["delay"], slow[cell]["delay"]) - 1.0)
+            delta_ps = stage * (ratio(at_point(slow[target]["delay_tables"], slews, loads), delay_now) - 1.0)
             if setup - delta_ps < args.guard_ps:
                 continue
             saved_leakage = leakage * (1.0 - ratio(typical[target]["leakage"], typical[cell]["leakage"]))
-            saved = internal * (1.0 - ratio(typical[target]["internal"], typical[cell]["internal"])) + saved_leakage
-            for pin, driver, net_ff in inputs:
+            energy = at_point(typical[target]["power_tables"], slews, loads)
+            saved = internal * (1.0 - ratio(energy, energy_now)) + saved_leakage
+            # The input pins' capacitance changes the drivers' switching power, whether it falls or
+            # rises (a smaller XOR2 or XNOR2 of the kit has the larger inputs)
+            for pin, driver, net_ff, slew in inputs:
                 old_ff = typical[cell]["pins"].get(pin, 0.0)
                 new_ff = typical[target]["pins"].get(pin, old_ff)
-                if float(net_ff) > 0 and driver in switching:
-                    saved += switching[driver] * (old_ff - new_ff) / float(net_ff)
+                toggles = density.get(f"{name}.{pin}", 0.0)
+                saved += 0.5 * voltage * voltage * toggles * (old_ff - new_ff) * 1e-15
             if saved > 0 and (best is None or saved > best[0]):
                 best = (saved, saved_leakage, change, target, delta_ps)
         # A swap two thresholds up keeps the one between as the step back, should timing reject it
@@ -186,7 +289,8 @@ def main():
         if best and best[2] == "swap" and vt == "SL" and best[3].endswith("_R"):
             middle = cell[:-len(vt)] + "L"
             if middle in slow:
-                fallback = (middle, stage * (ratio(slow[middle]["delay"], slow[cell]["delay"]) - 1.0))
+                fallback = (middle, stage * (ratio(at_point(slow[middle]["delay_tables"], slews, loads),
+                                                   delay_now) - 1.0))
         if best is None:
             held[(group, flavour)][0] += 1
             held[(group, flavour)][1] += internal + float(entry["switching_w"]) + leakage
