@@ -135,7 +135,7 @@ Which of them pass is stated in the README.
      - minor
      - Up to 30% SLVT in the base, spent on paths that bind at 1.12 GHz.
      - SLVT share measured on each revision (``make vt-share``): 1.54% in
-       the base and steppings B to D, 0.80% in stepping E
+       the base and steppings B to D, 0.94% in stepping E
    * - R17
      - A flit reset between the parts of a 256-bit word left a word with
        zeroed parts.
@@ -215,12 +215,12 @@ Which of them pass is stated in the README.
        environment variables, which chip integration cannot do.
      - serious
      - Each mode's SDC is written from the routed database with the tree
-       built, with numeric delays and reference pins.
+       built, with numeric delays and reference pins, one file for each
+       corner in a session with only that corner loaded.
      - ``make handoff-check``: no unconstrained endpoint and slack within
-       3 ps of sign-off's in a clean timing session, on every level except
-       ``fec_rx_compact_m`` in shift mode at SS, where sign-off picks another
-       reference register and the setup slack is 5.2 ps lower (integration
-       notes, section "Checking the views")
+       3 ps of sign-off's in a clean timing session, at SS and FF in both
+       modes on all nine levels (integration notes, section "Checking the
+       views")
    * - H5
      - Two mutants survived as unobservable with no better test: a delay-buffer
        read enable stuck at 1 (default draw), whose extra reads cost power

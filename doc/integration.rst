@@ -384,23 +384,23 @@ sustained workload of the bench unless it says idle, at the typical corner
 one engine (mW)                        ``fec_rx``      ``fec_rx_b``    ``fec_rx_e``
 =====================================  ==============  ==============  ==============
 flit clock                             0.9302 ns       0.8929 ns       0.8929 ns
-workload, total                        78.64 *         80.75 *         80.56 *
+workload, total                        78.64 *         80.75 *         80.50 *
   macros, fixed powers                 22.60 *         22.60 *         22.60 *
-  macros, Liberty views                42.02 *         43.71 *         43.70 *
-  standard cells                       14.02           14.45           14.27
+  macros, Liberty views                42.02 *         43.71 *         43.69 *
+  standard cells                       14.02           14.45           14.21
 idle, total                            69.02 *         70.88 *         70.88 *
   macros (fixed powers and Liberty)    64.37 *         66.07 *         66.07 *
   standard cells                       4.64            4.82            4.81
 leakage, TT (0.70 V, 25 C)             1.319 *         1.319 *         1.314 *
-leakage, SS (0.63 V, 100 C)            1.587 *         1.587 *         1.557 *
+leakage, SS (0.63 V, 100 C)            1.587 *         1.587 *         1.559 *
 leakage, FF (0.77 V, 0 C)              1.308 *         1.308 *         1.305 *
-  of it standard cells, SS             0.298           0.298           0.268
+  of it standard cells, SS             0.298           0.298           0.270
 =====================================  ==============  ==============  ==============
 
 ======================================  ==============  ==============  ==============
 eight engines (mW)                      ``fec_rx``      ``fec_rx_b``    ``fec_rx_e``
 ======================================  ==============  ==============  ==============
-workload                                629.1 *         646.0 *         644.5 *
+workload                                629.1 *         646.0 *         644.0 *
 idle                                    552.1 *         567.1 *         567.0 *
 leakage, TT / SS / FF                   10.6 / 12.7 /   10.6 / 12.7 /   10.5 / 12.5 /
                                         10.5 *          10.5 *          10.4 *
@@ -422,18 +422,18 @@ group (mW)                           cells   ``fec_rx_b``    ``fec_rx_e``
 ===================================  ======  ==============  ==============
 clock-tree buffers (LVT)             1,043   2.152           2.152
 clock gates                          103     0.042           0.042
-flops                                15,374  3.745           3.743
+flops                                15,374  3.745           3.739
 hold buffers                         8,819   0.321           0.287
-other logic                          36,190  8.188           8.041
-macros, Liberty views                10      43.705 *        43.698 *
+other logic                          36,190  8.188           7.987
+macros, Liberty views                10      43.705 *        43.695 *
 macros, fixed powers                 10      22.600 *        22.600 *
-internal / switching / leakage               50.05 / 6.79 /  49.88 / 6.77 /
+internal / switching / leakage               50.05 / 6.79 /  49.89 / 6.70 /
                                              1.319           1.314
 ===================================  ======  ==============  ==============
 
 By threshold flavour, the standard cells of stepping B draw 10.45 mW in RVT,
 3.12 mW in LVT (2.15 of it the clock tree) and 0.88 mW in SLVT, and those of
-stepping E 10.80, 3.18 and 0.29 mW. Stepping E's rounds moved logic from SLVT
+stepping E 10.67, 3.10 and 0.44 mW. Stepping E's rounds moved logic from SLVT
 and LVT to RVT and to smaller drives, so its RVT figure rose while the total
 fell (physical design notes, section Stepping-E power-recovery rounds).
 
@@ -462,7 +462,7 @@ into ``build/power_idle/LEVEL``, for ``fec_rx``, ``fec_rx_b`` and
 a missing column or figure, and when its groups do not add up to sign-off's
 figures (``make power-split-selftest`` shows each failure on a bad input).
 The figures above are from the sign-off folders of ``signoff-10``
-(``fec_rx``), ``signoff-b2`` (``fec_rx_b``) and ``signoff-e2`` (``fec_rx_e``).
+(``fec_rx``), ``signoff-b2`` (``fec_rx_b``) and ``signoff-e3`` (``fec_rx_e``).
 
 Hand-off views
 --------------
@@ -645,7 +645,7 @@ compact_m   shift   FF      7062.7           7062.3           9.1             9.
 
 ``make handoff-merged`` checks the views of ``fec_rx_merged`` against
 ``signoff-merged3``, and ``make handoff-e`` those of ``fec_rx_e`` against
-``signoff-e2``, in the same way. Every session passed with no unconstrained
+``signoff-e3``, in the same way. Every session passed with no unconstrained
 endpoint:
 
 ==========  ======  ======  ===============  ===============  ==============  ==============
@@ -656,8 +656,8 @@ merged      func    SS      41.1             41.1             34.5            34
 merged      func    FF      267.7            267.8            10.7            10.7
 merged      shift   SS      6915.3           6915.3           34.5            34.5
 merged      shift   FF      7064.6           7064.6           8.6             8.7
-e           func    SS      10.8             10.8             31.2            31.2
-e           func    FF      283.7            284.1            7.4             7.7
-e           shift   SS      6867.7           6867.8           31.2            31.2
-e           shift   FF      7053.5           7054.0           7.7             7.7
+e           func    SS      12.2             12.2             31.3            31.3
+e           func    FF      284.4            283.7            7.8             7.8
+e           shift   SS      6867.1           6867.6           31.3            31.3
+e           shift   FF      7053.8           7053.1           7.8             7.8
 ==========  ======  ======  ===============  ===============  ==============  ==============

@@ -795,8 +795,7 @@ every corner, is in the integration notes (section Power).
 So the macros and the clock tree, which a round may not touch, hold most of
 the power, and what is left to recover is in the logic: SLVT and LVT cells
 that a higher threshold would serve, at about a tenth of the leakage a step
-and 20 to 45% less internal energy, and cells with more drive than their
-load needs.
+and less internal energy, and cells with more drive than their load needs.
 
 Estimate
 ~~~~~~~~
@@ -804,19 +803,36 @@ Estimate
 ``make e-plan`` writes the plan and its estimate without running a round.
 The rounds' timer first tables stepping B's database in the functional mode:
 for each instance its kind, the worst setup slack at its outputs, the delay
-from its latest input to its latest output at SS, and the driver and
-capacitance of each input net. ``scripts/recovery_plan.py`` then gives each
-logic cell its best change, either the next higher threshold (SLVT to RVT or
-LVT, LVT to RVT) or the next smaller drive of the same function and flavour:
+from its latest input to its latest output at SS, the slew at each input pin,
+the driver and capacitance of each input net and the load on each output.
+``scripts/recovery_plan.py`` then gives each logic cell its best change,
+either the next higher threshold (SLVT to RVT or LVT, LVT to RVT) or the next
+smaller drive of the same function and flavour. Both cells' Liberty tables
+are looked up at the instance's own input slews and output loads:
 
 * the change's delay is the cell's stage delay times the ratio of the two
-  cells' mean delay in the SS Liberty, and the cell's slack less that delay
-  must stay above the 2 ps setup guard band;
-* the change saves the cell's internal and leakage power in stepping B's
-  sign-off per-instance power, scaled by the ratio of the two cells' mean
-  internal energy and leakage in the TT Liberty, and, for a smaller drive, the
-  share of each input net's switching power that its smaller pin capacitance
-  takes away (counted only where the net's driver has one output).
+  cells' delays in the SS tables, and the cell's slack less that delay must
+  stay above the 2 ps setup guard band;
+* the change saves the cell's internal power in stepping B's sign-off
+  per-instance power, scaled by the ratio of the two cells' internal energy
+  in the TT tables, and its leakage, scaled by the ratio of their mean
+  leakage;
+* every input pin whose capacitance changes moves its driver's switching
+  power by half the square of the supply, times the pin's toggle rate in
+  stepping B's sign-off activity, times the change. This counts against the
+  change where the pin grows. In this kit the smaller XOR2 and XNOR2 have the
+  larger inputs (XOR2x1 1.52 fF against 0.92 fF for XOR2x2).
+
+The slews are the slow corner's, since the timer has no typical corner
+loaded. A first model took the mean of each table and counted switching only
+where the driver has one output. On stepping E's first build of the mended
+netlist it over-stated the swaps, whose table means are set by slews of 160
+to 320 ps while these cells see 20 to 80 ps, and it missed the drivers' cost
+of 727 XOR2 and XNOR2 downsizes, mostly full adders with two outputs
+(61.6 uW). Its changes saved 74.0% of its estimate. The model above, applied
+to that build's cells, gives 192.4 uW against the 189.6 uW that sign-off
+measured (run record "Stepping E: the plan priced at each cell's slews and
+loads").
 
 The changes are ranked by the power they save, and the cap goes to the
 largest first. The clock tree and clock gates, the registers, the macros and
@@ -832,14 +848,14 @@ the register files' unused pins, and scan-path buffers.
 ====================================  ======  ===============  ==============
 recoverable, in the cap               cells   workload (mW)    leakage (uW)
 ====================================  ======  ===============  ==============
-SLVT to RVT, other logic              466     0.060            5.071
-LVT to RVT, other logic               315     0.017            0.306
-smaller drive, RVT other logic        1,577   0.127            0.031
-smaller drive, LVT other logic        271     0.023            0.086
-smaller drive, SLVT other logic       35      0.003            0.112
-smaller drive, RVT hold buffers       412     0.027            0.007
-estimate (3,076 changes)                      **0.2564**       **5.613**
-left by the cap                       10,740  0.135            3.294
+SLVT to RVT, other logic              369     0.039            3.952
+LVT to RVT, other logic               315     0.015            0.291
+smaller drive, RVT other logic        1,549   0.130            0.039
+smaller drive, LVT other logic        290     0.024            0.092
+smaller drive, SLVT other logic       135     0.013            0.494
+smaller drive, RVT hold buffers       418     0.034            0.007
+estimate (3,076 changes)                      **0.2540**       **4.875**
+left by the cap                       10,118  0.126            3.195
 ====================================  ======  ===============  ==============
 
 ================================================  ======  ===============  ==============
@@ -850,18 +866,17 @@ clock tree (LVT) and clock gates                  1,146   2.19             7.44
 registers                                         15,374  3.75             5.09
 CRC state loop                                    7,862   1.76             2.54
 no functional path (scan enable, ties)            1,055   0.004            1.94
-no change keeps the guard band or saves power     22,276  2.91             2.33
+no change keeps the guard band or saves power     22,898  3.15             2.41
 ================================================  ======  ===============  ==============
 
-The estimate, 0.2564 mW of workload power and 5.61 uW of leakage at TT, is
+The estimate, 0.2540 mW of workload power and 4.88 uW of leakage at TT, is
 stepping E's target (specification, section Stepping E). It rests on the
 SRAMs' typical-only views and on the specification's macro powers only where
 a net drives or loads a macro, since the macros themselves are not changed.
-The switching share of a downsized cell's driver is left out where the driver
-has several outputs (a full adder, a macro), so the estimate is short there.
-Without the cap the same changes would give 0.39 mW and 8.9 uW: the cap
-leaves out mostly RVT downsizes of a few nanowatts each, and 279 SLVT swaps
-of cells that switch little.
+It leaves out the change of a cell's output slew, which moves its loads'
+internal power. Without the cap the same changes would give 0.38 mW and
+8.1 uW: the cap leaves out mostly RVT downsizes of a few nanowatts each, and
+250 SLVT swaps of cells that switch little.
 
 Round 1
 ~~~~~~~
@@ -887,37 +902,37 @@ they are. A path that is still late with no swap left to put back takes back
 its downsized cells, which are legalized and routed again like the first
 changes. The round stops if a failure remains after that.
 
-On stepping B's database the plan's 3,076 changes left 64 setup endpoints
-under the guard band and three pins over their slew limit. Seven passes of
-reverts put 152 changes back whole and stepped 185 SLVT swaps back to LVT.
-The routed change read -16.0 ps at SS, and three passes put 10 swaps back
-and stepped 11 to LVT. One path was then still late with no swap left, so
-7 downsizes went back and their 15 nets were routed again. The round kept
-2,907 changes (4.72% of the base): 2,180 smaller drives and 727 threshold
-swaps, with 247 cells shifted by the legalizer by 1.40 um at most and 4,228
+On stepping B's database the plan's 3,076 changes left 58 setup endpoints
+under the guard band and three pins over their slew limit. Five passes of
+reverts put 44 changes back whole and stepped 88 SLVT swaps back to LVT.
+The routed change read -8.9 ps at SS, and four passes put 3 swaps back and
+stepped 15 to LVT. One path was then still late with no swap left, so one
+downsize went back and its nets were routed again. The round kept
+3,028 changes (4.92% of the base): 2,360 smaller drives and 668 threshold
+swaps, with 90 cells shifted by the legalizer by 2.50 um at most and 3,187
 nets routed again, without a router violation. Its record is the run record
-"Flit reset and reload restart: the mended RTL in every level" (section
-Stepping E's round), and its sign-off run ``signoff-e2`` (stepping B's figures
-from ``signoff-b2``):
+"Stepping E: the plan priced at each cell's slews and loads", and its
+sign-off run ``signoff-e3`` (stepping B's figures from ``signoff-b2``):
 
 ========================================  ==============  ==============  ==============
 figure                                    stepping B      stepping E      saved
 ========================================  ==============  ==============  ==============
-workload power                            80.754 mW       80.564 mW       0.190 mW (74.0%
+workload power                            80.754 mW       80.502 mW       0.251 mW (98.9%
                                                                           of the estimate)
-leakage, TT                               1.3188 mW       1.3136 mW       5.24 uW (93.4%)
-SLVT cells                                947 (1.54%)     490 (0.80%)
-setup, SS                                 +61.4 ps        +10.8 ps
-hold, FF / SS                             +7.8 / +31.7    +7.7 / +31.2
+internal / switching                      50.05 / 6.79    49.89 / 6.70    0.157 / 0.090
+                                          mW              mW              mW
+leakage, TT                               1.3188 mW       1.3141 mW       4.71 uW (96.5%)
+SLVT cells                                947 (1.54%)     579 (0.94%)
+setup, SS                                 +61.4 ps        +12.2 ps
+hold, FF / SS                             +7.8 / +31.7    +7.8 / +31.3
                                           ps              ps
 ========================================  ==============  ==============  ==============
 
-The leakage saving clears the 80% target, but the workload saving does not:
-``scripts/recovery_check.py``, which ``make recovery-check`` runs (it fails
-when given stepping B on both sides), fails ``signoff-e2`` at 74.0% of the
-estimate. Setup at SS fell to +10.8 ps on the CRC products (``beat_data[124]``
-to ``product_q[2]``). Hold at FF is +7.7 ps on a scan link of the CRC matrix,
-0.1 ps under stepping B's worst.
+Both savings clear the specification's 80%: ``scripts/recovery_check.py``,
+which ``make recovery-check`` runs (it fails when given stepping B on both
+sides), passes ``signoff-e3``. Setup at SS fell to +12.2 ps on the CRC
+products. Hold at FF is +7.8 ps on a scan link of the CRC matrix, as in
+stepping B.
 
 Compact derivative
 ------------------
@@ -1533,12 +1548,9 @@ block's worst paths are the same as in ``fec_rx_compact_s``: the FLITS
 increment at +21.9 ps setup at SS (0.3 ps under ``fec_rx_compact_s``) and a
 scan link in the CRC matrix at +9.1 ps hold at FF.
 
-The hand-off check of ``fec_rx_compact_m`` fails in the shift mode at SS,
-where the hand-off views' setup slack lies 5.2 ps from sign-off's, over the
-check's 3 ps. The port delays count from the register whose clock arrives
-nearest the mean. The hand-off SDC is written with both corners loaded and
-picks a different reference register from sign-off's, which loads one corner
-a session. The other hand-off checks of the level pass.
+The hand-off check of ``fec_rx_compact_m`` passes at every mode and corner,
+with the shift mode at SS 0.1 ps from sign-off (integration notes, section
+"Checking the views").
 
 A layer-by-layer comparison of the two GDS files (``make mask-list-compact-m``)
 finds twelve masks changed (V1 to V6 and M2 to M7), and M1, the base layers

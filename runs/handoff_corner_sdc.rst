@@ -169,7 +169,7 @@ runs the helper's public-command version in the router's timer, and
 sign-off runs its OpenSTA version with its own libraries and parasitics, so
 the near-ties can fall either way.
 
-Stepping E was not rebuilt (``handoff-e`` was not run), so
-``build/handoff/e`` still holds the two-corner files under the old names,
-and its rows in the integration notes are from those. No sign-off run was
-made.
+Stepping E was not part of these runs. Its views were built with the six
+SDCs on its next build, and all four sessions of its check passed (run record
+"Stepping E: the plan priced at each cell's slews and loads"). No sign-off run
+was made for this change.

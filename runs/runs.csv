@@ -101,3 +101,6 @@ signoff-compact-s2,2026-12-23,423bcf7 (layout-compact-s-2),sign-off of fec_rx_co
 signoff-compact-m2,2026-12-23,423bcf7 (compact-m-2),sign-off of fec_rx_compact_m (whole; recorded),892.9,21.9,0.0,9.1,0,0,10319,SIGNOFF PASS with 29 checks; frozen against layout-compact-s-2; 80.62 mW; hand-off check of shift mode at SS 5.2 ps off sign-off (tolerance 3)
 signoff-merged3,2026-12-23,423bcf7 (layout-merged-3),sign-off of fec_rx_merged (whole; recorded),892.9,41.1,0.0,8.7,0,0,10364,SIGNOFF PASS with 28 checks; hold +34.5 at SS; IR 1.15% and 1.28%; 65.33 mW; skew 27.7 ps
 release-1.7,2026-12-23,4d04d90 with the mended RTL in all nine levels,make signoff from a clean checkout (nine levels),930.2 / 892.9 / 892.9 / 833.3 / 833.3 / 892.9 / 892.9 / 892.9 / 892.9,97.7 / 61.4 / 10.8 / 9.8 / 9.8 / 60.8 / 22.2 / 21.9 / 41.1,0.0,7.8 / 7.7 / 9.8 / 9.1 / 8.7,0,0,10651 / 10636 / 10680 / 10240 / 10319 / 10364,60 steps: the first 24 by make signoff and the other 36 in three parallel chains of run_steps.sh on the same build (3 h 48 min in all); 58 passed and 2 failed (checks-e: recovery 74.0% under 80%; handoff-compact-m: shift SS 5.2 ps off sign-off); DEFs identical to the ones the nine sign-off runs judged; SIGNOFF PASS for all nine with their record checks (17 of 17); power leakage and idle figures as in the integration notes
+handoff-corner-1,2026-12-23,working tree equal to 4154d34,hand-off views of eight levels with one SDC per mode and corner,930.2 / 892.9 / 833.3,,,,,,,make handoff-base handoff-b handoff-c handoff-d handoff-compact handoff-compact-s handoff-compact-m handoff-merged; 32 of 32 sessions pass at SS and FF with gaps up to 1.3 ps (fec_rx_compact_m shift SS 6915.7 against 6915.6); 16 TT sessions pass (up to 1.6 ps); the check fails on a 10 ps longer flit period and on the old two-corner file
+eco-e3,2026-12-23,working tree equal to 3595a77,stepping-E round 1 on eco-2 with the plan priced at each cell's slews and loads,892.9,2.3,0.0,7.1,,0,10623,plan of 3076 changes (estimate 0.2540 mW and 4.875 uW); 3028 kept (2360 downsizes and 668 swaps; 90 cells moved by 2.499 um at most; 3187 nets routed again); 4.920% since the base; SLVT 0.94%; equal to the frozen base netlist; repeated in a fresh clone with an identical DEF
+signoff-e3,2026-12-23,3595a77 (eco-e3),sign-off of fec_rx_e (whole; recorded),892.9,12.2,0.0,7.8,0,0,10623,SIGNOFF PASS with 29 checks; hold +31.3 at SS; 80.50 mW against stepping B's 80.75 (0.2513 mW saved: 98.9% of the estimate; recovery check passes); leakage 4.71 uW less (96.5%); IR 2.48% and 2.38%; hand-off check 4 of 4

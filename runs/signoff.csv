@@ -106,19 +106,19 @@ fec_rx_d,timed_endpoints,64888
 fec_rx_d,wire_length_um,456940
 fec_rx_e,bench_beats_per_cycle,1
 fec_rx_e,bench_flit_latency_cycles,40
-fec_rx_e,cell_area_um2,10636.3
+fec_rx_e,cell_area_um2,10623.1
 fec_rx_e,core_area_um2,38817.8
 fec_rx_e,die_area_um2,40646.7
 fec_rx_e,excepted_endpoints,7334
 fec_rx_e,exceptions,12
-fec_rx_e,hold_slack_ns,0.007726
+fec_rx_e,hold_slack_ns,0.007829
 fec_rx_e,max_delays_ns,27.2323
 fec_rx_e,period_ns,0.8929
-fec_rx_e,power_mw,80.5639
-fec_rx_e,setup_slack_ns,0.010849
+fec_rx_e,power_mw,80.5022
+fec_rx_e,setup_slack_ns,0.012193
 fec_rx_e,synth_cells,47178
 fec_rx_e,timed_endpoints,64748
-fec_rx_e,wire_length_um,454415
+fec_rx_e,wire_length_um,454435
 fec_rx_merged,bench_beats_per_cycle,1
 fec_rx_merged,bench_flit_latency_cycles,40
 fec_rx_merged,cell_area_um2,10364.3

@@ -475,3 +475,30 @@ the 3% limit. Mutants (30 of 30 and 20 of 20 on every level) and coverage
 (99.8% of lines, 98.6% of branches) are unchanged. The power and drop figures
 rest on the specification's macro powers and the typical-only views and are
 estimates. The verdict lines are in runs/signoff_final_excerpt.txt.
+
+signoff-e3, stepping E with the plan priced at each cell's slews and loads
+--------------------------------------------------------------------------
+
+Stepping E was built again with the new plan (run record "Stepping E: the
+plan priced at each cell's slews and loads") and had a whole run on eight
+jobs with ``--record``, from commit 3595a77, in 23 minutes 38 seconds. It
+replaced stepping E's rows in runs/signoff.csv and ended in SIGNOFF PASS with
+29 checks.
+
+==========================  ==================  ==================
+figure                      signoff-e2          signoff-e3
+==========================  ==================  ==================
+setup, func SS (ps)         +10.8               +12.2
+hold, func FF / SS (ps)     +7.7 / +31.2        +7.8 / +31.3
+workload power (mW)         80.564              80.502
+leakage, TT (mW)            1.3136              1.3141
+cell area (um2)             10,636              10,623
+wire length (um)            454,415             454,435
+IR drop VDD / VSS           2.49% / 2.38%       2.48% / 2.38%
+clock skew (ps)             31.6                31.6
+==========================  ==================  ==================
+
+The worst drop stays at the macro clock tap beside the regfile column
+(88.29, 75.33 um, 17.4 mV). Mutants (30 of 30 and 20 of 20) and coverage
+(99.8% of lines, 98.6% of branches) are unchanged. The verdict lines are in
+runs/signoff_final_excerpt.txt.
