@@ -555,8 +555,8 @@ full false path reach is not counted. These are the first flop of each scan
 chain in the functional mode (16) and the register inputs that only functional
 inputs reach in shift (130). ``HANDOFF_CHECK_SDC`` names another folder of
 SDCs, and ``HANDOFF_CHECK_CORNERS=TT`` checks the typical files against
-sign-off's TT figures in the same way. On the levels below, stepping E aside,
-all 16 TT sessions passed, with gaps of up to 1.6 ps.
+sign-off's TT figures in the same way. On the nine levels below all 18 TT
+sessions passed, with gaps of up to 1.6 ps.
 
 Against the reports of the whole sign-off runs ``signoff-10`` (base),
 ``signoff-b2`` (stepping B), ``signoff-c2`` (stepping C) and ``signoff-d3``

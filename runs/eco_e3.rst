@@ -104,7 +104,8 @@ equivalence with the frozen base       PASS, register by register, scan_en held 
 ECO limits (``make eco-check-e``)      PASS, 4.920% touched, largest move 2.499 um,
                                        no clock-tree change, SLVT 0.94%
 own checks (``make checks-e``)         PASS, with the recovery check below
-hand-off (``make handoff-e``)          PASS, four sessions, gaps up to 0.7 ps
+hand-off (``make handoff-e``)          PASS, four sessions, gaps up to 0.7 ps; the
+                                       typical files at TT pass too (0.0 ps)
 =====================================  ============================================
 
 Sign-off
@@ -155,4 +156,3 @@ What was not run
   Release 1.7 built the earlier one.
 * The model leaves out a changed cell's output slew, which moves its loads'
   internal power, and takes slews from the slow corner.
-* The hand-off check of stepping E at TT was not run.
